@@ -79,7 +79,9 @@ passes the words through an 8-deep asynchronous FIFO. Word ``n`` of a frame
 and parity ``x[0] = n mod 2``. A frame is complete when its word 1,023 has
 been written. Its half then becomes the frame that the lanes read, and the
 receiver writes the next frame into the other half. A frame that is restarted
-is written again into the same half from word 0.
+is written again into the same half from word 0. Words that arrive before a
+first word are discarded, and a frame whose last word is not word 1,023 is
+not completed and not counted.
 
 3. Footprint lists
 ==================
@@ -117,8 +119,9 @@ then close their sums for the emitters of group ``g``, and the walk goes on to
 group ``g+1`` with the next word. A word in which some but not all entries are
 end entries is a format error and increments ``LIST_ERRORS``. The walk ends
 when group ``G-1`` has ended. If word 3,071 is passed before that, the
-remaining groups are closed with empty sums, one group a cycle, without
-reading memory, and ``LIST_ERRORS`` is incremented once.
+group in progress and the remaining groups are closed with empty sums
+(luminance 0), one group a cycle, without reading memory, and
+``LIST_ERRORS`` is incremented once.
 
 The luminance of an emitter is ``L = min(sum >> 7, 1023)``.
 
@@ -133,8 +136,10 @@ stall and is added to ``CONFLICT_STALLS``. In every cycle in which the
 receiver writes the frame buffer, the lanes issue no read.
 
 The results of a group enter a queue of eight results, from which the gain
-stage takes one emitter a cycle in emitter order. The walk stops at a group's
-last word until the queue has room for the group's four results.
+stage takes one emitter a cycle in emitter order. Before the first read of a
+group's last word, the walk waits until at most four results are queued. The
+group's four results join the queue in the cycle of that word's last read,
+and one result leaves the queue every cycle.
 
 3.4 Layout rule
 ---------------
@@ -220,7 +225,8 @@ frame are kept in registers beside the memories.
 5.3 Frame-ready
 ---------------
 
-A walk writes the event frame that playback is not playing. The frame's ready
+A walk writes the event frame that playback is not playing. While no frame
+is playing, it writes frame B if frame A is ready and frame A otherwise. The frame's ready
 flag is cleared and its counts are zeroed when the walk starts, and the flag
 is set when the last emitter has been placed. ``READY_TIME`` then records
 ``TIME``. If playback switches frames in the cycle in which a walk starts, the
@@ -232,7 +238,7 @@ switch is made first and the walk writes the frame that playback has left.
 6.1 Slot stream
 ---------------
 
-Playback keeps a 2,048-bit emitter state. A slot lasts ``W`` cycles, in
+Playback keeps one state bit for each emitter. A slot lasts ``W`` cycles, in
 which the state is sent as ``W`` words of 32 bits on ``drv_data``: word ``j``
 carries emitters ``32j`` to ``32j+31``, emitter ``32j+i`` on bit ``i``.
 ``drv_latch`` is high with word ``W-1`` of every slot and ``drv_sync`` is
@@ -245,8 +251,9 @@ The state sent in slot ``s`` is the state sent in slot ``s-1`` with the events
 of slot ``s`` applied: each rise event of the playing frame's window
 ``s div 32`` with slot ``s mod 32`` sets its emitter, and each such fall event
 clears it. A rise and a fall for one emitter in one slot cannot come from a
-valid frame. After the core reset all states are 0, no frame is playing, and
-the stream starts with word 0 of slot 0 within 16 cycles.
+valid frame. After ``rst_n`` all states are 0, no frame is playing, and the
+stream starts with word 0 of slot 0 within 16 cycles of the release of the
+``clk`` reset.
 
 6.2 Frame switch
 ----------------
@@ -255,8 +262,10 @@ The frame that plays window ``w+1`` is decided in one cycle, ``W + 8``
 cycles before word 0 of slot ``32(w+1)`` is on ``drv_data``, from the ready
 flags as they stand in that cycle. A frame counts as ready there when its
 ``READY_TIME`` is not later than the ``TIME`` of that cycle. Playback changes
-to the other frame when the other frame is ready and the playing frame has
-played at least 32 whole windows, window ``w`` included. After reset no frame
+to the other frame when the other frame is ready, has become ready since the
+playing frame was taken, and the playing frame has played at least 32 whole
+windows, window ``w`` included. A frame that playback has left is therefore
+never taken again until a walk has rewritten it. After reset no frame
 is playing, and the first ready frame is taken at the next such decision. A switch adds no edge:
 the emitter states carry over, and every window's edges come from one frame's
 lists. Because a frame plays for at least one period, every edge of its lists
@@ -264,7 +273,12 @@ plays at least once, so an emitter's state agrees with the new schedule
 within one period after a switch. In that first period an emitter can stay on
 or off past the point that either schedule gives it, and the number of
 transitions in any window stays within the cap of the frame that plays it.
-``SWITCHES`` counts the switches.
+``SWITCHES`` counts the switches, the first frame taken after reset
+included. The frame select in ``STATUS`` changes in the decision cycle,
+``W + 8`` cycles before the new frame's first window reaches ``drv_data``. A
+frame that was already ready when the other frame was taken is not counted
+as newly ready, and a ready flag that rises in the decision cycle itself
+counts.
 
 7. Timing and throughput
 ========================
@@ -279,13 +293,15 @@ pixel at the pad. The parts of that figure are listed below.
 Part                                               Cycles
 =================================================  ========================
 last pixel to the last frame-buffer write          at most 12
+frame complete to the first list read              at most 6
 walk, without receiver stalls (layout rule)        at most 3,776
 receiver write stalls during the walk              at most walk / 15 + 1
-gain and scheduler pipeline                        at most 24
+result queue and gain pipeline                     at most 16
+scheduler placement to frame-ready                 at most 8
 =================================================  ========================
 
 With the limit of the layout rule this gives at most
-``12 + 3,776 + 253 + 24 = 4,065`` cycles. The walk time of a table is the
+``12 + 6 + 3,776 + 253 + 16 + 8 = 4,071`` cycles. The walk time of a table is the
 cycle model of section 3.3: each list word takes its bank-read cycles, and a
 group's last word waits until the result queue has room for four results,
 with the queue draining one result a cycle.
@@ -294,7 +310,7 @@ with the queue draining one result a cycle.
 ---------------
 
 ``TIME`` counts core cycles. It is 0 in the cycle that follows the release of
-the core reset, which is the second rising ``clk`` edge after ``rst_n`` rises,
+the ``clk`` reset after ``rst_n``, which is the second rising ``clk`` edge after ``rst_n`` rises,
 and increases by one on every rising edge after that. ``READY_TIME`` holds the
 value of ``TIME`` in the first cycle in which a frame-ready flag reads 1.
 
@@ -323,6 +339,8 @@ Space 3 and addresses beyond a table are ignored on writes and read as 0.
 Register data is the low bits of the 64-bit word.
 
 A write is performed when the last bit of each data word has been received.
+The core completes a table read within 32 ``clk`` cycles of the request,
+which the eight clocks of the dummy byte allow at 10 MHz.
 A read of word ``n`` is requested after the address (for the first word) or
 at the first bit of word ``n-1``, and its data is shifted out in the 64 clocks
 of word ``n``. ``spi_miso`` is 0 outside the data words of a read. A transfer
@@ -342,7 +360,7 @@ writes them with ``CTRL.RX_EN`` cleared or between frames.
 ============
 
 The registers are 32 bits wide or less and are listed in the table below.
-Counters are 16 bits, wrap at 65,535, and are cleared only by ``rst_n``.
+Event counters are 16 bits and wrap at 65,535. All counters are cleared only by ``rst_n``.
 
 =======  ===================  ====  ==========  ===========================================
 Address  Name                 Type  Reset       Function
@@ -364,10 +382,25 @@ Address  Name                 Type  Reset       Function
 0x0A     ``READY_TIME``       R     0           ``TIME`` at the last frame-ready, 32 bits
 0x0B     ``SWITCHES``         R     0           frame switches of playback
 0x10+z   ``ZONE_TEMP[z]``     RW    0           signed zone temperature, 8 bits, z = 0..15
+0x20+m   ``ACCESS[m]``        R     0           accesses of memory m, 32 bits, m = 0..11
+0x2C     ``BUSY_LANES``       R     0           cycles with a walk in progress, 32 bits
+0x2D     ``BUSY_GAIN``        R     0           duties issued by the gain stage, 32 bits
+0x2E     ``BUSY_SCHEDULER``   R     0           fall events written (one an emitter), 32 bits
+0x2F     ``BUSY_PLAYBACK``    R     0           event memory reads by playback, 32 bits
 =======  ===================  ====  ==========  ===========================================
 
-A register write and an internal update of the same register cannot meet,
-because the writable registers have no internal source. A read returns the
+The memory index ``m`` of ``ACCESS`` runs over ``u_fb0`` to ``u_fb3``
+(0 to 3), ``u_lst0`` to ``u_lst2`` (4 to 6), ``u_gain`` (7), ``u_evr0``,
+``u_evf0``, ``u_evr1`` and ``u_evf1`` (8 to 11). An access is a cycle in
+which the memory is enabled for a read or a write. The 32-bit activity
+counters wrap and serve throughput and power measurements. Counters take
+their events through one register stage, so a read trails them by one cycle.
+``CAP`` takes bits 31:0 of the written word as its value before clamping.
+
+Reads of addresses that hold no register return 0, and writes to them or
+to read-only registers are ignored. A register write and an internal update
+of the same register cannot meet, because the writable registers have no
+internal source. A read returns the
 value of the register in the cycle in which the core performs it.
 
 10. Resets
@@ -378,17 +411,17 @@ value of the register in the cycle in which the core performs it.
 
 The table below gives each reset, what it clears and its minimum length.
 
-================  ====================================================  ===========
-Reset             Clears                                                Minimum
-================  ====================================================  ===========
-``rst_n`` low     everything, asynchronously; released in ``clk`` and   100 ns
-                  ``beam_clk`` through two-flop synchronizers
-``CTRL.RX_RESET`` receiver, both sides of the beam FIFO, frame-buffer     4 beam_clk
-                  write state                                           and 4 clk
-``CTRL.CORE_RESET`` both sides of the beam FIFO, frame-buffer write     4 beam_clk
-                  state, lanes, gain, scheduler walk                    and 4 clk
-``spi_cs_n`` high SPI bit counter and shift register                    100 ns
-================  ====================================================  ===========
+====================  ======================================================  ============
+Reset                 Clears                                                  Minimum
+====================  ======================================================  ============
+``rst_n`` low         everything, asynchronously; released in ``clk`` and     100 ns
+                      ``beam_clk`` through two-flop synchronizers
+``CTRL.RX_RESET``     receiver, both sides of the beam FIFO, frame-buffer     4 beam_clk
+                      write state                                             and 4 clk
+``CTRL.CORE_RESET``   receiver, both sides of the beam FIFO, frame-buffer     4 beam_clk
+                      write state, lanes, gain, scheduler walk                and 4 clk
+``spi_cs_n`` high     SPI bit counter and shift register                      100 ns
+====================  ======================================================  ============
 
 Any write of a ``CTRL`` bit over SPI lasts far longer than its minimum.
 
@@ -399,10 +432,14 @@ Any write of a ``CTRL`` bit over SPI lasts far longer than its minimum.
 The read side is released in the first ``clk`` cycle after the bit is
 cleared and the write side two to three ``beam_clk`` edges later, so the read
 side is always released first. The receiver then drops pixels until a
-``beam_sync`` arrives. A frame that was partly written is lost, and the next
-complete frame is written into the same half.
+``beam_sync`` arrives. A frame that was partly written is lost. After ``RX_RESET`` the next frame
+is written into the same half, so the half that a walk reads is never
+overwritten. ``CORE_RESET`` also clears the half select, and the next frame
+is written into half 0.
 
-``CORE_RESET`` stops a walk. The event frame that the walk was writing stays
+``CORE_RESET`` stops a walk. While it is set, SPI accesses to the list and
+gain tables are dropped and reads of them return 0, because the table ports
+belong to the pipeline that it holds; register accesses are served as usual. The event frame that the walk was writing stays
 not ready. Playback, the playing frame, the per-frame counts and ready flags,
 the registers and the SPI slave are not reset, so the driver link keeps
 playing the current frame unchanged.
@@ -421,14 +458,18 @@ cut is ignored. ``spi_cs_n`` must be high while the chip is powered up.
 -------------------------------
 
 The core accepts an SPI request from the first ``clk`` cycle after its reset
-ends. The receiver accepts a ``beam_sync`` from the first ``beam_clk`` edge
-after its reset synchronizer releases, which is the third edge after the reset
-ends.
+ends. The receiver's reset is released through its synchronizer two to three
+``beam_clk`` edges after the frame-buffer side is released (the third ``clk``
+edge after ``rst_n`` rises, or the first ``clk`` edge after a ``CTRL`` reset
+bit is cleared). The receiver accepts a ``beam_sync`` from the first
+``beam_clk`` edge after that release.
 
 11. Test modes
 ==============
 
 With ``test_mode`` high, ``clk`` clocks every flip-flop through the clock
-muxes, the reset synchronizers pass ``rst_n`` directly, every clock gate is
-open and every SRAM is disabled. With ``scan_en`` high as well, eight scan
-chains shift from ``beam_data[i]`` to ``drv_data[i]`` at up to 25 MHz.
+muxes, the reset synchronizers pass ``rst_n`` directly and the register
+resets of ``CTRL`` are masked. With ``scan_en`` high as well, every clock gate
+is open, every SRAM is disabled, and eight scan chains shift from
+``beam_data[i]`` to ``drv_data[i]`` at up to 25 MHz. With ``scan_en`` low the
+flip-flops capture their functional inputs.

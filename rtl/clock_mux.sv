@@ -1,0 +1,14 @@
+// ============================================================================
+// clock_mux.sv -- two-input clock multiplexer
+// ============================================================================
+
+module clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  assign clk_out = select ? clk1 : clk0;
+
+endmodule
