@@ -1,0 +1,33 @@
+.. ==========================================================================
+.. index.rst -- list of the brambling documents
+.. ==========================================================================
+
+=======================
+Brambling documentation
+=======================
+
+Brambling is the pixel controller of a matrix LED headlamp on IHP SG13G2. It
+turns beam images from the lamp ECU into PWM schedules for its emitters, caps
+the edges in each phase window and streams the emitter states to the LED
+driver ICs.
+
+1. Documents
+============
+
+The design is described in the documents listed below.
+
+======================================  ===================================================================
+Document                                Content
+======================================  ===================================================================
+`Brambling specification`_              units, pipeline, memories, clocks, resets, modes and budgets
+`Brambling floorplan`_                  outline, pad ring, macro packing, regions and power grid
+`Brambling interface`_                  ports, link protocols, tables, registers, resets and test modes
+`Brambling design review`_              failing cases of the architecture, their fixes and covering runs
+`Brambling integration notes`_          pinout, supplies, start-up, host programming, test and hand-off
+======================================  ===================================================================
+
+.. _Brambling specification: specification.html
+.. _Brambling floorplan: floorplan.html
+.. _Brambling interface: interface.html
+.. _Brambling design review: design_review.html
+.. _Brambling integration notes: integration.html

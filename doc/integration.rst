@@ -1,0 +1,239 @@
+.. ==========================================================================
+.. integration.rst -- pinout, supplies, start-up and hand-off of brambling
+.. ==========================================================================
+
+===========================
+Brambling integration notes
+===========================
+
+Brambling sits between the lamp ECU and the LED driver ICs of a matrix
+headlamp. The ECU sends beam images on the beam link, a host loads the tables
+and registers over SPI, and the chip drives the emitter states to the driver
+ICs on a 32-bit link with a forwarded clock. Port functions, link protocols
+and registers are defined in Brambling interface. Pad positions are given in
+Brambling floorplan.
+
+1. Pinout
+=========
+
+The 73 pads are grouped by interface as listed in the table below. Each
+signal pad instance is named ``pad_<port>`` or ``pad_<port>_<bit>``, and the
+supply pads ``pad_vdd_0`` to ``pad_vdd_4``, ``pad_vss_0`` to ``pad_vss_4``,
+``pad_iovdd_0`` to ``pad_iovdd_4`` and ``pad_iovss_0`` to ``pad_iovss_4``.
+
+==============  ============================================  ====  ================================  ==============================
+Interface       Ports                                         Pads  Pad cell                          Side
+==============  ============================================  ====  ================================  ==============================
+Beam link       ``beam_clk``, ``beam_sync``, ``beam_data``    10    ``sg13g2_IOPadIn``                west, south half
+Driver link     ``drv_clk``, ``drv_sync``, ``drv_latch``,     35    ``sg13g2_IOPadOut30mA``           east, and east half of south
+                ``drv_data``
+SPI             ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``      3     ``sg13g2_IOPadIn``                north, east of the notch
+SPI             ``spi_miso``                                  1     ``sg13g2_IOPadOut16mA``           north, east of the notch
+Reset, test     ``rst_n``, ``test_mode``, ``scan_en``         3     ``sg13g2_IOPadIn``                north, beside SPI
+Core clock      ``clk``                                       1     ``sg13g2_IOPadIn``                south, below the inner corner
+Core supply     VDD, VSS                                      10    ``sg13g2_IOPadVdd``,              away from the notch
+                                                                    ``sg13g2_IOPadVss``
+IO supply       IOVDD, IOVSS                                  10    ``sg13g2_IOPadIOVdd``,            among the driver-link pads
+                                                                    ``sg13g2_IOPadIOVss``
+==============  ============================================  ====  ================================  ==============================
+
+All inputs are 3.3 V CMOS. The driver-link outputs and ``spi_miso`` are
+specified into 10 pF.
+
+2. Supplies
+===========
+
+The chip has a core supply and an IO supply, each on five pads of each
+polarity, as listed in the table below. The voltage ranges are those of the
+library corners.
+
+==============  =========  ===========  ===============  ==================================================
+Supply          Pads       Nominal      Range            Feeds
+==============  =========  ===========  ===============  ==================================================
+VDD, VSS        5 + 5      1.20 V       1.08 to 1.32 V   core ring, standard cells, SRAM periphery and array
+IOVDD, IOVSS    5 + 5      3.3 V        3.0 to 3.6 V     pad drivers and input buffers
+==============  =========  ===========  ===============  ==================================================
+
+The core ring runs round the L-shaped core and is fed from the core supply
+pads. The static drop inside the die is limited to 1.6% of VDD at the power of
+the power virus (Brambling specification, section 3.4). The core current
+follows from the virus power of the routed design.
+
+The IO supply carries the driver link. Each output charges 10 pF through
+3.3 V, which is 33 pC a rising edge. With the words alternating between all
+ones and all zeros, each of the 34 data outputs rises every other cycle, and
+``drv_clk`` rises in each cycle. The derived IO figures are given in the table
+below.
+
+==============================================  ================
+Item                                            Value
+==============================================  ================
+energy of a rising edge, 10 pF x (3.3 V)^2      109 pJ
+one data output, rising every other cycle       5.4 mW
+34 data outputs and ``drv_clk``                 about 0.2 W
+mean IOVDD current                              about 60 mA
+charge of 34 outputs rising on one edge         1.1 nC
+==============================================  ================
+
+The IO supply pads sit among the driver-link pads for this reason, and the
+board should decouple IOVDD close to them.
+
+3. Reset and power-up
+=====================
+
+The chip is started in the steps below.
+
+1. Hold ``rst_n`` low, ``test_mode`` and ``scan_en`` low and ``spi_cs_n``
+   high while the supplies come up. ``spi_cs_n`` must stay high whenever the
+   chip is powered and no transfer is in progress.
+2. Start ``clk`` and ``beam_clk``. ``rst_n`` clears the chip asynchronously,
+   but its release is synchronized in both clocks, so both must run when it
+   rises.
+3. Release ``rst_n`` at least 100 ns after the supplies and clocks are
+   stable. The core leaves reset on the second rising ``clk`` edge after the
+   release, where ``TIME`` starts from 0 (Brambling interface, section 7.2).
+4. The driver link starts within 16 cycles with word 0 of slot 0 and all
+   emitters off. It stays dark until the first frame plays, and the driver ICs
+   should take no data before the first ``drv_sync``.
+5. Load the tables and registers over SPI (section 4). The core accepts a
+   request from the first ``clk`` cycle after its reset ends.
+6. Set ``CTRL.RX_EN``. The receiver then takes the next frame that starts
+   with ``beam_sync``.
+
+The first complete frame is ready within 4,096 cycles of its last pixel and is
+taken by playback at the next window boundary.
+
+4. Host programming
+===================
+
+4.1 Transfers
+-------------
+
+A transfer is a command byte, a 16-bit address and, for reads, a dummy byte,
+followed by one or more 64-bit data words (Brambling interface, section 8.1).
+The command bytes are listed in the table below.
+
+=============  ==========  ============================================
+Command        Byte        Space
+=============  ==========  ============================================
+write          0x00        registers
+write          0x01        list table, words 0 to 3,071
+write          0x02        gain table, words 0 to 1,023
+read           0x80        registers
+read           0x81        list table
+read           0x82        gain table
+=============  ==========  ============================================
+
+The address increments after each data word, so a table is loaded in one
+burst. The time of the main transfers at 10 MHz is given in the table below.
+``spi_cs_n`` must then stay high for at least 100 ns.
+
+=======================================  ==============  ==============
+Transfer                                 Bits            At 10 MHz
+=======================================  ==============  ==============
+register write                           88              8.8 us
+register read                            96              9.6 us
+list table, 3,072 words                  196,632         19.7 ms
+gain table, 1,024 words                  65,560          6.6 ms
+=======================================  ==============  ==============
+
+4.2 Start-up sequence
+---------------------
+
+After reset the host sets up the chip with the transfers below, in this
+order.
+
+====  ==================================  ==========================================================
+Step  Transfer                            Content
+====  ==================================  ==========================================================
+1     read ``ID`` (0x00)                  check 0x4252 in bits 31:16 and the emitter count in 15:0
+2     write ``CTRL`` (0x01) = 0           receiver off
+3     write list table from word 0        footprint lists that meet the layout rule
+4     write gain table from word 0        gain, thermal coefficient and zone of each emitter
+5     write ``ZONE_TEMP`` (0x10 to 0x1F)  present zone temperatures
+6     write ``CAP`` (0x02)                edge cap per window, ``W`` to ``2W``
+7     read back tables and registers      optional check
+8     write ``CTRL`` (0x01) = 1           receiver on
+====  ==================================  ==========================================================
+
+A list table must meet the layout rule of Brambling interface, section 3.4.
+``tools/list_layout.py`` checks a table and computes its walk time. A table
+that it rejects must not be loaded, because its frames can miss the latency
+limit or be counted in ``LIST_ERRORS``.
+
+4.3 Updates in operation
+------------------------
+
+Zone temperatures and the cap may be written at any time. They are sampled
+when a walk starts, so a write applies from the next frame. The tables are
+changed with the receiver off, in the steps below.
+
+1. Write ``CTRL`` = 0 and wait until ``STATUS`` bit 4 (walk busy) reads 0.
+2. Write the changed words of the list or gain table.
+3. Write ``CTRL`` = 1.
+
+No new frame is walked while ``RX_EN`` is clear, and playback keeps to the
+event frames already written. ``CTRL.RX_RESET`` restarts the receiver after a
+fault on the beam link. ``CTRL.CORE_RESET`` restarts the pipeline from the
+frame buffer to the scheduler while the current frame keeps playing. Each bit
+is set by one write and cleared by a second one.
+
+The host watches ``STATUS`` and the event counters ``FRAMES``,
+``SYNC_RESTARTS``, ``CONFLICT_STALLS``, ``DARK``, ``LIST_ERRORS`` and
+``SWITCHES``. A count that rises in ``LIST_ERRORS`` or ``DARK`` points to a
+table or a cap that does not suit the footprints.
+
+5. Test mode
+============
+
+With ``test_mode`` high, ``clk`` clocks all domains, the unit resets follow
+``rst_n`` directly, clock gates are open and the SRAMs are disabled. The pin
+roles are given in the table below.
+
+=======================  ===========================================================
+Pin                      Role in test mode
+=======================  ===========================================================
+``test_mode``            1
+``scan_en``              1 to shift, 0 to capture
+``clk``                  scan clock, 25 MHz at most
+``rst_n``                held high, except to reset the chip between patterns
+``beam_data[7:0]``       scan inputs of chains 0 to 7
+``drv_data[7:0]``        scan outputs of chains 0 to 7
+``spi_cs_n``             any level, its clear of the SPI flops is blocked
+other inputs             held at a known level by the tester
+=======================  ===========================================================
+
+The tester drives the scan inputs 5 ns to 20 ns after the rising ``clk`` edge
+at the pin and samples the scan outputs 10 ns before the next rising edge. A
+chain holds about 760 flops by the present estimate, so a load takes about
+30 us at 25 MHz. The exact lengths follow from chain stitching.
+
+The SRAMs are outside the scan chains, and their BIST ports are tied off. The
+list and gain memories can be tested over SPI by writing and reading back
+patterns. The frame buffer and the event memories are tested through the
+function, with a known frame checked at the driver link.
+
+In the application ``test_mode`` and ``scan_en`` are tied low.
+
+6. Hand-off views
+=================
+
+The views in the table below are built by ``make`` from the final routed
+database. No routed database exists yet, so none has been built.
+
+===============  ==============================================================  ===============
+View             Content                                                         Status
+===============  ==============================================================  ===============
+GDS              layout with seal ring and fill                                  not yet built
+LEF              outline, pins and obstructions                                  not yet built
+Liberty          timing model at the slow, typical and fast corners              not yet built
+netlist          Verilog gate-level netlist with pad cells                       not yet built
+SPEF             parasitics extracted from the routed layout                     not yet built
+SDC              constraints of the modes ``func`` and ``shift``                 not yet built
+pinout           pad names, order and coordinates                                not yet built
+virus activity   switching activity of the ``workload`` run over its window,     not yet built
+                 with the power report and the added SRAM access power stated
+===============  ==============================================================  ===============
+
+Figures in the hand-off that rest on estimates, such as the SRAM access power
+added for missed cycles, are stated as such in the view that carries them.
