@@ -1,0 +1,60 @@
+# ==============================================================================
+# Makefile -- brambling build, checks and sign-off
+# ==============================================================================
+
+SHELL   := /bin/bash
+CONFIG  := signoff/brambling.toml
+SIGNOFF := signoff run $(CONFIG)
+PYTHON  ?= python3
+
+.PHONY: all ci function mutants coverage early cases cases-check signoff docs clean
+
+all: place
+
+include flow/flow.mk
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+ci: cases-check function ci-flow early
+
+function:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/function
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) --only coverage --out build/signoff/coverage
+
+early: $(FLOW_BUILD)/global_place.odb
+	$(SIGNOFF) --early $(FLOW_BUILD)/global_place.odb --out build/signoff/early
+
+# ------------------------------------------------------------------------------
+# Test tables
+# ------------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) tools/list_layout.py --all --out tests/cases
+
+cases-check:
+	$(PYTHON) tools/list_layout.py --check-committed tests/cases
+
+# ------------------------------------------------------------------------------
+# Documents
+# ------------------------------------------------------------------------------
+
+docs:
+	mkdir -p build/doc
+	for f in doc/*.rst; do $(PYTHON) -m docutils --halt=warning $$f build/doc/$$(basename $$f .rst).html || exit 1; done
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+signoff: place
+	$(SIGNOFF)
+
+clean:
+	rm -rf build/flow build/signoff build/doc
