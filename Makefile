@@ -35,11 +35,17 @@ early: $(FLOW_BUILD)/global_place.odb
 # Test tables
 # ------------------------------------------------------------------------------
 
-cases:
-	$(PYTHON) tools/list_layout.py --all --out tests/cases
+EMITTERS := $(shell sed -n 's/.*EMITTERS *= *\([0-9]*\);.*/\1/p' rtl/brambling_pkg.sv)
 
-cases-check:
-	$(PYTHON) tools/list_layout.py --check-committed tests/cases
+cases:
+	for table in basic conflicts realistic virus; do \
+	  $(PYTHON) tools/list_layout.py $$table -o tests/cases/$$table || exit 1; \
+	done
+	$(PYTHON) tools/list_layout.py basic --active $$(( $(EMITTERS) / 2 )) -o tests/cases/basic_half
+
+# The committed tables must be what the generator writes for this EMITTERS.
+cases-check: cases
+	git diff --exit-code --stat -- tests/cases
 
 # ------------------------------------------------------------------------------
 # Documents

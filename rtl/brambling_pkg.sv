@@ -5,7 +5,7 @@
 package brambling_pkg;
 
   // emitters per die: 1,536 to 2,048 in steps of 32
-  localparam int EMITTERS   = 2048;
+  localparam int EMITTERS   = 1536;
 
   localparam int SLOT_WORDS = EMITTERS / 32;
   localparam int GROUPS     = EMITTERS / 4;

@@ -33,6 +33,7 @@ module brambling_tb;
 
   localparam int SPACE_REGS = 0;
   localparam int SPACE_LIST = 1;
+  localparam int GAIN_DEPTH = 1024;
   localparam int SPACE_GAIN = 2;
   localparam int SPACE_NONE = 3;
 
@@ -292,6 +293,9 @@ module brambling_tb;
 
   list_table_t lists_copy;
   gain_table_t gains_copy;
+
+  // gain words past the emitters' part of the memory, as written
+  bit [63:0]   gain_spare [int];
   zone_temps_t temps_copy;
   int          cap_copy;
   bit   [2:0]  ctrl_copy;
@@ -323,6 +327,8 @@ module brambling_tb;
       lists_copy[address] = value;
     end else if (space == SPACE_GAIN && address < GAIN_WORDS) begin
       gains_copy[address] = value;
+    end else if (space == SPACE_GAIN && address < GAIN_DEPTH) begin
+      gain_spare[address] = value;
     end else if (space == SPACE_REGS) begin
       if (address == REG_CTRL) begin
         ctrl_copy = value[2:0];
@@ -407,6 +413,11 @@ module brambling_tb;
 
       if (space == SPACE_LIST) begin
         expected = (address + i < LIST_WORDS) ? lists_copy[address + i] : '0;
+      end else if (space == SPACE_GAIN && address + i >= GAIN_WORDS && address + i < GAIN_DEPTH) begin
+        if (!gain_spare.exists(address + i)) begin
+          continue;
+        end
+        expected = gain_spare[address + i];
       end else if (space == SPACE_GAIN) begin
         expected = (address + i < GAIN_WORDS) ? gains_copy[address + i] : '0;
       end else if (space == SPACE_REGS) begin
