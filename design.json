@@ -79,7 +79,8 @@
       "+test=duty",
       "+test=conflicts",
       "+test=sync",
-      "+test=switch_sweep"
+      "+test=switch_sweep",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",
@@ -92,8 +93,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/brambling_func.sdc",
-      "flow/brambling_shift.sdc"
+      "flow/brambling_func.sdc"
     ]
   },
   "goal": {

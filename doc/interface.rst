@@ -389,6 +389,12 @@ Address  Name                 Type  Reset       Function
 0x2F     ``BUSY_PLAYBACK``    R     0           event memory reads by playback, 32 bits
 =======  ===================  ====  ==========  ===========================================
 
+In every slot playback reads the rise and fall lists of the window that it
+prepares, ``ceil(n/4)`` words of a list of ``n`` events, and no other event
+words. ``BUSY_PLAYBACK`` therefore grows in each slot by the sum of these two
+figures for the window of the next slot, and ``ACCESS`` of an event memory by
+the same reads plus the scheduler's writes.
+
 The memory index ``m`` of ``ACCESS`` runs over ``u_fb0`` to ``u_fb3``
 (0 to 3), ``u_lst0`` to ``u_lst2`` (4 to 6), ``u_gain`` (7), ``u_evr0``,
 ``u_evf0``, ``u_evr1`` and ``u_evf1`` (8 to 11). An access is a cycle in

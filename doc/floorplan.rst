@@ -1,0 +1,301 @@
+.. ==========================================================================
+.. floorplan.rst -- die, macro packing, regions, pads and power grid
+.. ==========================================================================
+
+==========================
+Brambling floorplan
+==========================
+
+Brambling is a flat IHP SG13G2 chip with an L-shaped core. The north-west
+quarter of the core's bounding box, the notch, holds no rows, cells, macros or
+signal wires. The twelve SRAMs stand in two columns that hug the
+notch, and the logic fills the bands between the columns and the core edges.
+A ring of 73 pads surrounds the core.
+
+1. Outline
+==========
+
+The outline is given in the table below. The core height follows from the
+macro columns (section 2) and the core width from the 52% rule (section 3).
+
+============================  ====================  ==========================
+Item                          Size                  Note
+============================  ====================  ==========================
+core bounding box             2408.64 x 3144.96 um  ``W`` x ``H``
+notch                         1204.32 x 1572.48 um  north-west quarter
+core L                        5.681 mm2             0.75 ``W`` ``H``
+margin, core to die edge      380.16 um (x),        70 bond pad, 70 seal ring
+                              381.78 um (y)         offset, 180 pad, 60 gap
+die                           3168.96 x 3908.52 um
+============================  ====================  ==========================
+
+``W`` is a multiple of 0.96 um, so that the notch edge falls on the 0.48 um
+site grid, and ``H`` is a whole number of 3.78 um rows, 832, so that the
+notch's south edge falls on a row boundary. The 60 um gap between the pad
+ring and the core holds the core ring.
+
+2. Macro packing
+================
+
+2.1 Macro sizes
+---------------
+
+Every SRAM is 784.48 um along its pin edge, which carries all of its signal
+pins. The sizes from the LEF are listed below.
+
+==================================  ======  ===================  ===========
+Macro                               Count   Size                 Area
+==================================  ======  ===================  ===========
+RM_IHPSG13_1P_512x64_c2_bm_bist     4       784.48 x 191.34 um   0.600 mm2
+RM_IHPSG13_1P_1024x64_c2_bm_bist    8       784.48 x 336.46 um   2.112 mm2
+==================================  ======  ===================  ===========
+
+2.2 Spacing rules
+-----------------
+
+All macros keep their pin edge horizontal (orientation R0 puts the pins on the
+south edge, MX on the north edge), and no macro is turned by 90 degrees. An R0
+macro above an MX macro shares one pin channel with it. The spacing rules are
+given below.
+
+=========================  ========  =============================================
+Space                      Width     Use
+=========================  ========  =============================================
+halo                       20 um     keep-out on every side of every macro
+pin channel                100 um    two halos and 60 um of rows for the wrappers
+back-to-back gap           40 um     two halos, between macro edges without pins
+spine                      60 um     rows between the two columns, south of the
+                                     notch
+south band                 150 um    rows under both columns, along the south edge
+=========================  ========  =============================================
+
+2.3 Columns
+-----------
+
+The west column hangs from the notch's south edge, with the spine between it
+and the east column. The east column stands on the south band, flush against
+the notch's east edge and its line south of the notch. The stacking order is
+given below, from the notch down for the west column and from the south band
+up for the east column.
+
+======  ========  ===========  ========  ================================
+Column  Instance  Orientation  Pins      Space to the next macro
+======  ========  ===========  ========  ================================
+west    u_fb0     R0           south     pin channel
+west    u_fb1     MX           north     back-to-back gap
+west    u_fb2     R0           south     pin channel
+west    u_fb3     MX           north     back-to-back gap
+west    u_lst0    R0           south     south band below
+east    u_lst1    MX           north     pin channel
+east    u_lst2    R0           south     pin channel, facing the gain macro
+east    u_gain    R0           south     back-to-back gap
+east    u_evr0    MX           north     pin channel
+east    u_evf0    R0           south     back-to-back gap
+east    u_evr1    MX           north     pin channel
+east    u_evf1    R0           south     SPI band above
+======  ========  ===========  ========  ================================
+
+The west column is 4 x 191.34 + 336.46 + 2 x 100 + 2 x 40 = 1381.82 um tall,
+and 1421.82 um with its top and bottom halos. With the 150 um south band below
+it, the south arm needs at least 1571.82 um, so ``H`` / 2 is 416 rows or
+1572.48 um and ``H`` is 3144.96 um.
+
+The east column is 7 x 336.46 + 4 x 100 + 2 x 40 = 2835.22 um tall. Standing on
+the south band with its halos, it ends 3025.22 um above the core's south edge,
+which leaves a band of 119.74 um along the north edge for the SPI slave and the
+registers.
+
+The macro positions are derived by the floorplan script from these rules, the
+LEF sizes and the notch corner. Each position is moved by at most 0.48 um onto
+the site and track grid, always away from the previous macro.
+
+3. Core width from the 52% rule
+===============================
+
+The core is sized so that the standard cells fill 52% of the free area, which
+is the core L less the SRAMs with their halos. The notch is not part of the L.
+The standard-cell area is the placed area with scan flip-flops and repair
+buffers, plus 10% for the clock tree and the hold buffers that come later. The
+figures are given below.
+
+=================================================  ================
+Figure                                             Value
+=================================================  ================
+SRAM area                                          2.712 mm2
+halos (20 um round each macro)                     0.534 mm2
+SRAMs with halos                                   3.246 mm2
+placed standard-cell area                          1.151 mm2
+clock tree and hold buffers, 10% of the above      0.115 mm2
+standard-cell area at sign-off                     1.266 mm2
+free area needed at 52%                            2.435 mm2
+core L                                             5.681 mm2
+=================================================  ================
+
+The L is 0.75 ``W`` ``H``, so ``W`` = (2.435 + 3.246) mm2 / (0.75 x 3144.96 um)
+= 2408.5 um, rounded up to 2408.64 um. The west band between the core edge and
+the west column is then 319.84 um wide and the east band 379.84 um.
+
+The floorplan check accepts 40% to 52% of the free area after placement. Above
+52% the outline has to be derived again, because the clock tree and the hold
+buffers would push the cells past the rule, and below 40% it wastes area.
+
+4. Regions
+==========
+
+The logic regions follow the data flow from the beam link on the west side to
+the driver link on the east side. They are listed below.
+
+========================  ============================================  ======================================
+Region                    Extent                                        Contents
+========================  ============================================  ======================================
+west band                 between the west core edge and the west       ``beam_rx`` at the beam pads,
+                          column, south of the notch                    ``fb_ctrl``, ``lanes``
+frame buffer channels     pin channels of u_fb0 and u_fb1, u_fb2 and    frame buffer wrappers, lane reads
+                          u_fb3
+spine                     between the columns, south of the notch       lanes to list memories, clock trunk
+south band                along the south edge                          ``lanes`` and ``gain`` in the west,
+                                                                        ``playback`` in the east half
+list and gain channels    pin channels of the east column's lower       list and gain wrappers, ``gain``
+                          three macros
+event channels            pin channels of u_evr0 and u_evf0, u_evr1     event wrappers, ``scheduler``
+                          and u_evf1
+east band                 between the east column and the east core     ``playback`` along the driver pads,
+                          edge                                          ``scheduler`` in the north
+SPI band                  along the north edge, above the east          ``spi_slave``, ``regs``
+                          column
+========================  ============================================  ======================================
+
+No macro stands between ``playback`` and the driver pads, because none comes
+within 150 um of the east core edge, or of the south core edge east of the
+notch corner.
+
+A soft placement blockage covers the last 50 um at each open end of every pin
+channel, so that the placer leaves room where the channel's wires come out.
+The west ends of the event channels are closed by the notch and carry none.
+
+5. Pad ring
+===========
+
+The pads stand on I/O rows 140 um inside the die edge, which leaves room for
+the 70 um bond pads and the seal ring offset. Each pad is 80 um wide and 180 um
+deep. Pads are spread evenly over their stretch of a side, and the gaps between
+neighbours take I/O fillers, so that no supply pad abuts another pad. Corners
+are ``sg13g2_Corner`` cells. The sides are given below.
+
+=======  ==============================  ==============================================
+Side     Stretch                         Pads, in order
+=======  ==============================  ==============================================
+west     south end to the notch level    ``vss_0``, ``beam_data_0`` to ``_2``,
+                                         ``vdd_0``, ``beam_data_3``, ``beam_clk``,
+                                         ``beam_sync``, ``beam_data_4``, ``vss_1``,
+                                         ``beam_data_5`` to ``_7``, ``vdd_1``
+north    east of the notch, 110 um a     ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``,
+         pad                             ``spi_miso``, ``rst_n``, ``test_mode``,
+                                         ``scan_en``
+north    rest of the north side          ``vdd_2``, ``vss_2``
+south    west end to 300 um short of     ``vdd_3``, ``vss_3``
+         the notch corner
+south    centred on the notch corner     ``clk``
+south    east of the notch corner        driver link, first part
+east     whole side                      driver link, second part
+=======  ==============================  ==============================================
+
+The driver link runs ``drv_data_0`` to ``_15``, ``drv_sync``, ``drv_clk``,
+``drv_latch`` and ``drv_data_16`` to ``_31`` from the notch corner along the
+south side and up the east side. The ten I/O supply pads are spread evenly
+among these 35 signals, and ``vdd_4`` and ``vss_4`` stand half way. The split
+between the two sides follows their lengths. No core supply pad faces the
+notch.
+
+6. Power grid
+=============
+
+6.1 Core grid
+-------------
+
+The core grid is listed below. Straps run as power and ground pairs at a
+75.6 um pitch.
+
+===========  ==========  ========  ============================================
+Layer        Direction   Width     Use
+===========  ==========  ========  ============================================
+TopMetal1    vertical    10 um     core ring, 5 um spacing, 5 um off the core
+TopMetal2    horizontal  10 um     core ring, 5 um spacing, 5 um off the core
+TopMetal1    vertical    2.2 um    straps, pairs 12.2 um apart
+TopMetal2    horizontal  2.2 um    straps, pairs 12.2 um apart
+Metal5       horizontal  2.0 um    straps inside rows, pairs 11.34 um apart
+Metal1       horizontal  0.44 um   follow-pins on every row
+===========  ==========  ========  ============================================
+
+The ring follows the L. Along the notch's south and east edges it runs as two
+10 um straps of each layer, 5 um to 30 um inside the notch. The TopMetal1 pair
+continues down the spine and feeds its rows. The other straps stay at least
+18 um away from these legs. The ring takes the core supply pads' ``vdd`` and
+``vss`` pins.
+
+The 10 um ring lines keep 5 um apart, as TopMetal2 requires for lines wider
+than 5 um that run side by side over more than 50 um. Metal5 pairs lie inside
+rows, clear of the Metal1 rails, so that the rails' via stacks to TopMetal1
+pass beside them.
+
+``playback`` gets a second set of TopMetal1 pairs over the last 300 um of the
+core's width and a second set of TopMetal2 pairs over the first 300 um of its
+height, which halves the strap pitch there.
+
+6.2 SRAM grid
+-------------
+
+Each SRAM brings ``VDD!``, ``VDDARRAY!`` and ``VSS!`` up as vertical Metal4
+lines. Metal5 straps of 3 um every 30 um cross each macro, join these lines and
+reach the TopMetal1 straps above. ``VDD!`` and ``VDDARRAY!`` both connect to
+``VDD``.
+
+6.3 Signal layers
+-----------------
+
+Signals and clocks are routed on Metal2 to Metal5. Metal1 carries cell pins and
+rails only, and TopMetal1 and TopMetal2 carry the grid only.
+
+7. Blockages
+============
+
+The blockages are listed below.
+
+=========================  ===================================================
+Blockage                   Extent
+=========================  ===================================================
+notch, placement           the whole notch, hard
+notch, routing             Metal1 to Metal5 over the notch from 1 um above its
+                           south edge, which carries the top rail of the rows
+                           below
+macro keep-out             20 um round each macro, hard, with the rows cut
+channel mouths             last 50 um of each open pin channel end, soft
+=========================  ===================================================
+
+8. Floorplan check
+==================
+
+The placed design is held to this floorplan by ``scripts/check_floorplan.tcl``
+in CI. Its items are listed below.
+
+==============  ==============================================================
+Item            Rule
+==============  ==============================================================
+outline         the core is the bounding box less exactly its north-west
+                quarter
+notch           no rows, cells or signal wires in it, a hard placement
+                blockage and Metal1 to Metal5 obstructions over it
+macro_count     12 SRAMs
+orientation     each SRAM in the orientation of section 2.3
+macro_place     no SRAM in the notch, none within 150 um of the driver pad
+                sides, halos inside the core and apart, all fixed
+keep_out        no standard cell within 20 um of an SRAM, and a hard
+                blockage over each keep-out
+utilization     placed standard cells fill 40% to 52% of the free area
+pad_sides       all 73 pads on the sides of section 5, the clock pad within
+                100 um of the notch corner's x
+layers          signal and clock routing ends at Metal5
+scan_flops      every flip-flop is a scan flip-flop, every clock gate has its
+                test enable connected
+scan_chains     eight chains from ``beam_data[7:0]`` to ``drv_data[7:0]``
+==============  ==============================================================

@@ -1,0 +1,70 @@
+# ==============================================================================
+# flow.mk -- synthesis and placement targets for brambling
+# ==============================================================================
+
+FLOW_SOURCE  := flow
+FLOW_BUILD   := build/flow
+FLOW_RTL     ?= $(sort $(wildcard rtl/*.sv))
+FLOW_ORFS    := $(FLOW_BUILD)/orfs
+FLOW_RESULTS := $(FLOW_ORFS)/results/ihp-sg13g2/brambling/base
+
+FLOW_ENV      = FLOW_DIR=$(abspath $(FLOW_SOURCE)) BUILD_DIR=$(abspath $(FLOW_BUILD)) QT_QPA_PLATFORM=offscreen \
+                PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_OPENROAD = $(FLOW_ENV) openroad -no_init -no_splash -exit -threads 4
+
+# Run one OpenROAD stage into its own log. On failure show the log's end and
+# drop the target, so that make starts from this stage next time.
+flow_stage = mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports && \
+             $(FLOW_OPENROAD) $(FLOW_SOURCE)/scripts/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || \
+             { tail -n 40 $(FLOW_BUILD)/logs/$(1).log; rm -f $@; exit 1; }
+
+FLOW_COMMON = $(FLOW_SOURCE)/scripts/setup.tcl $(FLOW_SOURCE)/brambling_func.sdc
+
+.PHONY: synth floorplan place ci-flow
+
+synth:     $(FLOW_BUILD)/synth.odb
+floorplan: $(FLOW_BUILD)/floorplan.odb
+place:     $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/reports/shift_timing.rpt
+
+ci-flow: $(FLOW_BUILD)/global_place.odb
+	openroad -no_init -no_splash -exit -db $(FLOW_BUILD)/global_place.odb scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1 || { cat $(FLOW_BUILD)/logs/check_floorplan.log; exit 1; }
+	grep -E '^(PASS|FAIL)' $(FLOW_BUILD)/logs/check_floorplan.log
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+$(FLOW_BUILD)/synth.odb: $(FLOW_RTL) $(FLOW_SOURCE)/config.mk $(FLOW_SOURCE)/clock_gate_map.v \
+                         $(FLOW_SOURCE)/scripts/synth_hooks.tcl $(FLOW_SOURCE)/brambling_func.sdc \
+                         $(FLOW_SOURCE)/scripts/synth_report.tcl
+	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_SOURCE)/config.mk) \
+	  WORK_HOME=$(abspath $(FLOW_ORFS)) BRAMBLING_RTL="$(abspath $(FLOW_RTL))" clean_synth synth \
+	  > $(FLOW_BUILD)/logs/synth.log 2>&1 || { tail -n 40 $(FLOW_BUILD)/logs/synth.log; exit 1; }
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth.v
+	cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/synth.odb
+	$(call flow_stage,synth_report)
+
+# ------------------------------------------------------------------------------
+# Floorplan to placement
+# ------------------------------------------------------------------------------
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.odb $(FLOW_SOURCE)/scripts/floorplan.tcl $(FLOW_COMMON)
+	$(call flow_stage,floorplan)
+
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_SOURCE)/scripts/scan.tcl $(FLOW_COMMON)
+	$(call flow_stage,scan)
+
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/scan.odb $(FLOW_SOURCE)/scripts/pdn.tcl $(FLOW_COMMON)
+	$(call flow_stage,pdn)
+
+$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_SOURCE)/scripts/global_place.tcl $(FLOW_COMMON)
+	$(call flow_stage,global_place)
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/global_place.odb $(FLOW_SOURCE)/scripts/detail_place.tcl $(FLOW_COMMON)
+	$(call flow_stage,detail_place)
+
+$(FLOW_BUILD)/reports/shift_timing.rpt: $(FLOW_BUILD)/place.odb $(FLOW_SOURCE)/scripts/shift_report.tcl \
+                                        $(FLOW_SOURCE)/brambling_shift.sdc $(FLOW_SOURCE)/scripts/setup.tcl
+	$(call flow_stage,shift_report)

@@ -1,0 +1,151 @@
+# ==============================================================================
+# setup.tcl -- libraries, corners and checks shared by every stage
+# ==============================================================================
+
+set_thread_count 4
+
+set flow_dir     $::env(FLOW_DIR)
+set build_dir    $::env(BUILD_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+
+define_corners slow fast
+
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+
+# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a library whose
+# unit is the picofarad, which stops repair_design (RSZ-0169). A run-time
+# copy takes the intended 0.064 pF, the largest load of its own tables.
+file mkdir $build_dir/lib
+foreach master $sram_masters {
+  foreach {corner view} {slow slow_1p08V_125C fast fast_1p32V_m55C} {
+    set source $platform_dir/lib/${master}_${view}.lib
+    set copy   $build_dir/lib/${master}_${view}.lib
+    if {![file exists $copy] || [file mtime $copy] < [file mtime $source]} {
+      set channel [open $source]
+      set text    [read $channel]
+      close $channel
+      if {![regsub -all {max_capacitance\s*:\s*"6\.4e-14"} $text {max_capacitance : "0.064"} text]} {
+        utl::error FLW 3 "$source: the A_DOUT max_capacitance to correct was not found"
+      }
+      set channel [open $copy w]
+      puts -nonewline $channel $text
+      close $channel
+    }
+    read_liberty -corner $corner $copy
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# Read an SDC with every unmatched name made fatal, and note the ports that a
+# set_max_delay bounds, since those carry no port delay on purpose.
+proc read_constraints {sdc} {
+  global bounded_ports
+  set bounded_ports {}
+
+  rename ::sta::sta_warn ::sta::sta_warn_plain
+  proc ::sta::sta_warn {id message} {
+    if {$id in {349 351 353 354 361 363 366}} {
+      utl::error FLW 1 "SDC matches nothing: $message"
+    }
+    ::sta::sta_warn_plain $id $message
+  }
+  rename ::set_max_delay ::set_max_delay_plain
+  proc ::set_max_delay {args} {
+    set from [lsearch -exact $args -from]
+    if {$from >= 0} {
+      foreach object [lindex $args [expr {$from + 1}]] {
+        if {[sta::is_object $object] && [sta::object_type $object] eq "Port"} {
+          lappend ::bounded_ports [get_full_name $object]
+        }
+      }
+    }
+    ::set_max_delay_plain {*}$args
+  }
+
+  set failed [catch {read_sdc $sdc} message]
+
+  rename ::set_max_delay {}
+  rename ::set_max_delay_plain ::set_max_delay
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_plain ::sta::sta_warn
+  if {$failed} {
+    error $message
+  }
+}
+
+# Fail on anything that check_setup leaves unconstrained. Exempt are clock
+# source ports, the ports that a set_max_delay bounds, and pins that nothing
+# drives yet, which are the scan inputs until the chains are stitched.
+proc check_constraints {report} {
+  global bounded_ports
+  check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
+    -no_clock -loops -generated_clocks > $report
+
+  set exempt $bounded_ports
+  foreach clock [all_clocks] {
+    foreach source [$clock sources] {
+      lappend exempt [get_full_name $source]
+    }
+  }
+
+  set offenders {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name]} {
+      continue
+    }
+    if {$name in $exempt} {
+      continue
+    }
+    if {[string first / $name] > 0 && [get_nets -quiet -of_objects [get_pins $name]] in {"" NULL}} {
+      continue
+    }
+    lappend offenders $name
+  }
+  close $channel
+  if {[llength $offenders]} {
+    utl::error FLW 2 "check_setup: [llength $offenders] unconstrained items, first [lindex $offenders 0] (see $report)"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Stage input and output
+# ------------------------------------------------------------------------------
+
+# Repair keeps away from pads, clock gates and the platform's exclusions.
+proc read_stage {stage} {
+  global build_dir platform_dir
+  read_db $build_dir/$stage.odb
+  source $platform_dir/setRC.tcl
+  set_dont_use [get_lib_cells {*/sg13g2_IOPad* */sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
+}
+
+# Every supply pin of every instance must sit on a supply net.
+proc check_supplies {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        utl::error FLW 4 "[$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+      }
+    }
+  }
+}
+
+proc write_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+  puts "wrote $build_dir/$stage.odb"
+}
