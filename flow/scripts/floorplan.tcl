@@ -39,7 +39,7 @@ unset_dont_touch $macros
 
 # Core bounding box from the 52% rule. The die adds the pad ring, the bond
 # pads, the seal ring offset and a 60 um gap for the core ring on each side.
-set core_width  2408.64
+set core_width  2296.32
 set core_height 3144.96
 set margin_x    380.16
 set margin_y    381.78

@@ -1,0 +1,4 @@
+run,emitters,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,core_box_um,cell_area_mm2,utilization_pct,record
+m1-01,2048,detailed placement,-0.240,-0.240,-0.218,not run,not run,2408.64 x 3144.96,not recorded,not recorded,runs/m1/m1-01.rst
+m1-02,1536,detailed placement,0.070,0.000,-0.264,not run,not run,2408.64 x 3144.96,1.026,42.1,runs/m1/m1-02.rst
+m1-03,1536,detailed placement,0.119,0.000,-0.236,not run,not run,2296.32 x 3144.96,1.026,47.3,runs/m1/m1-03.rst
