@@ -17,13 +17,13 @@ include flow/flow.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: cases-check function ci-flow early
+ci: cases-check docs function mutants ci-flow early
 
 function:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/function -j 8
 
 mutants:
-	$(SIGNOFF) --only mutants --out build/signoff/mutants
+	$(SIGNOFF) --only mutants --out build/signoff/mutants -j 8
 
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff/coverage
