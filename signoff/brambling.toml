@@ -7,7 +7,7 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
+synth = "build/flow/synth.v"
 odb   = "build/flow/final.odb"
 gds   = "build/flow/final.gds"
 
