@@ -21,12 +21,12 @@ macro columns (section 2) and the core width from the 52% rule (section 3).
 ============================  ====================  ==========================
 Item                          Size                  Note
 ============================  ====================  ==========================
-core bounding box             2408.64 x 3144.96 um  ``W`` x ``H``
-notch                         1204.32 x 1572.48 um  north-west quarter
-core L                        5.681 mm2             0.75 ``W`` ``H``
+core bounding box             2296.32 x 3144.96 um  ``W`` x ``H``
+notch                         1148.16 x 1572.48 um  north-west quarter
+core L                        5.416 mm2             0.75 ``W`` ``H``
 margin, core to die edge      380.16 um (x),        70 bond pad, 70 seal ring
                               381.78 um (y)         offset, 180 pad, 60 gap
-die                           3168.96 x 3908.52 um
+die                           3056.64 x 3908.52 um
 ============================  ====================  ==========================
 
 ``W`` is a multiple of 0.96 um, so that the notch edge falls on the 0.48 um
@@ -124,16 +124,17 @@ Figure                                             Value
 SRAM area                                          2.712 mm2
 halos (20 um round each macro)                     0.534 mm2
 SRAMs with halos                                   3.246 mm2
-placed standard-cell area                          1.151 mm2
-clock tree and hold buffers, 10% of the above      0.115 mm2
-standard-cell area at sign-off                     1.266 mm2
-free area needed at 52%                            2.435 mm2
-core L                                             5.681 mm2
+placed standard-cell area                          1.026 mm2
+clock tree and hold buffers, 10% of the above      0.103 mm2
+standard-cell area at sign-off                     1.129 mm2
+free area needed at 52%                            2.170 mm2
+core L                                             5.416 mm2
 =================================================  ================
 
-The L is 0.75 ``W`` ``H``, so ``W`` = (2.435 + 3.246) mm2 / (0.75 x 3144.96 um)
-= 2408.5 um, rounded up to 2408.64 um. The west band between the core edge and
-the west column is then 319.84 um wide and the east band 379.84 um.
+The L is 0.75 ``W`` ``H``, so ``W`` = (2.170 + 3.246) mm2 / (0.75 x 3144.96 um)
+= 2296.2 um, rounded up to 2296.32 um. The west band between the core edge and
+the west column is then 263.68 um wide and the east band 323.68 um. The area
+figures are those of the design with 1,536 emitters.
 
 The floorplan check accepts 40% to 52% of the free area after placement. Above
 52% the outline has to be derived again, because the clock tree and the hold

@@ -7,24 +7,25 @@ Brambling documentation
 =======================
 
 Brambling is the pixel controller of a matrix LED headlamp on IHP SG13G2. It
-turns beam images from the lamp ECU into PWM schedules for its emitters, caps
-the edges in each phase window and streams the emitter states to the LED
-driver ICs.
+turns beam images from the lamp ECU into PWM schedules for its 1,536
+emitters, caps the edges in each phase window and streams the emitter states
+to the LED driver ICs.
 
 1. Documents
 ============
 
-The design is described in the documents listed below.
+The design is described in the documents listed below. The runs that they
+cite are recorded in ``runs/`` of the repository.
 
-======================================  ===================================================================
+======================================  ==========================================================================
 Document                                Content
-======================================  ===================================================================
-`Brambling specification`_              units, pipeline, memories, clocks, resets, modes and budgets
+======================================  ==========================================================================
+`Brambling specification`_              units, pipeline, memories, clocks, resets, modes, budgets and results
 `Brambling floorplan`_                  outline, pad ring, macro packing, regions and power grid
 `Brambling interface`_                  ports, link protocols, tables, registers, resets and test modes
-`Brambling design review`_              failing cases of the architecture, their fixes and covering runs
-`Brambling integration notes`_          pinout, supplies, start-up, host programming, test and hand-off
-======================================  ===================================================================
+`Brambling design review`_              failing cases of the architecture, their fixes, runs and status
+`Brambling integration notes`_          pinout, supplies, start-up, host programming, counters, test and hand-off
+======================================  ==========================================================================
 
 .. _Brambling specification: specification.html
 .. _Brambling floorplan: floorplan.html

@@ -8,10 +8,11 @@ Brambling integration notes
 
 Brambling sits between the lamp ECU and the LED driver ICs of a matrix
 headlamp. The ECU sends beam images on the beam link, a host loads the tables
-and registers over SPI, and the chip drives the emitter states to the driver
-ICs on a 32-bit link with a forwarded clock. Port functions, link protocols
-and registers are defined in Brambling interface. Pad positions are given in
-Brambling floorplan.
+and registers over SPI, and the chip drives the states of its 1,536 emitters
+to the driver ICs on a 32-bit link with a forwarded clock. A slot of the link
+is 48 words, and a PWM period of 1,024 slots is 49,152 cycles (2.03 kHz).
+Port functions, link protocols and registers are defined in Brambling
+interface. Pad positions are given in Brambling floorplan.
 
 1. Pinout
 =========
@@ -75,8 +76,9 @@ mean IOVDD current                              about 60 mA
 charge of 34 outputs rising on one edge         1.1 nC
 ==============================================  ================
 
-The IO supply pads sit among the driver-link pads for this reason, and the
-board should decouple IOVDD close to them.
+The bench run ``workload`` toggles 30.9 of the 32 data bits a cycle, close
+to this case. The IO supply pads sit among the driver-link pads for this
+reason, and the board should decouple IOVDD close to them.
 
 3. Reset and power-up
 =====================
@@ -100,8 +102,16 @@ The chip is started in the steps below.
 6. Set ``CTRL.RX_EN``. The receiver then takes the next frame that starts
    with ``beam_sync``.
 
-The first complete frame is ready within 4,096 cycles of its last pixel and is
-taken by playback at the next window boundary.
+The first complete frame is ready within 4,096 cycles of its last pixel.
+Playback takes it at the next switch decision, which comes once a window of
+1,536 cycles, and its first window reaches ``drv_data`` 56 cycles after that
+decision. ``SWITCHES`` then reads 1, because it counts the first frame taken
+after reset.
+
+A reset during an SPI transfer cuts the transfer. After ``rst_n`` the slave
+ignores ``spi_sclk`` until a transfer starts with ``spi_cs_n`` high first, so
+the host raises ``spi_cs_n`` for at least 100 ns and repeats the transfer
+(Brambling interface, section 10.3).
 
 4. Host programming
 ===================
@@ -118,7 +128,7 @@ Command        Byte        Space
 =============  ==========  ============================================
 write          0x00        registers
 write          0x01        list table, words 0 to 3,071
-write          0x02        gain table, words 0 to 1,023
+write          0x02        gain table, words 0 to 767 in use
 read           0x80        registers
 read           0x81        list table
 read           0x82        gain table
@@ -134,8 +144,12 @@ Transfer                                 Bits            At 10 MHz
 register write                           88              8.8 us
 register read                            96              9.6 us
 list table, 3,072 words                  196,632         19.7 ms
-gain table, 1,024 words                  65,560          6.6 ms
+gain table, 768 words                    49,176          4.9 ms
 =======================================  ==============  ==============
+
+The gain table holds two emitters a word, so 768 of its 1,024 words are used.
+The remaining words can be written and read back, and the chip does not use
+them.
 
 4.2 Start-up sequence
 ---------------------
@@ -146,12 +160,12 @@ order.
 ====  ==================================  ==========================================================
 Step  Transfer                            Content
 ====  ==================================  ==========================================================
-1     read ``ID`` (0x00)                  check 0x4252 in bits 31:16 and the emitter count in 15:0
+1     read ``ID`` (0x00)                  check 0x42520600, the emitter count 1,536 in bits 15:0
 2     write ``CTRL`` (0x01) = 0           receiver off
 3     write list table from word 0        footprint lists that meet the layout rule
 4     write gain table from word 0        gain, thermal coefficient and zone of each emitter
 5     write ``ZONE_TEMP`` (0x10 to 0x1F)  present zone temperatures
-6     write ``CAP`` (0x02)                edge cap per window, ``W`` to ``2W``
+6     write ``CAP`` (0x02)                edge cap per window, 48 to 96
 7     read back tables and registers      optional check
 8     write ``CTRL`` (0x01) = 1           receiver on
 ====  ==================================  ==========================================================
@@ -172,23 +186,55 @@ changed with the receiver off, in the steps below.
 2. Write the changed words of the list or gain table.
 3. Write ``CTRL`` = 1.
 
-No new frame is walked while ``RX_EN`` is clear, and playback keeps to the
-event frames already written. ``CTRL.RX_RESET`` restarts the receiver after a
-fault on the beam link. ``CTRL.CORE_RESET`` restarts the pipeline from the
-frame buffer to the scheduler while the current frame keeps playing. Each bit
-is set by one write and cleared by a second one.
+No new frame is walked while ``RX_EN`` is clear. Playback takes a frame only
+if it has become ready since the playing frame was taken, so the last frame
+taken keeps playing until new beam frames arrive.
+
+``CTRL.RX_RESET`` restarts the receiver after a fault on the beam link.
+``CTRL.CORE_RESET`` restarts the pipeline from the receiver to the scheduler
+while the current frame keeps playing, and the next frame is written into
+half 0 of the frame buffer. While ``CORE_RESET`` is set, SPI accesses to the
+list and gain tables are dropped and table reads return 0, so the tables are
+written only with the bit clear. Register accesses are served as usual. Each
+bit is set by one write and cleared by a second one.
 
 The host watches ``STATUS`` and the event counters ``FRAMES``,
 ``SYNC_RESTARTS``, ``CONFLICT_STALLS``, ``DARK``, ``LIST_ERRORS`` and
 ``SWITCHES``. A count that rises in ``LIST_ERRORS`` or ``DARK`` points to a
-table or a cap that does not suit the footprints.
+table or a cap that does not suit the footprints. ``SWITCHES`` stops rising
+when the beam link stops.
+
+4.4 Activity counters
+---------------------
+
+The 32-bit activity counters at 0x20 to 0x2F measure throughput and memory
+activity (Brambling interface, section 9). They wrap and trail their events
+by one cycle, so the host takes the difference of two readings over a known
+number of cycles of ``TIME``. Their growth in normal operation is given in
+the table below.
+
+=====================  ==================================================================
+Counter                Growth
+=====================  ==================================================================
+``ACCESS[m]``          one for each cycle in which memory ``m`` is read or written
+``BUSY_LANES``         one for each cycle with a walk in progress
+``BUSY_GAIN``          1,536 for each walk, one a duty
+``BUSY_SCHEDULER``     1,536 for each walk, one a fall event
+``BUSY_PLAYBACK``      in each slot, ``ceil(n/4)`` for each of the rise and fall lists of
+                       the window that playback prepares, with ``n`` events in the list
+=====================  ==================================================================
+
+``ACCESS`` of an event memory grows by the playback reads of that memory and
+by the writes of the scheduler.
 
 5. Test mode
 ============
 
-With ``test_mode`` high, ``clk`` clocks all domains, the unit resets follow
-``rst_n`` directly, clock gates are open and the SRAMs are disabled. The pin
-roles are given in the table below.
+With ``test_mode`` high, ``clk`` clocks all flip-flops, the unit resets follow
+``rst_n`` directly, and ``CTRL.RX_RESET`` and ``CTRL.CORE_RESET`` have no
+effect. With ``scan_en`` high as well, all clock gates are open, the SRAMs are
+disabled and the eight scan chains shift. With ``scan_en`` low the flip-flops
+capture their functional inputs. The pin roles are given in the table below.
 
 =======================  ===========================================================
 Pin                      Role in test mode
@@ -204,9 +250,9 @@ other inputs             held at a known level by the tester
 =======================  ===========================================================
 
 The tester drives the scan inputs 5 ns to 20 ns after the rising ``clk`` edge
-at the pin and samples the scan outputs 10 ns before the next rising edge. A
-chain holds about 760 flops by the present estimate, so a load takes about
-30 us at 25 MHz. The exact lengths follow from chain stitching.
+at the pin and samples the scan outputs 10 ns before the next rising edge. The
+chains of the placed design hold 1,146 or 1,147 flip-flops (run m1-03), so a
+load takes about 46 us at 25 MHz.
 
 The SRAMs are outside the scan chains, and their BIST ports are tied off. The
 list and gain memories can be tested over SPI by writing and reading back

@@ -6,24 +6,26 @@
 Brambling specification
 =======================
 
-.. |E| replace:: 2,048
-.. |W| replace:: 64
-.. |2W| replace:: 128
-.. |G| replace:: 512
-.. |2E| replace:: 4,096
-.. |PERIOD| replace:: 65,536
+.. |E| replace:: 1,536
+.. |W| replace:: 48
+.. |2W| replace:: 96
+.. |G| replace:: 384
+.. |2E| replace:: 3,072
+.. |PERIOD| replace:: 49,152
 
 Brambling is the pixel controller of a matrix LED headlamp, built as one flat
 IHP SG13G2 chip. A ring of 73 pads surrounds an L-shaped core with twelve
-single-port SRAMs and about 32,000 standard cells, clocked at 100 MHz. Beam
-images from the lamp ECU are turned into a 10-bit duty for each emitter
-through per-emitter footprint lists and gains. A scheduler then places the PWM
-edges of all emitters under a cap on the edges in each phase window, and
-playback streams the emitter states to the LED driver ICs at 32 bits a cycle.
+single-port SRAMs and about 53,000 placed standard cells, clocked at 100 MHz.
+Beam images from the lamp ECU are turned into a 10-bit duty for each of |E|
+emitters through per-emitter footprint lists and gains. A scheduler then
+places the PWM edges of all emitters under a cap on the edges in each phase
+window, and playback streams the emitter states to the LED driver ICs at 32
+bits a cycle.
 
 What is seen at the ports and registers is defined in Brambling interface.
-The outline, pad ring, macro placement and power grid are given in Brambling
-floorplan.
+The outline rules, pad ring, macro placement and power grid are given in
+Brambling floorplan. The runs named in this document are recorded in
+``runs/``, and the bench runs are those of the sign-off bench.
 
 1. Design
 =========
@@ -32,24 +34,34 @@ floorplan.
 ----------
 
 The number of emitters ``E`` is the parameter ``EMITTERS`` in
-``rtl/brambling_pkg.sv``. It is planned at |E| and is fixed after the first
-synthesis, within the accepted range of 1,536 to 2,048 in steps of 32.
-Playback holds most of the cells and scales with ``E``, so ``E`` is the means
-of meeting the area target. The quantities that follow from ``E`` are listed
-below, and the rest of this document gives figures for ``E`` = |E|.
+``rtl/brambling_pkg.sv``, which accepts 1,536 to 2,048 in steps of 32. It was
+set to |E| after the first synthesis. At 2,048 emitters the logic alone came to
+45,579 cells (run m1-01), well above the estimate of about 32,000 instances.
+Every accepted value lies above that estimate, and the lowest comes nearest to
+it. The playback registers scale with ``E``, at ``2E`` flip-flops. From 2,048
+to 1,536 emitters the logic cells fell by 2,610 and the flip-flops by 1,016,
+nearly all of them the 1,024 flip-flops of playback (runs m1-01 and m1-02).
 
-=============================  =================  ===========================
-Quantity                       Formula            Value
-=============================  =================  ===========================
-Emitters                       ``E``              |E|
-Driver-link words in a slot    ``W = E/32``       |W|
-Emitter groups                 ``G = E/4``        |G|
-Cap range                      ``W`` to ``2W``    |W| to |2W|
-PWM period                     ``1,024 W``        |PERIOD| cycles (1.53 kHz)
-Playback state flops           ``2E``             |2E|
-Gain table words               ``E/2``            1,024
-Mean list length per emitter   ``12,288/E``       6 entries
-=============================  =================  ===========================
+The quantities that follow from ``E`` are listed below. The rest of this
+document gives figures for ``E`` = |E|.
+
+=============================  =====================  ==============================
+Quantity                       Formula                Value
+=============================  =====================  ==============================
+Emitters                       ``E``                  |E|
+Driver-link words in a slot    ``W = E/32``           |W|
+Emitter groups                 ``G = E/4``            |G|
+Cap range                      ``W`` to ``2W``        |W| to |2W|
+Slot                           ``W`` cycles           |W| cycles (480 ns)
+Phase window                   ``32 W`` cycles        1,536 cycles (15.36 us)
+PWM period                     ``1,024 W`` cycles     |PERIOD| cycles (2.03 kHz)
+Beam frames in a period        ``1,024 W / 16,384``   3 at full link rate
+Playback state flops           ``2E``                 |2E|
+Gain table words               ``E/2``                768 of 1,024
+Events of each kind a window   at most ``2W``         |2W|
+Words of an event list         ``32 x 2W / 4``        768 of 1,024
+Mean list length per emitter   ``12,288/E``           8 entries
+=============================  =====================  ==============================
 
 1.2 Units
 ---------
@@ -58,33 +70,34 @@ The top module ``brambling`` holds the pad cells, the clock multiplexers for
 test and the forwarding of ``clk`` to ``drv_clk``. Its core ``u_core``
 (``brambling_core``) holds the pixel path ``u_pixel``, the edge path
 ``u_edge``, the SPI slave ``u_spi``, the register file ``u_regs``, the reset
-controller ``u_resets`` and the twelve SRAM wrappers. The units and their
-estimated sizes are listed in the table below.
+controller ``u_resets`` and the twelve SRAM wrappers. The units are listed in
+the table below.
 
-=============  ===========  ==========  ==================================================  ======
-Unit           Parent       Clock       Function                                             Cells
-=============  ===========  ==========  ==================================================  ======
-``beam_rx``    ``u_pixel``  beam_clk    pad capture, frame sync, pixel count, word             900
+=============  ===========  ==========  ==================================================
+Unit           Parent       Clock       Function
+=============  ===========  ==========  ==================================================
+``beam_rx``    ``u_pixel``  beam_clk    pad capture, frame sync, pixel count, word
                                         packing, write side of ``beam_fifo``
-``fb_ctrl``    ``u_pixel``  clk         read side of ``beam_fifo``, frame-buffer writes,       500
+``fb_ctrl``    ``u_pixel``  clk         read side of ``beam_fifo``, frame-buffer writes,
                                         half select, frame-complete pulse
-``lanes``      ``u_pixel``  clk         list reader, four lanes, bank crossbar with          3,000
+``lanes``      ``u_pixel``  clk         list reader, four lanes, bank crossbar with
                                         conflict stalls, result queue
-``gain``       ``u_pixel``  clk         gain-table reads, zone snapshot, pipelined           2,500
+``gain``       ``u_pixel``  clk         gain-table reads, zone snapshot, pipelined
                                         multiply, saturation to a 10-bit duty
-``scheduler``  ``u_edge``   clk         placement loop, event writes, per-window counts,     3,000
+``scheduler``  ``u_edge``   clk         placement loop, event writes, per-window counts,
                                         ready flags
-``playback``   ``u_edge``   clk         event scan, next-state and output registers,        20,000
+``playback``   ``u_edge``   clk         event scan, next-state and output registers,
                                         driver-link stream, frame switch
-``spi_slave``  ``u_core``   spi_sclk    mode-0 shift register, command decode,                 500
+``spi_slave``  ``u_core``   spi_sclk    mode-0 shift register, command decode,
                                         request and read-data handshake
-``regs``       ``u_core``   clk         register map, table port, counters, ``TIME``         1,000
-wrappers       ``u_core``   all         SRAM wrappers, ``reset_ctrl``, clock gates,            600
+``regs``       ``u_core``   clk         register map, table port, event and activity
+                                        counters, ``TIME``
+wrappers       ``u_core``   all         SRAM wrappers, ``reset_ctrl``, clock gates,
                                         clock multiplexers, synchronizers
-=============  ===========  ==========  ==================================================  ======
+=============  ===========  ==========  ==================================================
 
-The cell counts are estimates made before synthesis and add up to 32,000.
-They are replaced by the synthesized figures once the RTL is complete.
+The synthesized netlist is flat, so its cells are counted for the chip as a
+whole (section 3.3).
 
 1.3 Pipeline
 ------------
@@ -105,14 +118,15 @@ the east edge. Its stages are the following.
    the four lists of a group equal in length, so the lanes stay in lock step
    and the four sums of a group close in the same cycle. They enter a queue of
    eight results that releases one emitter a cycle in order.
-4. ``gain`` reads one gain word for each pair of emitters, applies the aging gain
-   and the thermal factor of the zone temperatures sampled at the start of the
-   walk, and saturates the result to the 10-bit duty ``D``.
+4. ``gain`` reads one gain word for each pair of emitters, applies the aging
+   gain and the thermal factor of the zone temperatures sampled at the start
+   of the walk, and saturates the result to the 10-bit duty ``D``.
 5. ``scheduler`` places one emitter a cycle. A stage ahead of the loop
    computes the rise slot, the preferred window, the window offset of the fall
    and the fall slot. The loop picks the first free window, updates the rise
    and fall counts in the same cycle and writes one rise and one fall event
-   into the event frame that is not playing.
+   into the event frame that is not playing. While no frame is playing, a walk
+   writes frame B if frame A is ready and frame A otherwise.
 6. ``playback`` works one slot ahead. During slot ``s`` it scans the event
    lists of the window that holds slot ``s+1``, in the frame that will play
    that slot, and applies the events to the next-state register. At the slot
@@ -132,22 +146,31 @@ Playback scan             two events of each kind a cycle     ``2W`` events in `
 Driver link               one 32-bit word a cycle             ``W`` cycles a slot
 ========================  ==================================  ==============================
 
-A walk ends at most 4,065 cycles after the last pixel of its frame (section
-3.1), which is under a quarter of the 16,384-cycle frame interval. A walk is
+A frame is ready at most 4,071 cycles after its last pixel (section 3.1),
+which is under a quarter of the 16,384-cycle frame interval. A walk is
 therefore over before the next frame is complete, and the receiver does not
-write the half that the lanes read. Playback reads at most four events a cycle
-and a window holds at most ``2W`` events of each kind, so a full window is
-scanned within one slot. This sets the upper end of the cap range. The lower
-end makes room for the falls. Each of the ``E`` emitters writes one fall
-event, and 32 windows of ``W`` falls hold all of them.
+write the half that the lanes read. Playback reads one word of four events of
+each kind every other cycle, and a window holds at most ``2W`` events of each
+kind, so a full window is scanned within one slot of ``W`` cycles. This sets
+the upper end of the cap range. The lower end makes room for the falls. Each
+of the ``E`` emitters writes one fall event, and 32 windows of ``W`` falls hold
+all of them.
 
 A frame plays at least one whole period before playback changes to the other
-frame (Brambling interface, section 6.2), so the display takes at most one new
-frame a period. At full link rate four frames arrive in each period, and each
-walk rewrites the frame that is not playing. A walk keeps that frame not ready
-for at most about 4,050 cycles, which is less than two windows of 2,048 cycles.
-At most two decisions in a row can find it not ready, and the change happens
-no later than two windows after the period of the playing frame has ended.
+frame, and the other frame is taken only if it has become ready since the
+playing frame was taken (Brambling interface, section 6.2). The display
+therefore takes at most one new frame a period, and a frame that playback has
+left is not played again until a walk has rewritten it. With the beam link
+stopped, the last frame taken keeps playing.
+
+At full link rate three frames arrive in each period, and each walk rewrites
+the frame that is not playing. The first walk after a switch is ready within
+16,384 + 4,071 = 20,455 cycles of it, so the frame that playback left has
+become ready again long before the 49,152 cycles of the new frame's period
+are over. A walk keeps its frame not ready for at most 4,071 - 12 = 4,059
+cycles, which is less than three windows of 1,536 cycles. At most three
+decisions in a row can find the other frame not ready, and the change happens
+no later than three windows after the period of the playing frame has ended.
 
 1.4 Memories
 ------------
@@ -172,18 +195,25 @@ Instance           Size     Content                   Written by        Read by
 Each size follows from the function. Two frames of 128 x 64 pixels of 8 bits
 are 131,072 bits, which is four banks of 512 words of 64 bits. The three list
 memories hold 12,288 entries of 16 bits. The gain table holds two emitters a
-word, so 1,024 words serve up to 2,048 emitters. An event list holds 32
-windows of ``2W`` events of 16 bits, which is 65,536 bits at ``E`` = |E| and
-fills one 1024x64 macro.
+word, so its 1,024 words serve up to 2,048 emitters, and 768 of them are used.
+An event list gives each of the 32 windows 32 words, room for 128 events of 16
+bits. At ``E`` = |E| a window holds at most |2W| events, so 24 words of each
+window and 768 words of the list are used. The macro sizes serve the whole
+range of ``E``.
 
-The wrapper registers the macro output in 64 flops with no logic in between,
+The wrapper registers the macro output in 64 flops with no logic in between.
+These flops are clocked through a clock gate only in the cycle after a read,
 so read data is available two cycles after the request and holds until the
 next read. The wrapper ties the BIST port off and ``A_DLY`` high, and its
-``hold`` input keeps ``A_MEN`` low in scan shift. A host access to a list or
-gain memory takes one cycle of that memory, during which the lanes or the gain
-stage stall. The port multiplexers of the event memories are in ``edge_path``.
-The scheduler writes the frame that is not playing through 16-bit lane masks,
-and playback reads the playing frame.
+``hold`` input keeps ``A_MEN`` low in scan shift.
+
+A host access to a list or gain memory takes one cycle of that memory, during
+which the lanes or the gain stage stall. The table ports belong to the pixel
+pipeline, so while ``CTRL.CORE_RESET`` holds that pipeline in reset, SPI
+accesses to the tables are dropped and table reads return 0. The port
+multiplexers of the event memories are in ``edge_path``. The scheduler writes
+the frame that is not playing through 16-bit lane masks, and playback reads
+the playing frame.
 
 The figures of the two macros are given in the table below. The sizes are
 those of the LEF, the access times those of the slow-corner Liberty, and the
@@ -222,10 +252,13 @@ register tree. The pad is on the south edge at the x of the inner corner of the
 L, so the trunk reaches the three arms over about the same distance.
 ``drv_clk`` is taken from the tree at the latency of the driver-link flops.
 
-Register banks that are written rarely, such as the writable registers, are
-clocked through ``clock_gate``, which synthesis maps to ``sg13g2_slgcp_1``.
-Its test enable is ``test_mode``. Playback changes its state in each cycle and
-is not gated.
+The design has 57 clock gates (run m1-02). Each is a ``clock_gate``, which
+synthesis maps to ``sg13g2_slgcp_1``. The 43 gates of the register file and
+the 2 of the SPI slave clock registers that change rarely, and their test
+enable is ``test_mode``. The register-file gates are also held open during
+reset. The 12 gates of the SRAM wrappers clock the read registers, and their
+test enable is the shift condition (``test_mode`` and ``scan_en``). Playback
+changes its state in each cycle and is not gated.
 
 2.2 Clock-domain crossings
 --------------------------
@@ -252,24 +285,34 @@ flags are both in ``clk`` and need no crossing.
 2.3 Resets
 ----------
 
-The reset controller derives the unit resets in the table below. Each is
-asserted asynchronously and released through ``reset_sync`` in its domain.
+The reset controller derives the unit resets in the table below.
 
 ===============  ==========  ===========================================  ================================================
 Reset            Domain      Asserted by                                  Clears
 ===============  ==========  ===========================================  ================================================
 ``core_rst_n``   clk         ``rst_n``                                    ``regs``, playback, playing frame, per-frame
                                                                           counts and ready flags, ``TIME``
-``pipe_rst_n``   clk         ``rst_n``, ``CORE_RESET``                    ``lanes``, ``gain``, scheduler walk state
-``fb_rst_n``     clk         ``rst_n``, ``CORE_RESET``, ``RX_RESET``      FIFO read side, ``fb_ctrl``
+``pipe_rst_n``   clk         ``rst_n``, ``CORE_RESET``                    ``lanes``, ``gain``, scheduler walk state,
+                                                                          frame half select
+``fb_rst_n``     clk         ``rst_n``, ``CORE_RESET``, ``RX_RESET``      FIFO read side, ``fb_ctrl`` write state
 ``beam_rst_n``   beam_clk    ``rst_n``, ``CORE_RESET``, ``RX_RESET``      ``beam_rx``, FIFO write side
 ===============  ==========  ===========================================  ================================================
 
-The register bits reach ``beam_rst_n`` through its reset synchronizer, so the
-FIFO read side is released first and the write side two to three ``beam_clk``
-edges later. ``CORE_RESET`` leaves playback, the playing frame and its ready
-flags alone, so the driver link keeps playing the current frame while the
-pipeline restarts.
+``core_rst_n`` is asserted asynchronously and released through ``reset_sync``
+in ``clk``. ``pipe_rst_n`` and ``fb_rst_n`` leave flops in ``clk`` that follow
+the ``CTRL`` bits one cycle late and are cleared with ``core_rst_n``, so no
+reset net can glitch when one write changes both bits. ``beam_rst_n`` is
+``fb_rst_n`` through a ``reset_sync`` in ``beam_clk``. The FIFO read side is
+therefore released first and the write side two to three ``beam_clk`` edges
+later.
+
+``RX_RESET`` leaves the half select alone, so the next frame is written into
+the half that the receiver was writing, and the half that a walk reads is not
+overwritten. ``CORE_RESET`` clears the half select, and the next frame is
+written into half 0. ``CORE_RESET`` leaves playback, the playing frame and the
+ready flags alone, so the driver link keeps playing the current frame while
+the pipeline restarts. While it is set, SPI accesses to the tables are dropped
+(section 1.4), and register accesses are served as usual.
 
 In the SPI slave, ``rst_n`` alone clears the request and acknowledge toggles,
 the held command, address and data, and the read-data register. ``spi_cs_n``
@@ -290,21 +333,23 @@ below.
 Mode       test_mode    scan_en    Clocks                                Conditions
 =========  ===========  =========  ====================================  ===========================================
 func       0            0          ``clk``, ``beam_clk``, ``spi_sclk``   SRAMs enabled, reset synchronizers active
-capture    1            0          ``clk`` in all domains, 25 MHz        clock gates open, SRAMs disabled,
-                                                                         unit resets follow ``rst_n``
-shift      1            1          ``clk`` in all domains, 25 MHz        eight chains from ``beam_data[i]`` to
+capture    1            0          ``clk`` in all domains, 25 MHz        flip-flops capture their functional inputs,
+                                                                         unit resets follow ``rst_n``, ``CTRL``
+                                                                         reset bits masked
+shift      1            1          ``clk`` in all domains, 25 MHz        all clock gates open, SRAMs disabled, eight
+                                                                         chains from ``beam_data[i]`` to
                                                                          ``drv_data[i]``
 =========  ===========  =========  ====================================  ===========================================
 
 Timing is signed off in the modes ``func`` and ``shift``. The shift
-constraints set ``test_mode`` and leave ``scan_en`` free, so they time the
-capture paths between the domains as well as the shift paths. The eight chains
-are balanced and ordered by placement, with lockup latches where a chain
-crosses between branches of the tree. With about 6,100 flops a chain holds
-about 760 flops.
+constraints set ``test_mode``, hold ``rst_n`` released and leave ``scan_en``
+free, so they time the capture paths between the domains as well as the
+shift paths. The eight chains are ordered by placement and hold 1,146 or
+1,147 flip-flops each (run m1-03). Lockup latches are added where a chain
+crosses between branches of the clock tree once the tree is built.
 
-3. Budgets
-==========
+3. Budgets and results
+======================
 
 3.1 Frame latency
 -----------------
@@ -320,43 +365,65 @@ cycle. A walk of ``N`` cycles without stalls therefore takes ``N + s`` cycles,
 with ``s <= (N + s)/16 + 1``, that is ``s <= (N + 16)/15``, about
 ``N/15 + 1``.
 
-The fixed parts are the 12 cycles from the last pixel to the last
-frame-buffer write and the 24 cycles of the gain and scheduler pipeline. This
-leaves 4,060 cycles for the walk with its stalls, so ``N`` may reach
-``(15 x 4,060 - 16)/16 = 3,805``. The layout rule limits ``N`` to 3,776,
-which leaves the margin shown in the table below.
+The fixed parts are 12 cycles from the last pixel to the last frame-buffer
+write, 6 cycles from frame complete to the first list read, 16 cycles of the
+result queue and gain pipeline, and 8 cycles from the scheduler's placement to
+frame-ready. They take 42 cycles and leave 4,054 for the walk with its
+stalls, so ``N`` may reach ``(15 x 4,054 - 16)/16 = 3,799``. The layout rule
+limits ``N`` to 3,776, which leaves the margin shown in the table below.
 
 ============================================  ==========
 Part                                          Cycles
 ============================================  ==========
 last pixel to the last frame-buffer write     12
+frame complete to the first list read         6
 walk without receiver stalls (layout rule)    3,776
 receiver write stalls, 3,776/15 + 1           253
-gain and scheduler pipeline                   24
-total                                         4,065
-margin to 4,096                               31
+result queue and gain pipeline                16
+scheduler placement to frame-ready            8
+total                                         4,071
+margin to 4,096                               25
 ============================================  ==========
 
 The walk time is a property of the list table and is computed by the cycle
-model of ``tools/list_layout.py``. Each list word takes its bank-read cycles,
-and the last word of a group waits until the result queue has room for four
-results. The queue releases one result a cycle, so no walk is shorter than
-``E`` cycles, whatever the number of list words. A table of 128 groups of 21
-words followed by 384 groups of one word fills the 3,072 words, but its
-results leave the queue after about 2,688 + 1,536 = 4,224 cycles. The
-generator rejects such a table. A table of 3,072 words in groups of six, which
-does not wait on the queue, leaves 704 cycles for bank-conflict stalls that
-the layout could not avoid.
+model of ``tools/list_layout.py``. Each list word takes its bank-read cycles.
+Before the first read of a group's last word the walk waits until at most four
+results are queued, the group's four results join the queue in the cycle of
+that word's last read, and one result leaves the queue each cycle. No walk is
+therefore shorter than ``E`` cycles, whatever the number of list words. A
+table of 128 groups of 22 words followed by 256 groups of one word fills the
+3,072 words, but its results leave the queue only after 3,844 cycles, and the
+generator rejects it. A table of 3,072 words in groups of eight, which does
+not wait on the queue, walks in 3,076 cycles and leaves 700 cycles for
+bank-conflict stalls that the layout could not avoid.
 
 The latency figure ends at frame-ready. The frame reaches the driver link at
 the next switch decision that the minimum-period rule allows (section 1.3).
+
+The latencies measured by the bench are listed in the table below. The test
+tables walk in far fewer cycles than the layout rule allows. In the
+``workload`` run the beam link runs at full rate, so the receiver write stalls
+are included.
+
+===========  ============  ======  ===============  ============  ===============
+Bench run    Table         Words   Conflict stalls  Walk (model)  Latency
+===========  ============  ======  ===============  ============  ===============
+workload     virus         1,536   0                1,540         1,672
+realistic    realistic     2,044   36               2,098         2,129
+conflicts    conflicts     480     615              1,640         1,671
+===========  ============  ======  ===============  ============  ===============
+
+The ``realistic`` table has footprints of 3 to 9 pixels, and its 36 conflict
+stall cycles a walk match the generator's figure. The 1,672 cycles of the
+``workload`` run are the figure ``frame_latency_cycles`` that sign-off holds
+to 4,096.
 
 3.2 Timing at the slow corner
 -----------------------------
 
 Setup is checked at the slow corner and hold at the slow and fast corners, as
 listed in the table below. The flop figures used in this section are those of
-the scan flop ``sg13g2_sdfrbp_1`` at the slow corner, about 0.5 ns from clock
+the scan flop ``sg13g2_sdfrbpq_1`` at the slow corner, about 0.5 ns from clock
 to output and 0.4 ns of setup.
 
 =========  ================  ====================  =====================================
@@ -461,11 +528,11 @@ both derated, so about 7 ns remain for the insertion of ``spi_sclk`` and the
 routes.
 
 A read also has a turnaround through the two crossings. At 10 MHz the dummy
-byte gives 800 ns from the request to the first data bit. The request
-crossing takes at most three ``clk`` cycles and the register or table read
-about five more. About 720 ns thus remain for the acknowledge, which needs
-two ``spi_sclk`` edges (200 ns) to cross and one more to load the read-data
-register.
+byte gives 800 ns from the request to the first data bit. The core completes
+a table read within 32 ``clk`` cycles of the request (Brambling interface,
+section 8.1), which is 320 ns. About 480 ns thus remain for the acknowledge,
+which needs two ``spi_sclk`` edges (200 ns) to cross and one more to load the
+read-data register.
 
 **Scan shift.** At 25 MHz the tester drives the scan inputs 5 ns to 20 ns
 after the ``clk`` edge and samples the outputs 10 ns before the next one. An
@@ -477,48 +544,97 @@ so the shift inputs need no hold delay. The capture paths between domains
 meet setup easily at 40 ns and get their hold repair after the clock tree is
 built.
 
+**Results at placement.** At 1,536 emitters the placed design meets setup at
+the slow corner, as listed in the table below. The clocks are still ideal, and hold is
+informative only, because the clock tree and hold repair are not built yet.
+
+============================================  ==============  ==============  ==============
+Figure                                        m1-01           m1-02           m1-03
+============================================  ==============  ==============  ==============
+emitters                                      2,048           1,536           1,536
+setup WNS, slow corner (ns)                   -0.240          +0.070          +0.119
+setup TNS, slow corner (ns)                   -0.240          0.000           0.000
+hold WNS, fast corner, before repair (ns)     -0.218          -0.264          -0.236
+============================================  ==============  ==============  ==============
+
+In run m1-03 the worst setup paths are the driver-link outputs, from the
+output register of ``playback`` through two cells to ``drv_data``. With ideal
+clocks the data pad delay of 4.52 ns is counted in full, while the delay of
+the ``drv_clk`` pad, which the budget above cancels against it, is not yet
+counted. These paths are timed again with the propagated clock once the tree
+is built. In run m1-02 the worst path was a 32-bit activity counter of the
+register file, 31 cells deep. The port timing with the clock tree, the hold
+repair and the timing after routing have not been run.
+
 3.3 Area and outline
 --------------------
 
-The outline is fixed at RTL freeze by the 52% rule. The standard-cell area is
-52% of the core area that is left after the SRAMs, their halos and channels,
-and the notch. The cell area is estimated in the table below. The estimate is
-replaced by the synthesized figure after the first synthesis.
+The outline is fixed at RTL freeze by the 52% rule. The standard cells at
+sign-off, taken as the placed cells plus 10% for the clock tree and the hold
+buffers, fill 52% of the free area, which is the core L less the SRAMs with
+their halos. The synthesis and placement figures at both emitter counts are
+given in the table below.
 
-==============================================  ==========  ============  ===============
-Item                                            Count       Each (um2)    Area (mm2)
-==============================================  ==========  ============  ===============
-scan flops (``sg13g2_sdfrbp_1``)                6,100       68.95         0.421
-other cells                                     26,000      11            0.286
-subtotal                                                                  0.707
-clock tree, repair and hold buffers             15 to 20%                 0.106 to 0.141
-total                                                                     about 0.83
-==============================================  ==========  ============  ===============
+==============================================  ==============  ==============
+Figure                                          m1-01           m1-02
+==============================================  ==============  ==============
+emitters                                        2,048           1,536
+logic cells, without buffers and ties           45,579          42,969
+flip-flops                                      10,190          9,174
+clock gates                                     57              57
+all cells after synthesis                       99,511          93,179
+placed cells                                    not recorded    52,892
+placed standard-cell area (mm2)                 not recorded    1.026
+==============================================  ==============  ==============
 
-Playback holds |2E| of the flops. The hold cells at the SRAM inputs
-(section 3.2) take about 1,700 x 16.3 um2, or 0.03 mm2, which is within the
-allowance. The flop count is the least certain term. Each further 1,000 flops
-add about 0.08 mm2 of cells and 0.16 mm2 of free area.
+The cell counts after synthesis include the pads, the macros and about
+50,000 buffers that the flow's synthesis leaves. Placement removes these
+buffers and inserts new ones. Run m1-03 placed the netlist of run m1-02 on the
+outline derived below, with 52,877 cells and 1.026 mm2 of standard cells. The
+placed area includes the scan flip-flops (``sg13g2_sdfrbpq_1``) and the
+repair buffers of placement.
 
-The outline follows from the cell area in the steps below.
+The estimate before synthesis was about 32,000 instances with about 6,100
+flip-flops. The flip-flops of run m1-02 fall into the groups below, which
+explain most of the difference.
 
-==============================================  ===================
+==================================================  ==============
+Group                                               Flip-flops
+==================================================  ==============
+playback state and output registers, ``2E``         3,072
+SRAM read registers, 12 wrappers x 64               768
+per-frame window counts, 2 x 32 windows x 2 x 8     1,024
+beam FIFO, 8 words of 64 bits and 2 flags           528
+register file with its 16 activity counters         about 1,000
+receiver, lanes, gain, scheduler, SPI and resets    about 2,780
+total                                               9,174
+==================================================  ==============
+
+The hold cells at the SRAM inputs (section 3.2) take about 1,700 x 16.3 um2,
+or 0.03 mm2, which is within the 10% allowance of 0.10 mm2.
+
+The outline of run m1-03 follows from the placed area in the steps below. The
+core height is set by the west macro column, and the core width by the rule.
+The column heights, halos and rounding are derived in Brambling floorplan.
+
+==============================================  ========================
 Step                                            Value
-==============================================  ===================
-free area, 0.83/0.52                            1.60 mm2
-SRAM area (section 1.4)                         2.71 mm2
-halos and channels                              0.3 to 0.5 mm2
-L-shaped core                                   4.6 to 4.8 mm2
-bounding box, 4/3 of the L                      6.1 to 6.4 mm2
-bounding box side                               about 2.5 mm
-die side, with pads, seal ring and gap          about 3.25 mm
-==============================================  ===================
+==============================================  ========================
+placed standard-cell area (run m1-02)           1.026 mm2
+with 10% for the clock tree and hold buffers    1.129 mm2
+free area at 52%                                2.170 mm2
+SRAMs with 20 um halos                          3.246 mm2
+core L                                          5.416 mm2
+core bounding box                               2296.32 x 3144.96 um
+notch, the north-west quarter                   1.805 mm2
+die                                             3056.64 x 3908.52 um
+==============================================  ========================
 
-The halo and channel widths, and the placement of the macros in the L, are
-derived in Brambling floorplan. Along a die side of 3.25 mm, less two corner
-cells of 180 um, there is room for 36 pads of 80 um, so 144 in all. The 73
-pads take half of that, and the die size is set by the core and not by the
-pads.
+The floorplan check of run m1-03 finds the placed cells at 47.3% of the free
+area, which is 52% with the 10% allowance. Less the corner cells of 180 um, the
+north and south sides have room for 33 pads of 80 um each and the east and
+west sides for 44, so 154 in all. The 73 pads take less than half of that,
+and the die size is set by the core and not by the pads.
 
 3.4 IR drop
 -----------
@@ -539,12 +655,14 @@ clock buffers, per rail     1.5% (18.0 mV)    1.2% (14.4 mV)    project script o
 
 The tighter limit at the clock buffers applies because a drop there slows the
 buffers and appears as skew. Hot spots are cleared with added straps and vias,
-and by spreading clock buffers, after which timing must still close.
+and by spreading clock buffers, after which timing must still close. The IR
+drop has not been analysed yet, because it needs the routed design and the
+power of the virus.
 
 3.5 Power virus
 ---------------
 
-The power virus is the testbench run ``workload``. Its power sets the IR-drop
+The power virus is the bench run ``workload``. Its power sets the IR-drop
 and supply figures that are handed off. It meets the four conditions in the
 table below.
 
@@ -562,19 +680,26 @@ driver link toggling at the cap      ``CAP`` = ``W`` and duties set through the 
                                      allows
 ===================================  ===============================================================
 
-The four entries of each list word read four different banks, so no conflict
-stall occurs. The lanes read nothing only in the receiver write cycles, one in
-16, which the full-rate beam link causes, and the scheduler loses the same
-cycles. The power is measured over the window in which the lanes and the
-scheduler are busy, from the start of a walk to its frame-ready, about
-``E + E/15`` cycles. The run prints the busy cycles of each unit and the
-access count of each memory from the activity registers (Brambling interface,
-section 9).
+The virus table has |G| groups of four words, 1,536 list words in all, and
+walks in 1,540 cycles. The four entries of each list word read four different
+banks, so no conflict stall occurs. The lanes read nothing only in the
+receiver write cycles, one in 16, which the full-rate beam link causes, and
+the scheduler loses the same cycles. A walk reads all of ``u_lst0`` and half
+of ``u_lst1``, and does not read ``u_lst2``.
+
+The power is measured over the window of one walk, from the last pixel of a
+beam frame to its frame-ready, in which the lanes and the scheduler are busy.
+The run marks this window with the figures ``virus_from_ns`` and
+``virus_to_ns``, and it lasted 1,672 cycles in bench run ``workload``. The
+run prints the access count
+of each memory and the activity of each unit from the activity registers
+(Brambling interface, section 9). ``BUSY_PLAYBACK`` counts the event words
+that playback reads, ``ceil(n/4)`` for a list of ``n`` events in each slot.
 
 The function reads the list, gain and played event memories less often than
 each cycle, and the Liberty energy of an idle cycle is near zero. For each
 macro type, the power configuration therefore adds to each instance the
-power of the missed cycles of its least accessed instance, as follows.
+access power of the missed cycles of its least accessed instance, as follows.
 
 ::
 
@@ -583,15 +708,18 @@ power of the missed cycles of its least accessed instance, as follows.
 Here ``N`` is the number of cycles in the window, ``A_min`` the smallest access
 count of the instances of that type, and ``E_access`` the larger of the read
 and write energies in section 1.4. The expected additions are given in the
-table below. The access counts of the run replace them.
+table below.
 
 ==========  ========================================  ==============  ============  ===========
 Type        Least accessed instance                   Missed cycles   Each (mW)     All (mW)
 ==========  ========================================  ==============  ============  ===========
-1024x64     ``u_lst2``, not reached by a walk of      all             11.09         88.7
-            2,048 list words
+1024x64     ``u_lst2``, not read by a walk of         all             11.09         88.7
+            1,536 list words
 512x64      any bank, idle in three of four           3/64            0.38          1.5
             receiver write cycles
 ==========  ========================================  ==============  ============  ===========
 
-The power figures that are handed off include the addition and state it.
+No power figure has been measured yet. The power analysis needs the routed
+design, and the additions above are replaced by those from the access counts
+of the run. The power figures that are handed off include the addition and
+state it.
