@@ -43,9 +43,15 @@ cases:
 	done
 	$(PYTHON) tools/list_layout.py basic --active $$(( $(EMITTERS) / 2 )) -o tests/cases/basic_half
 
-# The committed tables must be what the generator writes for this EMITTERS.
+# The committed tables must be what the generator writes for this EMITTERS,
+# and the generator must reject the two tables that break the layout rule.
 cases-check: cases
 	git diff --exit-code --stat -- tests/cases
+	mkdir -p build/cases
+	$(PYTHON) tools/list_layout.py build -o build/cases/long_lists tests/cases/long_lists.fp 2>&1 \
+	  | grep 'more than 3776'
+	$(PYTHON) tools/list_layout.py check tests/cases/split_end.hex 2>&1 \
+	  | grep 'lists differ in length'
 
 # ------------------------------------------------------------------------------
 # Documents
