@@ -475,7 +475,9 @@ bit is cleared). The receiver accepts a ``beam_sync`` from the first
 
 With ``test_mode`` high, ``clk`` clocks every flip-flop through the clock
 muxes, the reset synchronizers pass ``rst_n`` directly and the register
-resets of ``CTRL`` are masked. With ``scan_en`` high as well, every clock gate
-is open, every SRAM is disabled, and eight scan chains shift from
-``beam_data[i]`` to ``drv_data[i]`` at up to 25 MHz. With ``scan_en`` low the
-flip-flops capture their functional inputs.
+resets of ``CTRL`` are masked. The clock gates of the register file and the
+SPI slave are open, so their registers load on every ``clk`` edge, while the
+gates of the SRAM read registers keep their function. With ``scan_en`` high
+as well, every clock gate is open, every SRAM is disabled, and eight scan
+chains shift from ``beam_data[i]`` to ``drv_data[i]`` at up to 25 MHz. With
+``scan_en`` low the flip-flops capture their functional inputs.

@@ -374,6 +374,17 @@ package brambling_model_pkg;
       end
     endfunction
 
+    // event words read in one period
+    function int period_reads(bit fall);
+      int words;
+
+      words = 0;
+      for (int w = 0; w < WINDOWS; w++) begin
+        words += WINDOW_SLOTS * (((fall ? fall_count[w] : rise_count[w]) + 3) / 4);
+      end
+      return words;
+    endfunction
+
     // on-slots of an emitter in one period of this frame alone
     function int on_slots(int emitter);
       if (rise_slot[emitter] < 0) begin

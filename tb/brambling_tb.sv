@@ -42,8 +42,18 @@ module brambling_tb;
   localparam bit [63:0] CTRL_CORE_RESET = 64'h4;
 
   localparam bit [63:0] ID_VALUE = {32'h0, 16'h4252, 16'(EMITTERS)};
+  localparam bit [63:0] END_BITS = 64'h8000_8000_8000_8000;
+
+  // read ahead past the last group, never used
+  localparam bit [63:0] GUARD_WORD = 64'hFF00_FF00_FF00_FF00;
+
+  localparam int     OVERRUN_GROUPS  = 32;
+  localparam int     SYNC_TRAIN      = 16400;
+  localparam int     TEST_MODE_PIXEL = 2000;
+  localparam longint DUTY_STEP       = 64'd1 << 26;
 
   localparam int  ERRORS_SHOWN    = 25;
+  localparam int  READ_CYCLES     = 32;
   localparam real LOAD_CLK_NS     = 100.0;
   localparam int  CTRL_SWEEP      = 5;
   localparam real CTRL_SWEEP_STEP = 20.0;
@@ -165,15 +175,21 @@ module brambling_tb;
     core_time   = -64'sd1_000_000_000;
   end
 
-  // TIME is 0 in the cycle that starts on the second clk edge after rst_n rises
+  // TIME is 0 in the cycle that starts on the second clk edge after rst_n
+  // rises, or from the release itself in test mode, where the reset
+  // synchronizers pass rst_n directly
+  function automatic longint time_in_reset();
+    return test_mode ? 0 : -2;
+  endfunction
+
   always @(posedge clk) begin
     cycle_count   <= cycle_count + 1;
-    core_time     <= rst_n ? core_time + 1 : -2;
+    core_time     <= rst_n ? core_time + 1 : time_in_reset();
     clk_rise_time  = $realtime;
   end
 
   always @(negedge rst_n) begin
-    core_time = -2;
+    core_time = time_in_reset();
   end
 
   // delay to the next clk rising edge, or none when the period has just changed
@@ -211,6 +227,8 @@ module brambling_tb;
   longint    spi_data_time;
   longint    spi_request_cycle;
   longint    spi_data_cycle;
+  longint    spi_word_time [0:4095];
+  realtime   spi_cs_fall;
   realtime   spi_cs_rise;
   longint    config_write_cycle;
 
@@ -245,7 +263,8 @@ module brambling_tb;
     if (!exact) begin
       #(to_clk_edge());
     end
-    spi_cs_n = 1'b0;
+    spi_cs_n    = 1'b0;
+    spi_cs_fall = $realtime;
 
     for (int i = 0; i < total; i++) begin
       int word;
@@ -272,6 +291,9 @@ module brambling_tb;
       if (i == header) begin
         spi_data_time  = core_time;
         spi_data_cycle = cycle_count;
+      end
+      if (i >= header && bit_index == 63) begin
+        spi_word_time[word] = core_time;
       end
       if (read && i >= header) begin
         spi_data[word][bit_index] = spi_miso;
@@ -468,8 +490,9 @@ module brambling_tb;
     for (int i = 0; i < table_words; i++) begin
       stage[i] = case_words[i];
     end
+    stage[table_words] = GUARD_WORD;
     load_clock(1);
-    block_write(SPACE_LIST, 0, table_words);
+    block_write(SPACE_LIST, 0, (table_words < LIST_WORDS) ? table_words + 1 : table_words);
     load_clock(0);
     note($sformatf("list table %s loaded: %0d words, %0d stall cycles, walk %0d cycles",
                    name, table_words, table_stalls, table_walk_cycles));
@@ -518,7 +541,16 @@ module brambling_tb;
   realtime   beam_driven_time;
   int        frames_completed;
 
-  always @(negedge beam_clk) begin
+  // receiver clock in test mode
+  logic      pixel_clk;
+
+  assign pixel_clk = test_mode ? clk : beam_clk;
+
+  function automatic real pixel_period_ns();
+    return test_mode ? clk_period_ns : beam_period_ns;
+  endfunction
+
+  always @(negedge pixel_clk) begin
     if (beam_stop) begin
       beam_jobs.delete();
       beam_left = 0;
@@ -557,7 +589,7 @@ module brambling_tb;
   end
 
   // the edge that samples pixel 8,191 is the last pixel at the pad
-  always @(posedge beam_clk) begin
+  always @(posedge pixel_clk) begin
     if (beam_marks_end) begin
       beam_marks_end = 1'b0;
       frame_completed();
@@ -585,9 +617,9 @@ module brambling_tb;
   task automatic beam_follow(int number);
     while (beam_started < number || (beam_started == number && beam_left > 2)) begin
       if (beam_started == number && beam_left > 16) begin
-        #(real'(beam_left - 8) * beam_period_ns * 1ns);
+        #(real'(beam_left - 8) * pixel_period_ns() * 1ns);
       end else begin
-        #(beam_period_ns * 1ns);
+        #(pixel_period_ns() * 1ns);
       end
     end
   endtask
@@ -616,12 +648,12 @@ module brambling_tb;
 
     while (beam_driven_pixel < 0 || beam_driven_pixel < pixel - 4) begin
       if (beam_driven_pixel >= 0 && pixel - beam_driven_pixel > 16) begin
-        #(real'(pixel - beam_driven_pixel - 8) * beam_period_ns * 1ns);
+        #(real'(pixel - beam_driven_pixel - 8) * pixel_period_ns() * 1ns);
       end else begin
-        #(beam_period_ns * 1ns);
+        #(pixel_period_ns() * 1ns);
       end
     end
-    sample_edge = beam_driven_time + (real'(pixel - beam_driven_pixel) + 0.5) * beam_period_ns * 1ns;
+    sample_edge = beam_driven_time + (real'(pixel - beam_driven_pixel) + 0.5) * pixel_period_ns() * 1ns;
     if (sample_edge > $realtime) begin
       #(sample_edge - $realtime);
     end
@@ -1064,8 +1096,9 @@ module brambling_tb;
       drv_clk_edges = cycle_count;
     end
 
-    // spi_miso stays low while no transfer is selected
-    if (link_armed && rst_n && spi_cs_n && $realtime > spi_cs_rise + 50ns && spi_miso !== 1'b0) begin
+    // spi_miso stays low while no transfer is selected; test mode blocks the
+    // spi_cs_n clear, so the slave runs on clk as in one endless transfer
+    if (link_armed && rst_n && !test_mode && spi_cs_n && $realtime > spi_cs_rise + 50ns && spi_miso !== 1'b0) begin
       fail("spi_miso is not 0 while spi_cs_n is high");
     end
   end
@@ -1073,6 +1106,42 @@ module brambling_tb;
   always @(posedge drv_clk) begin
     drv_clk_edges++;
   end
+
+  // ==========================================================================
+  // Activity over one period
+  // ==========================================================================
+
+  // Both bursts start on the same clk phase one period apart, so every
+  // counter is read over exactly one period. With one frame playing and no
+  // walk, only playback's reads of that frame's event memories move.
+  task automatic check_playback_reads(string when);
+    bit [63:0]  earlier [16];
+    bit [31:0]  expected [16];
+    frame_model model;
+    int         frame;
+
+    frame = worlds[0].playing;
+    model = walks[worlds[0].window_walk].model;
+    spi_acquire();
+    spi_transfer(1, SPACE_REGS, REG_ACCESS, 16);
+    for (int i = 0; i < 16; i++) begin
+      earlier[i] = spi_data[i];
+    end
+    #(spi_cs_fall + real'(PERIOD_CYCLES) * clk_period_ns * 1ns - $realtime);
+    spi_transfer(1, SPACE_REGS, REG_ACCESS, 16, -1, 1);
+    spi_release();
+
+    expected                = '{default: '0};
+    expected[8 + 2 * frame] = 32'(model.period_reads(0));
+    expected[9 + 2 * frame] = 32'(model.period_reads(1));
+    expected[15]            = 32'(model.period_reads(0) + model.period_reads(1));
+    for (int i = 0; i < 16; i++) begin
+      expect_equal($sformatf("activity register 0x%0h over one period %s", REG_ACCESS + i, when),
+                   64'(32'(spi_data[i] - earlier[i])), 64'(expected[i]));
+    end
+    note($sformatf("playback read %0d rise and %0d fall words of frame %0d in one period %s",
+                   expected[8 + 2 * frame], expected[9 + 2 * frame], frame, when));
+  endtask
 
   // ==========================================================================
   // Resets
@@ -1199,6 +1268,42 @@ module brambling_tb;
         coefficient = -2048;
       end
       gain_set(gain_stage, e, gain_half(spread(seed + 1, e, 13400, 20000), coefficient, zone));
+    end
+  endfunction
+
+  // Every fifth emitter gets the gain that puts its duty product for this
+  // image closest above, or closest below, a step of the final shift, so a
+  // slip in any bit of the product moves the duty.
+  function automatic void gains_near_steps(int which, zone_temps_t temps);
+    frame_model probe;
+
+    probe = new();
+    probe.walk(images[which], lists_copy);
+    for (int e = 0; e < EMITTERS; e += 5) begin
+      bit [31:0] half;
+      longint    factor;
+      longint    best;
+      int        chosen;
+
+      half   = (e % 2 == 0) ? gain_stage[e / 2][31:0] : gain_stage[e / 2][63:32];
+      factor = longint'(FACTOR_ONE) + longint'($signed(half[15:4])) * longint'(temps[half[3:0]]);
+      factor = (factor < 0) ? 0 : (factor > FACTOR_MAX) ? FACTOR_MAX : factor;
+      best   = DUTY_STEP;
+      chosen = -1;
+      for (int gain = 8192; gain < 32768; gain++) begin
+        longint product;
+        longint distance;
+
+        product  = longint'(probe.luminance[e]) * longint'(gain) * factor;
+        distance = ((e / 5) % 2 == 0) ? product % DUTY_STEP : DUTY_STEP - product % DUTY_STEP;
+        if (product / DUTY_STEP > 0 && product / DUTY_STEP < DUTY_MAX && distance < best) begin
+          best   = distance;
+          chosen = gain;
+        end
+      end
+      if (chosen >= 0) begin
+        gain_set(gain_stage, e, gain_half(chosen, int'($signed(half[15:4])), int'(half[3:0])));
+      end
     end
   endfunction
 
@@ -1345,18 +1450,51 @@ module brambling_tb;
   // Test: realistic
   // ==========================================================================
 
-  task automatic test_realistic();
-    gains_realistic(21);
-    bring_up("realistic");
-    for (int z = 0; z < ZONES; z++) begin
-      reg_write(REG_ZONE_TEMP + z, 64'(spread(5, z, -40, 95)));
-    end
-    reg_write(REG_ZONE_TEMP + 3, 64'(-128));
-    reg_write(REG_ZONE_TEMP + 12, 64'd127);
+  // walk past word 3,071 with groups open
+  task automatic overrun_table(int groups);
+    int first;
+    int ends;
 
+    first = 0;
+    ends  = 0;
+    for (int address = 0; address < table_words && ends < GROUPS - groups; address++) begin
+      ends  += int'(lists_copy[address][15]);
+      first  = address + 1;
+    end
+    for (int address = first; address < LIST_WORDS; address++) begin
+      stage[address - first] = (address < table_words) ? lists_copy[address] & ~END_BITS : '0;
+    end
+    load_clock(1);
+    block_write(SPACE_LIST, first, LIST_WORDS - first);
+    load_clock(0);
+    note($sformatf("list table overrun: end bits cleared from word %0d, padding from word %0d", first,
+                   table_words));
+  endtask
+
+  task automatic test_realistic();
+    zone_temps_t temps;
+    int          saturated [4];
+
+    for (int z = 0; z < ZONES; z++) begin
+      temps[z] = 8'(spread(5, z, -40, 95));
+    end
+    temps[3]  = -128;
+    temps[12] = 127;
     image_beam(images[0], 1);
     image_beam(images[1], 2);
-    beam_send(0, "beam 1");
+    image_random(images[2], 23, 255, 255);
+
+    pulse_rst_n();
+    load_list_case("realistic");
+    gains_realistic(21);
+    gains_near_steps(0, temps);
+    load_gains(gain_stage);
+    reg_write(REG_CTRL, CTRL_RX_EN);
+    for (int z = 0; z < ZONES; z++) begin
+      reg_write(REG_ZONE_TEMP + z, 64'(temps[z]));
+    end
+
+    beam_send(0, "beam 1, gains beside duty steps");
     beam_idle(64);
     wait_resolved(0);
     check_counters("after the first realistic walk");
@@ -1365,13 +1503,36 @@ module brambling_tb;
     end
     wait_playing(0);
 
+    // saturation in every lane
     reg_write(REG_ZONE_TEMP + 5, 64'(-20));
     reg_write(REG_ZONE_TEMP + 6, 64'd60);
-    beam_send(1, "beam 2");
+    beam_send(2, "high beam at full level");
     beam_idle(64);
     wait_resolved(1);
+    saturated = '{default: 0};
+    for (int e = 0; e < EMITTERS; e++) begin
+      saturated[e % 4] += int'(walks[1].model.luminance[e] == LUMA_MAX && walks[1].model.duty[e] > 0
+                               && walks[1].model.duty[e] < DUTY_MAX);
+    end
+    note($sformatf("saturated luminance below full duty: %0d, %0d, %0d and %0d emitters in lanes 0 to 3",
+                   saturated[0], saturated[1], saturated[2], saturated[3]));
+    foreach (saturated[lane]) begin
+      if (saturated[lane] == 0) begin
+        fail($sformatf("bench: the high beam saturates no luminance of lane %0d below full duty", lane));
+      end
+    end
     wait_playing(1);
-    wait_playing_windows(2 * WINDOWS + 1);
+    check_playback_reads("with frame B playing");
+
+    overrun_table(OVERRUN_GROUPS);
+    beam_send(1, "beam 2, table overrun");
+    beam_idle(64);
+    wait_resolved(2);
+    if (walks[2].model.list_errors != 1) begin
+      fail("bench: the overrun table does not pass word 3,071");
+    end
+    wait_playing(2);
+    wait_playing_windows(WINDOWS + 1);
     check_counters("after the realistic walks");
     note($sformatf("residual conflicts: %0d stall cycles a walk, generator figure %0d", walks[1].model.stalls,
                    table_stalls));
@@ -1398,6 +1559,18 @@ module brambling_tb;
     end
   endtask
 
+  // TIME as a later word of a burst
+  task automatic check_time_burst(int word);
+    longint requested;
+
+    block_read(SPACE_REGS, REG_TIME - word, word + 1);
+    requested = spi_word_time[word - 1];
+    if (longint'(stage[word]) < requested || longint'(stage[word]) > requested + READ_CYCLES) begin
+      fail($sformatf("TIME read as word %0d of a burst is %0d, outside TIME %0d to %0d of its request",
+                     word, stage[word], requested, requested + READ_CYCLES));
+    end
+  endtask
+
   task automatic test_spi();
     bit [63:0] value;
     bit [63:0] caps [14];
@@ -1419,6 +1592,8 @@ module brambling_tb;
     load_gains(gain_stage, GAIN_WORDS / 2);
     load_list_case("basic_half");
     check_reset_values("after the table loads");
+    check_time_burst(1);
+    check_time_burst(2);
     reg_write(REG_CTRL, CTRL_RX_EN);
     image_random(images[0], 41, 0, 255);
     beam_send(0, "spi 1");
@@ -1957,15 +2132,16 @@ module brambling_tb;
     wait_playing(0);
     wait_playing(1);
 
-    // sync on two edges in a row, then pixels after the frame without sync
+    // sync on two edges, then on every edge of a train past bit 14 of the
+    // counter, then pixels after the frame without sync
     beam_send(3, "restarted at pixel 1", 1, 0);
-    beam_send(2, "after a restart at pixel 1");
+    beam_send(2, "after a restart at pixel 1 and a sync train", PIXELS, 1, 0, 1, SYNC_TRAIN);
     beam_send(0, "pixels after the frame", 200, 0, 300, 0);
     beam_idle(8);
     wait_resolved(2);
     reg_read(REG_SYNC_RESTARTS, restarts);
-    expect_equal("SYNC_RESTARTS after four restarts", restarts, 64'd4);
-    check_counters("after a restart at pixel 1");
+    expect_equal("SYNC_RESTARTS after a sync train", restarts, 64'(3 + SYNC_TRAIN));
+    check_counters("after a sync train");
     wait_playing(2);
     wait_playing_windows(8);
   endtask
@@ -2065,6 +2241,67 @@ module brambling_tb;
   endtask
 
   // ==========================================================================
+  // Test: test_mode
+  // ==========================================================================
+
+  // beam_clk stops low after a rising edge and test_mode changes in the low
+  // phase of clk, so the receiver clock gains or loses no edge on the way
+  task automatic set_test_mode(bit on);
+    if (beam_running) begin
+      @(posedge beam_clk);
+      beam_running = 1'b0;
+      @(negedge beam_clk);
+    end
+    @(negedge clk);
+    spi_mosi     = 1'b0;
+    test_mode    = on;
+    beam_running = !on;
+  endtask
+
+  // The SPI slave runs on clk in test mode as in one transfer without end, so
+  // no host access is made there. With spi_mosi low it writes only zeros,
+  // which leave CAP and ZONE_TEMP at their reset values and clear CTRL.
+  task automatic test_test_mode();
+    gains_basic(13);
+    bring_up("basic_half");
+    image_random(images[0], 111, 0, 255);
+    image_random(images[1], 112, 0, 255);
+
+    // frame finished in test mode
+    beam_post(0, "finished in test mode");
+    wait_pixel_edge(TEST_MODE_PIXEL);
+    spi_acquire();
+    set_test_mode(1);
+    beam_follow(beam_posted);
+    beam_idle(16);
+    set_test_mode(0);
+    spi_release();
+    reg_write(REG_CTRL, CTRL_RX_EN);
+    wait_resolved(0);
+    wait_playing(0);
+    check_playback_reads("with frame A playing");
+    wait_playing_windows(2 * WINDOWS + 2 - playing_windows);
+
+    // frame dropped after rst_n in test mode
+    beam_post(1, "cut by rst_n in test mode", PIXELS, 0);
+    wait_pixel_edge(TEST_MODE_PIXEL);
+    spi_acquire();
+    set_test_mode(1);
+    wait_pixel_edge(2 * TEST_MODE_PIXEL);
+    pulse_rst_n();
+    beam_follow(beam_posted);
+    set_test_mode(0);
+    spi_release();
+    wait_cycles(LATENCY_LIMIT);
+    check_status(5'b11111, 5'b00000, "after rst_n in test mode dropped a frame");
+
+    // test mode holds the register clock gates open, so the counters are
+    // checked only after a reset outside it
+    pulse_rst_n();
+    check_reset_values("after test mode");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2079,6 +2316,7 @@ module brambling_tb;
       "conflicts":    test_conflicts();
       "sync":         test_sync();
       "switch_sweep": test_switch_sweep();
+      "test_mode":    test_test_mode();
       default:        ;
     endcase
   endtask
@@ -2142,6 +2380,7 @@ module brambling_tb;
       "conflicts":    beam_period_ns = 20.0;
       "sync":         beam_period_ns = 20.002;
       "switch_sweep": beam_period_ns = 20.002;
+      "test_mode":    beam_period_ns = 19.998;
       default:        known = 1'b0;
     endcase
     if (beam_period_ns == 20.0) begin
