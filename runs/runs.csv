@@ -3,3 +3,4 @@ m1-01,2048,detailed placement,-0.240,-0.240,-0.218,not run,not run,2408.64 x 314
 m1-02,1536,detailed placement,0.070,0.000,-0.264,not run,not run,2408.64 x 3144.96,1.026,42.1,runs/m1/m1-02.rst
 m1-03,1536,detailed placement,0.119,0.000,-0.236,not run,not run,2296.32 x 3144.96,1.026,47.3,runs/m1/m1-03.rst
 m1-04,1536,global route (trial; not converged),0.119,0.000,-0.236,36.9% of tiles (placer estimate),not run,2296.32 x 3144.96,1.026,47.3,runs/m1/m1-04.rst
+m1-05,1536,bench mutants,,,,,,,,,runs/m1/m1-05.rst
