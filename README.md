@@ -12,7 +12,9 @@ registers load over SPI.
 ![Placed design](runs/m1/place.png)
 
 The design is not signed off. It has been placed, but not yet given a clock
-tree or routed, and RTL freeze has not been declared.
+tree or routed, and RTL freeze has not been declared. The placed design is
+not yet routable: the placer ends with 36.9% of its routing tiles overflowed
+(run m1-04).
 
 ## Targets and results
 
@@ -37,12 +39,19 @@ The test command that continuous integration calls is
 
     make ci
 
-It checks that the committed list tables are the generator's output, runs
-`signoff run signoff/brambling.toml --only lock,design,bench,mutants`, takes
-the design from synthesis through global placement, holds the placed design
-to the floorplan and scan targets (`scripts/check_floorplan.tcl`) and runs
-`signoff run --early` on the placed database. `.ci/run` installs what it needs
-and calls it.
+It checks that the committed list tables are the generator's output and
+that the generator rejects two tables that break the layout rule, builds the
+documents, runs `signoff run signoff/brambling.toml --only lock,design,bench`
+and `--only mutants`, takes the design from synthesis through global
+placement (failing on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply pin), holds the placed
+design to the floorplan and scan targets (`scripts/check_floorplan.tcl`) and
+runs `signoff run --early` on the placed database. `.ci/run` installs what it
+needs and calls it. The run takes about 17 minutes.
+
+Open items stand in `signoff/pending`. The bench passes all nine runs, and
+the mutation check catches 29 of 30 mutants over all modules and 17 of 20 in
+control logic (run m1-05).
 
 Other targets: `make place` (synthesis to detailed placement), `make cases`
 (the list tables), `make docs` (the documents), `make coverage`.
