@@ -9,8 +9,11 @@ read_constraints $flow_dir/brambling_func.sdc
 check_constraints $build_dir/reports/constraints_func.rpt
 
 # Logic fills about half of the free area, so a low target density keeps it
-# spread over the bands instead of packed at the channel mouths.
-global_placement -timing_driven -routability_driven -density 0.60
+# spread over the bands instead of packed at the channel mouths. The
+# routability mode is left off because its estimate counts the notch and the
+# SRAMs, where the router has no room, as overflow (over a third of all
+# tiles), and no placement can lower that.
+global_placement -timing_driven -density 0.60
 
 # The functional SDC holds scan_en and test_mode by case analysis, which
 # hides their nets from repair. They are freed while repairing, so that their

@@ -95,7 +95,9 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -spacing $spacing -pitch 
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.20 -spacing $spacing -pitch $pitch \
   -offset [expr {$offset_y + $pitch / 2}] -number_of_straps [expr {2 * $pairs_y}] -extend_to_core_ring
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Five cuts a rail, as under the 2.2 um straps: full-width stacks under the
+# 10 um ring legs took 40% of the spine's Metal2 and Metal4 tracks.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 5
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
