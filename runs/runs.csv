@@ -4,3 +4,4 @@ m1-02,1536,detailed placement,0.070,0.000,-0.264,not run,not run,2408.64 x 3144.
 m1-03,1536,detailed placement,0.119,0.000,-0.236,not run,not run,2296.32 x 3144.96,1.026,47.3,runs/m1/m1-03.rst
 m1-04,1536,global route (trial; not converged),0.119,0.000,-0.236,36.9% of tiles (placer estimate),not run,2296.32 x 3144.96,1.026,47.3,runs/m1/m1-04.rst
 m1-05,1536,bench mutants,,,,,,,,,runs/m1/m1-05.rst
+m1-06,1536,detailed placement (global route outside the flow: converged),0.111,0.000,-0.191,0 (derived adjustments),not run,2296.32 x 3144.96,1.025,47.2,runs/m1/m1-06.rst

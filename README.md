@@ -12,9 +12,8 @@ registers load over SPI.
 ![Placed design](runs/m1/place.png)
 
 The design is not signed off. It has been placed, but not yet given a clock
-tree or routed, and RTL freeze has not been declared. The placed design is
-not yet routable: the placer ends with 36.9% of its routing tiles overflowed
-(run m1-04).
+tree or routed, and RTL freeze has not been declared. A global route of the
+placed design, run outside the flow, converges with no overflow (run m1-06).
 
 ## Targets and results
 
@@ -25,9 +24,9 @@ figure and the run that gave it. Run records are in [runs/](runs/).
 |-------------------------------|-------------------------------------|------------------------------------------|---------------|
 | Emitters                      | 1,536 to 2,048                      | 1,536 (`EMITTERS`)                       | m1-02         |
 | Instances                     | about 32,000 (estimate)             | 42,969 logic cells, 93,179 in all        | m1-02         |
-| Core clock, slow corner, OCV  | 10 ns, WNS at placement >= -0.5 ns  | WNS +0.119 ns, TNS 0 (placed)            | m1-03         |
+| Core clock, slow corner, OCV  | 10 ns, WNS at placement >= -0.5 ns  | WNS +0.111 ns, TNS 0 (placed)            | m1-06         |
 | Frame latency                 | at most 4,096 cycles                | 1,672 cycles (virus workload)            | bench         |
-| Utilization (52% rule)        | 52% of the free area at sign-off    | 47.3% placed, 52% with 10% for tree, hold | m1-03        |
+| Utilization (52% rule)        | 52% of the free area at sign-off    | 47.2% placed, 52% with 10% for tree, hold | m1-06        |
 | Core bounding box, die        | fixed at RTL freeze                 | 2296.32 x 3144.96 um, die 3056.64 x 3908.52 um | m1-03   |
 | Hold, skew, insertion         | 50 ps, 0.6 ns, 3.5 ns               | not yet measured (no clock tree)         |               |
 | Static IR drop                | 1.6% at the virus power             | not yet measured                         |               |
