@@ -237,7 +237,9 @@ continues down the spine and feeds its rows. The other straps stay at least
 The 10 um ring lines keep 5 um apart, as TopMetal2 requires for lines wider
 than 5 um that run side by side over more than 50 um. Metal5 pairs lie inside
 rows, clear of the Metal1 rails, so that the rails' via stacks to TopMetal1
-pass beside them.
+pass beside them. Each rail joins TopMetal1 through five cuts a strap, under
+the 10 um legs as under the 2.2 um straps, because full-width stacks under the
+legs took 40% of the spine's Metal2 and Metal4 tracks (run m1-06).
 
 ``playback`` gets a second set of TopMetal1 pairs over the last 300 um of the
 core's width and a second set of TopMetal2 pairs over the first 300 um of its
