@@ -51,6 +51,14 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan enable is low outside shift, so no scan path is timed between domains.
 set_case_analysis 0 [get_ports scan_en]
 
+# The timer still checks the scan data pins with scan_en held low, and would
+# time each chain's hops between domains. No data enters there in this mode,
+# and the shift mode times those paths. The pins exist once the flops are
+# swapped for scan flops.
+if {[llength [get_pins -quiet */SCD]]} {
+  set_false_path -to [get_pins */SCD]
+}
+
 # ------------------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------------------

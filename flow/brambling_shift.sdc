@@ -66,6 +66,11 @@ set_input_delay -clock clk -min  5.000 $tester_inputs
 # Tester outputs
 # ------------------------------------------------------------------------------
 
-set tester_outputs [get_ports {spi_miso drv_sync drv_latch drv_data[*]}]
+set tester_outputs [get_ports {drv_sync drv_latch drv_data[*]}]
 set_output_delay -clock clk -max 10.000 $tester_outputs
 set_output_delay -clock clk -min  0.000 $tester_outputs
+
+# spi_miso leaves a falling-edge register, so the tester strobes it against
+# the falling edge.
+set_output_delay -clock clk -clock_fall -max 10.000 [get_ports spi_miso]
+set_output_delay -clock clk -clock_fall -min  0.000 [get_ports spi_miso]

@@ -20,10 +20,10 @@ BRAMBLING_RTL ?= $(sort $(wildcard $(REPO_DIR)/rtl/*.sv))
 
 export VERILOG_FILES          = $(BRAMBLING_RTL)
 export SYNTH_HDL_FRONTEND     = slang
-export SYNTH_BLACKBOXES       = clock_gate
+export SYNTH_BLACKBOXES       = clock_gate clock_mux
 export SDC_FILE               = $(FLOW_DIR)/brambling_func.sdc
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_hooks.tcl
-export CLOCK_GATE_MAP         = $(FLOW_DIR)/clock_gate_map.v
+export CLOCK_CELL_MAP         = $(FLOW_DIR)/clock_cells_map.v
 
 # ------------------------------------------------------------------------------
 # Macros and pads

@@ -20,14 +20,16 @@ flow_stage = mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports && \
 
 FLOW_COMMON = $(FLOW_SOURCE)/scripts/setup.tcl $(FLOW_SOURCE)/brambling_func.sdc
 
-.PHONY: synth floorplan place ci-flow
+.PHONY: synth floorplan place route final ci-flow
 
 synth:     $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place:     $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/reports/shift_timing.rpt
+route:     $(FLOW_BUILD)/route.odb
+final:     $(FLOW_BUILD)/final.odb
 
-ci-flow: $(FLOW_BUILD)/global_place.odb
-	openroad -no_init -no_splash -exit -db $(FLOW_BUILD)/global_place.odb scripts/check_floorplan.tcl \
+ci-flow: $(FLOW_BUILD)/stitch.odb
+	openroad -no_init -no_splash -exit -db $(FLOW_BUILD)/stitch.odb scripts/check_floorplan.tcl \
 	  > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1 || { cat $(FLOW_BUILD)/logs/check_floorplan.log; exit 1; }
 	grep -E '^(PASS|FAIL)' $(FLOW_BUILD)/logs/check_floorplan.log
 
@@ -35,7 +37,7 @@ ci-flow: $(FLOW_BUILD)/global_place.odb
 # Synthesis
 # ------------------------------------------------------------------------------
 
-$(FLOW_BUILD)/synth.odb: $(FLOW_RTL) $(FLOW_SOURCE)/config.mk $(FLOW_SOURCE)/clock_gate_map.v \
+$(FLOW_BUILD)/synth.odb: $(FLOW_RTL) $(FLOW_SOURCE)/config.mk $(FLOW_SOURCE)/clock_cells_map.v \
                          $(FLOW_SOURCE)/scripts/synth_hooks.tcl $(FLOW_SOURCE)/brambling_func.sdc \
                          $(FLOW_SOURCE)/scripts/synth_report.tcl
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
@@ -62,9 +64,36 @@ $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/scan.odb $(FLOW_SOURCE)/scripts/pdn.tcl $(F
 $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_SOURCE)/scripts/global_place.tcl $(FLOW_COMMON)
 	$(call flow_stage,global_place)
 
-$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/global_place.odb $(FLOW_SOURCE)/scripts/detail_place.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/stitch.odb: $(FLOW_BUILD)/global_place.odb $(FLOW_SOURCE)/scripts/stitch.tcl $(FLOW_COMMON)
+	$(call flow_stage,stitch)
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/stitch.odb $(FLOW_SOURCE)/scripts/detail_place.tcl $(FLOW_COMMON)
 	$(call flow_stage,detail_place)
 
 $(FLOW_BUILD)/reports/shift_timing.rpt: $(FLOW_BUILD)/place.odb $(FLOW_SOURCE)/scripts/shift_report.tcl \
                                         $(FLOW_SOURCE)/brambling_shift.sdc $(FLOW_SOURCE)/scripts/setup.tcl
 	$(call flow_stage,shift_report)
+
+# ------------------------------------------------------------------------------
+# Clock trees to the routed database
+# ------------------------------------------------------------------------------
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_SOURCE)/scripts/cts.tcl $(FLOW_COMMON)
+	$(call flow_stage,cts)
+
+$(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/cts.odb $(FLOW_SOURCE)/scripts/repair.tcl $(FLOW_COMMON)
+	$(call flow_stage,repair)
+
+$(FLOW_BUILD)/shift_hold.odb: $(FLOW_BUILD)/repair.odb $(FLOW_SOURCE)/scripts/shift_hold.tcl $(FLOW_COMMON) \
+                              $(FLOW_SOURCE)/brambling_shift.sdc
+	$(call flow_stage,shift_hold)
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/shift_hold.odb $(FLOW_SOURCE)/scripts/grt.tcl $(FLOW_COMMON)
+	$(call flow_stage,grt)
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_SOURCE)/scripts/drt.tcl $(FLOW_COMMON)
+	$(call flow_stage,drt)
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/route.odb \
+                                                                  $(FLOW_SOURCE)/scripts/final.tcl $(FLOW_COMMON)
+	$(call flow_stage,final)

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
 
-read_stage global_place
+read_stage stitch
 read_constraints $flow_dir/brambling_func.sdc
 check_constraints $build_dir/reports/constraints_func.rpt
 
@@ -29,8 +29,7 @@ estimate_parasitics -placement
 
 global_connect
 check_supplies
-check_power_grid -net VDD -dont_require_terminals
-check_power_grid -net VSS -dont_require_terminals
+check_core_grid
 
 # ------------------------------------------------------------------------------
 # Timing reports

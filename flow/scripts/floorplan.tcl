@@ -25,13 +25,15 @@ eliminate_dead_logic
 # only what the placed wires need.
 remove_buffers
 
+# The macros are released first: repair_tie_fanout skips the pins of a
+# dont_touch instance, which left one tie cell driving 1,713 SRAM pins.
+unset_dont_touch $macros
 foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
   repair_tie_fanout -separation 5 $library/$cell/$port
 }
 
 unset_dont_touch $pads
-unset_dont_touch $macros
 
 # ------------------------------------------------------------------------------
 # Outline
@@ -67,7 +69,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # ------------------------------------------------------------------------------
 # Pad ring
@@ -167,6 +169,32 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 
 connect_by_abutment
 
+# Abutment names the ring's supply rails after a corner cell. They are the
+# chip's supplies, so their pins move to VDD, VSS, IOVDD and IOVSS, which the
+# core ring then reaches at the supply pads.
+set supplies {vdd {VDD POWER} vss {VSS GROUND} iovdd {IOVDD POWER} iovss {IOVSS GROUND}}
+foreach net [$block getNets] {
+  if {![string match *_RING [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![dict exists $supplies $pin]} {
+      utl::error FLW 12 "ring pin [[$iterm getInst] getName]/$pin is no supply"
+    }
+    lassign [dict get $supplies $pin] name type
+    set supply [$block findNet $name]
+    if {$supply eq "NULL"} {
+      set supply [odb::dbNet_create $block $name]
+      $supply setSpecial
+      $supply setSigType $type
+    }
+    $iterm disconnect
+    $iterm connect $supply
+  }
+  odb::dbNet_destroy $net
+}
+
 place_bondpad -bond bondpad_70x70 pad_* -offset {5.0 -70.0}
 
 remove_io_rows
@@ -178,7 +206,7 @@ remove_io_rows
 set halo          20
 set pin_channel   100
 set back_gap      40
-set spine         60
+set spine         160
 set south_band    150
 
 # Find a macro by its wrapper instance, whatever separator synthesis kept.

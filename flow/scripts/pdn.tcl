@@ -58,7 +58,7 @@ foreach layer {TopMetal1 TopMetal2} {
 
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
-  -core_offsets 5.0 -connect_to_pads
+  -core_offsets 5.0
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 5.0 -pitch 100.0 \
   -offset [expr {$notch_x - $core_x0 - 25}] -number_of_straps 2 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 5.0 -pitch 100.0 \
@@ -120,12 +120,236 @@ foreach obstruction $notch_obstructions {
 }
 
 # ------------------------------------------------------------------------------
+# Supply pads to the core ring
+# ------------------------------------------------------------------------------
+
+# pdngen's own pad connections (-connect_to_pads) reached two of the ten core
+# supply pads here, because the straps' ends over the ring block its paths.
+# Each pad's core-side pin (70 um wide, TopMetal1 and TopMetal2) gets a strap
+# to its net's ring leg on the layer that crosses the leg, with vias onto it.
+# The grid checker joins no shapes that merely overlap on one layer, so the
+# leg's own layer is not used. Pieces that would touch another net's shapes
+# on the strap layer are cut out with 5 um of spacing.
+set top1 [$tech findLayer TopMetal1]
+set top2 [$tech findLayer TopMetal2]
+set gap  [expr {5 * $dbu}]
+
+proc shapes_on {net layer} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# Free intervals of [low, high] once the given intervals are taken out
+proc free_intervals {low high taken} {
+  set free {}
+  set start $low
+  foreach interval [lsort -integer -index 0 $taken] {
+    lassign $interval a b
+    if {$a > $start} {
+      lappend free [list $start [expr {min($a, $high)}]]
+    }
+    set start [expr {max($start, $b)}]
+  }
+  if {$start < $high} {
+    lappend free [list $start $high]
+  }
+  return $free
+}
+
+proc tech_via_fit {width height} {
+  global block top1 top2
+  set best NULL
+  set best_area 0
+  foreach via [$block getVias] {
+    if {[$via getBottomLayer] ne $top1 || [$via getTopLayer] ne $top2} {
+      continue
+    }
+    set box [$via getBBox]
+    set dx [expr {[$box xMax] - [$box xMin]}]
+    set dy [expr {[$box yMax] - [$box yMin]}]
+    if {$dx <= $width && $dy <= $height && $dx * $dy > $best_area} {
+      set best $via
+      set best_area [expr {$dx * $dy}]
+    }
+  }
+  return $best
+}
+
+set core_box [$block getCoreArea]
+set pad_report [open $build_dir/reports/pad_connections.rpt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
+    continue
+  }
+  set net   [$block findNet [expr {$master eq "sg13g2_IOPadVdd" ? "VDD" : "VSS"}]]
+  set other [$block findNet [expr {$master eq "sg13g2_IOPadVdd" ? "VSS" : "VDD"}]]
+  set pad [$inst getBBox]
+  set inset [expr {5 * $dbu}]
+
+  # Side, the pin's span along it and the pad's inner edge
+  if {[$pad xMax] <= [$core_box xMin]} {
+    set side west
+  } elseif {[$pad xMin] >= [$core_box xMax]} {
+    set side east
+  } elseif {[$pad yMax] <= [$core_box yMin]} {
+    set side south
+  } else {
+    set side north
+  }
+  set vertical_side [expr {$side in {west east}}]
+  if {$vertical_side} {
+    set span [list [expr {[$pad yMin] + $inset}] [expr {[$pad yMax] - $inset}]]
+    set edge [expr {$side eq "west" ? [$pad xMax] : [$pad xMin]}]
+    set leg_layer $top1
+    set cross_layer $top2
+  } else {
+    set span [list [expr {[$pad xMin] + $inset}] [expr {[$pad xMax] - $inset}]]
+    set edge [expr {$side eq "south" ? [$pad yMax] : [$pad yMin]}]
+    set leg_layer $top2
+    set cross_layer $top1
+  }
+  lassign $span span_low span_high
+
+    # Ring legs of both nets along this side, as distances from the pad edge
+  set legs {}
+  foreach candidate [list $net $other] {
+    foreach box [shapes_on $candidate $leg_layer] {
+      lassign $box x0 y0 x1 y1
+      if {$vertical_side} {
+        set along [list $y0 $y1]
+        set near [expr {$side eq "west" ? $x0 - $edge : $edge - $x1}]
+        set far  [expr {$side eq "west" ? $x1 - $edge : $edge - $x0}]
+      } else {
+        set along [list $x0 $x1]
+        set near [expr {$side eq "south" ? $y0 - $edge : $edge - $y1}]
+        set far  [expr {$side eq "south" ? $y1 - $edge : $edge - $y0}]
+      }
+      lassign $along a0 a1
+      set covered [expr {min($a1, $span_high) - max($a0, $span_low)}]
+      if {$covered >= 20 * $dbu && $a1 - $a0 > 500 * $dbu && $near >= 0 && $near < 150 * $dbu} {
+        lappend legs [list $near $far [$candidate getName] $a0 $a1]
+      }
+    }
+  }
+  set legs [lsort -integer -index 0 $legs]
+  set own [lsearch -exact -index 2 $legs [$net getName]]
+  if {$own < 0} {
+    utl::error FLW 60 "[$inst getName]: no [$net getName] ring leg in front of the pad"
+  }
+  lassign [lindex $legs $own] leg_near leg_far leg_name leg_start leg_end
+  set span_low  [expr {max($span_low, $leg_start)}]
+  set span_high [expr {min($span_high, $leg_end)}]
+  set layer $cross_layer
+
+  # Strap pieces clear of the other net on the strap layer
+  set taken {}
+  foreach box [shapes_on $other $layer] {
+    lassign $box x0 y0 x1 y1
+    if {$vertical_side} {
+      set reach [expr {$side eq "west" ? ($x0 < $edge + $leg_far + $gap && $x1 > $edge - 3 * $dbu - $gap) \
+                                       : ($x1 > $edge - $leg_far - $gap && $x0 < $edge + 3 * $dbu + $gap)}]
+      if {$reach} {
+        lappend taken [list [expr {$y0 - $gap}] [expr {$y1 + $gap}]]
+      }
+    } else {
+      set reach [expr {$side eq "south" ? ($y0 < $edge + $leg_far + $gap && $y1 > $edge - 3 * $dbu - $gap) \
+                                        : ($y1 > $edge - $leg_far - $gap && $y0 < $edge + 3 * $dbu + $gap)}]
+      if {$reach} {
+        lappend taken [list [expr {$x0 - $gap}] [expr {$x1 + $gap}]]
+      }
+    }
+  }
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  set pieces 0
+  set vias 0
+  set feed {}
+  set widest 0
+  foreach piece [free_intervals $span_low $span_high $taken] {
+    lassign $piece low high
+    if {$high - $low < 10 * $dbu} {
+      continue
+    }
+    if {$vertical_side} {
+      set x0 [expr {$side eq "west" ? $edge - 3 * $dbu : $edge - $leg_far}]
+      set x1 [expr {$side eq "west" ? $edge + $leg_far : $edge + 3 * $dbu}]
+      odb::dbSBox_create $swire $layer $x0 $low $x1 $high STRIPE
+      set via_x0 [expr {$side eq "west" ? $edge + $leg_near : $edge - $leg_far}]
+      set via_x1 [expr {$side eq "west" ? $edge + $leg_far : $edge - $leg_near}]
+      set via_y0 $low
+      set via_y1 $high
+    } else {
+      set y0 [expr {$side eq "south" ? $edge - 3 * $dbu : $edge - $leg_far}]
+      set y1 [expr {$side eq "south" ? $edge + $leg_far : $edge + 3 * $dbu}]
+      odb::dbSBox_create $swire $layer $low $y0 $high $y1 STRIPE
+      set via_x0 $low
+      set via_x1 $high
+      set via_y0 [expr {$side eq "south" ? $edge + $leg_near : $edge - $leg_far}]
+      set via_y1 [expr {$side eq "south" ? $edge + $leg_far : $edge - $leg_near}]
+    }
+    incr pieces
+
+    # Feed point for IR analysis: the middle of the widest piece, 1.5 um in
+    # from the pad's edge
+    if {$high - $low > $widest} {
+      set widest [expr {$high - $low}]
+      set middle [expr {($low + $high) / 2.0 / $dbu}]
+      set inward [expr {($side in {west south} ? $edge - 1.5 * $dbu : $edge + 1.5 * $dbu) / double($dbu)}]
+      if {$vertical_side} {
+        set feed [list $inward $middle]
+      } else {
+        set feed [list $middle $inward]
+      }
+    }
+
+    # Vias tile the crossing with 2 um between arrays
+    if {$layer eq $cross_layer} {
+      if {$vertical_side} {
+        set via [tech_via_fit [expr {$via_x1 - $via_x0}] [expr {4 * $dbu}]]
+      } else {
+        set via [tech_via_fit [expr {4 * $dbu}] [expr {$via_y1 - $via_y0}]]
+      }
+      if {$via eq "NULL"} {
+        utl::error FLW 61 "[$inst getName]: no TopVia2 array fits the crossing"
+      }
+      set box [$via getBBox]
+      set dx [expr {[$box xMax] - [$box xMin]}]
+      set dy [expr {[$box yMax] - [$box yMin]}]
+      set step [expr {2 * $dbu}]
+      for {set x $via_x0} {$x + $dx <= $via_x1} {incr x [expr {$vertical_side ? $dx : $dx + $step}]} {
+        for {set y $via_y0} {$y + $dy <= $via_y1} {incr y [expr {$vertical_side ? $dy + $step : $dy}]} {
+          odb::dbSBox_create $swire $via [expr {$x - [$box xMin]}] [expr {$y - [$box yMin]}] STRIPE
+          incr vias
+        }
+        if {!$vertical_side} {
+          continue
+        }
+      }
+    }
+  }
+  if {!$pieces} {
+    utl::error FLW 62 "[$inst getName]: every strap piece to the ring is blocked"
+  }
+  puts $pad_report [format "%-12s %-4s %-6s %-10s pieces %d vias %3d  feed %.2f %.2f" [$inst getName] \
+    [$net getName] $side [$layer getName] $pieces $vias {*}$feed]
+}
+close $pad_report
+puts [exec cat $build_dir/reports/pad_connections.rpt]
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
 check_supplies
 
-check_power_grid -net VDD -dont_require_terminals -floorplanning
-check_power_grid -net VSS -dont_require_terminals -floorplanning
+check_core_grid -floorplanning
 
 write_stage pdn

@@ -130,6 +130,7 @@ proc read_stage {stage} {
   global build_dir platform_dir
   read_db $build_dir/$stage.odb
   source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layers {Metal4 Metal5}
   set_dont_use [get_lib_cells {*/sg13g2_IOPad* */sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 }
 
@@ -141,6 +142,43 @@ proc check_supplies {} {
         utl::error FLW 4 "[$inst getName]/[[$iterm getMTerm] getName] has no supply net"
       }
     }
+  }
+}
+
+# The grid checker takes any pin of the pad ring, and the bond pads' ports,
+# as sources, and joins a pad pin to a strap at none of them, so it finds the
+# whole core grid cut off. The pad ring leaves the core nets while it runs,
+# and the check is that the core grid is one piece. The straps to the pads
+# are checked where they are drawn.
+proc check_core_grid {args} {
+  set block  [ord::get_db_block]
+  set parked {}
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match PAD* [$master getType]] || [$master getType] eq "COVER"} {
+        lappend parked [list $iterm $net]
+        $iterm disconnect
+      }
+    }
+  }
+  foreach name {VDD VSS} {
+    foreach bterm [[$block findNet $name] getBTerms] {
+      lappend parked [list $bterm [$block findNet $name]]
+      $bterm disconnect
+    }
+  }
+  set failed [catch {
+    check_power_grid -net VDD -dont_require_terminals {*}$args
+    check_power_grid -net VSS -dont_require_terminals {*}$args
+  } message]
+  foreach item $parked {
+    lassign $item iterm net
+    $iterm connect $net
+  }
+  if {$failed} {
+    error $message
   }
 }
 

@@ -1,5 +1,5 @@
 // =============================================================================
-// clock_gate_map.v -- clock gate onto the scan-enabled ICG cell
+// clock_cells_map.v -- clock gates and muxes onto library cells
 // =============================================================================
 
 module clock_gate (
@@ -14,6 +14,22 @@ module clock_gate (
     .GATE (enable),
     .SCE  (test_enable),
     .GCLK (gated_clk)
+  );
+
+endmodule
+
+module clock_mux (
+  input  clk0,
+  input  clk1,
+  input  select,
+  output clk_out
+);
+
+  sg13g2_mux2_2 _TECHMAP_REPLACE_ (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (select),
+    .X  (clk_out)
   );
 
 endmodule

@@ -1,0 +1,285 @@
+# ==============================================================================
+# cts.tcl -- clock trees and the SRAM clock taps
+# ==============================================================================
+
+source $::env(FLOW_DIR)/scripts/setup.tcl
+
+read_stage place
+read_constraints $flow_dir/brambling_func.sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a macro tree of their own, with an
+# arrival that nothing balances. Their clock pins are taken off and hung on
+# the register tree afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm A_CLK]
+    lappend srams [list $inst [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+
+repair_clock_inverters
+
+# The library's fanout limit of 8 holds on clock nets too, so leaf clusters
+# take at most 8 sinks. Clock nets are routed on Metal4 and Metal5 only, and
+# their wires are estimated there; the platform's clock wire is five times
+# as resistive and gave a trunk of 25 buffers and 4.7 ns of insertion.
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 400 -repair_clock_nets
+
+# ------------------------------------------------------------------------------
+# SRAM taps
+# ------------------------------------------------------------------------------
+
+# Each SRAM clock pin gets its own buffer on a trunk net of the clk tree,
+# taken SRAM_TAP_LEVELS levels above the leaf buffer nearest to the pin. The
+# SRAM is then clocked ahead of its registers, which adds hold margin at its
+# inputs (up to 1.05 ns needed at the slow corner) and time to the read, and
+# takes it from the address and data, which have 5 ns to spare.
+set tap_levels [expr {[info exists ::env(SRAM_TAP_LEVELS)] ? $::env(SRAM_TAP_LEVELS) : 3}]
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc is_tree_buffer {inst} {
+  return [expr {$inst ne "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+# Leaf buffers drive register clock pins.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![is_tree_buffer $inst]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+puts "clock tree leaf buffers: [llength $leaves]"
+
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set taps [open $build_dir/reports/sram_clock_taps.rpt w]
+foreach item $srams {
+  lassign $item sram root_name
+  set pin [$sram findITerm A_CLK]
+  lassign [pin_location $pin] pin_x pin_y
+
+  set candidates {}
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf]
+  }
+  set chosen NULL
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set level [lindex $candidate 1]
+    set climbed 0
+    while {$climbed < $tap_levels} {
+      set above [driver_inst [[$level findITerm A] getNet]]
+      if {![is_tree_buffer $above]} {
+        break
+      }
+      set level $above
+      incr climbed
+    }
+    set trunk [[$level findITerm A] getNet]
+    set root $trunk
+    while {[is_tree_buffer [driver_inst $root]]} {
+      set root [[[driver_inst $root] findITerm A] getNet]
+    }
+    if {[$root getName] ne $root_name || $climbed < $tap_levels} {
+      continue
+    }
+    if {[llength [$trunk getITerms]] < 8} {
+      set chosen $trunk
+      break
+    }
+  }
+  if {$chosen eq "NULL"} {
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 2] {
+      set level [lindex $candidate 1]
+      set path [$level getName]
+      while {[is_tree_buffer $level]} {
+        set net [[$level findITerm A] getNet]
+        append path " <- [$net getName] ([llength [$net getITerms]] pins)"
+        set level [driver_inst $net]
+      }
+      puts "  $path"
+    }
+    utl::error FLW 40 "no trunk net with room for the clock of [$sram getName]"
+  }
+
+  set name  "clkbuf_sram_[regsub -all {[^A-Za-z0-9]} [$sram getName] _]"
+  set tap   [odb::dbInst_create $block $buffer_master $name]
+  set net   [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$tap findITerm A] connect $chosen
+  [$tap findITerm X] connect $net
+  $pin connect $net
+  $tap setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $tap setPlacementStatus PLACED
+  puts $taps [format "%-44s %-40s %s" [$sram getName] [$chosen getName] $name]
+}
+close $taps
+
+global_connect
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------------------
+# Propagated clocks
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_constraints $flow_dir/brambling_func.sdc
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Latency balancing
+# ------------------------------------------------------------------------------
+
+# The tree builder balances each gated branch and the trunk on its own, and
+# by levels rather than delay, so clk sinks arrived between 1.6 and 3.3 ns.
+# Each node of the clk tree whose latest sink is early gets buffers at its
+# input, from the top down, until every subtree ends near the latest sink.
+# The SRAM taps are left early on purpose.
+set step_ns    0.13
+set delay_master sg13g2_buf_4
+
+proc clock_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_slgcp* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend children [list $iterm [$output getNet]]
+        }
+      }
+    }
+  }
+  return $children
+}
+
+proc sink_arrivals {net} {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin  [[$iterm getMTerm] getName]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && $pin eq "CLK"} {
+      lappend arrivals [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+# Latest sink arrival below each net, and the input pin that leads to it
+proc latest_below {net} {
+  global latest
+  set worst -1.0
+  foreach arrival [sink_arrivals $net] {
+    set worst [expr {max($worst, $arrival)}]
+  }
+  foreach child [clock_children $net] {
+    lassign $child input output
+    if {[string match clkbuf_sram_* [[$input getInst] getName]]} {
+      continue
+    }
+    set worst [expr {max($worst, [latest_below $output])}]
+  }
+  dict set latest [$net getName] $worst
+  return $worst
+}
+
+proc balance {net target added} {
+  global latest step_ns delay_master inserted
+  foreach child [clock_children $net] {
+    lassign $child input output
+    set inst [$input getInst]
+    if {[string match clkbuf_sram_* [$inst getName]]} {
+      continue
+    }
+    set below [dict get $latest [$output getName]]
+    if {$below < 0} {
+      continue
+    }
+    set missing [expr {$target - $below - $added}]
+    set count   [expr {max(0, int($missing / $step_ns))}]
+    set pin_name "[$inst getName]/[[$input getMTerm] getName]"
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $delay_master -load_pins [get_pins $pin_name] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkbal_[incr inserted]
+    }
+    balance $output $target [expr {$added + $count * $step_ns}]
+  }
+}
+
+# The target stays at the first round's latest sink, and each round adds
+# whole buffers only below it, so that no round moves the target.
+set root [[[$block findInst pad_clk] findITerm p2c] getNet]
+set inserted 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set latest {}
+  set latest_sink [latest_below $root]
+  if {$round == 0} {
+    set target $latest_sink
+  }
+  set before $inserted
+  balance $root $target 0.0
+  puts "balancing round $round: latest clk sink [format %.3f $latest_sink] ns, target [format %.3f $target] ns,\
+    [expr {$inserted - $before}] buffers"
+  detailed_placement
+  if {$inserted == $before} {
+    break
+  }
+}
+global_connect
+
+set reports $build_dir/reports
+report_clock_skew -setup > $reports/cts_skew.rpt
+report_clock_min_period >> $reports/cts_skew.rpt
+report_checks -scenes slow -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/cts_setup_slow.rpt
+report_checks -scenes fast -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/cts_hold_fast.rpt
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+write_stage cts

@@ -1,0 +1,19 @@
+# ==============================================================================
+# drt.tcl -- detailed route
+# ==============================================================================
+
+source $::env(FLOW_DIR)/scripts/setup.tcl
+
+# Routing results repeat at a fixed thread count.
+set_thread_count 8
+
+read_stage grt
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+detailed_route -droute_end_iter 64 -verbose 1 \
+  -output_drc $build_dir/reports/drt_violations.rpt
+
+check_antennas -report_file $build_dir/reports/drt_antennas.rpt
+
+write_stage route
