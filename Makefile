@@ -12,12 +12,16 @@ PYTHON  ?= python3
 all: place
 
 include flow/flow.mk
+include scripts/gate_sims.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: cases-check docs function mutants ci-flow early
+# The tables are checked before any run reads them.
+ci:
+	$(MAKE) cases-check docs
+	$(MAKE) function mutants coverage ci-flow early
 
 function:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/function -j 8
@@ -28,8 +32,8 @@ mutants:
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff/coverage
 
-early: $(FLOW_BUILD)/global_place.odb
-	$(SIGNOFF) --early $(FLOW_BUILD)/global_place.odb --out build/signoff/early
+early: $(FLOW_BUILD)/stitch.odb
+	$(SIGNOFF) --early $(FLOW_BUILD)/stitch.odb --out build/signoff/early
 
 # ------------------------------------------------------------------------------
 # Test tables
@@ -65,8 +69,15 @@ docs:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-signoff: place
-	$(SIGNOFF)
+# The command runs first and the project's own checks run whatever its
+# verdict, so that one pass lists every miss. Either failing fails the target.
+OWN_CHECKS = scan-flush reset-x reset-x-rtl gate-sims-selftest
+
+signoff: $(FLOW_BUILD)/final.odb
+	status=0; \
+	$(SIGNOFF) -j 8 || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/doc
