@@ -34,6 +34,69 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 # ------------------------------------------------------------------------------
+# Inserted test logic
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the beam or SPI clock tree to the clk tree"
+
+# ------------------------------------------------------------------------------
+# Pins beyond their library limits
+# ------------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["*u_macro/A_DOUT*"]
+reason = "the SRAM views give A_DOUT a max_capacitance of 6.4e-14 in picofarads, below any load; each output drives one register"
+
+[[timing.macro_pin]]
+name   = ["pad_drv_*/pad", "pad_spi_miso/pad"]
+reason = "the output pads' Liberty limits lie below the 10 pF board load of the driver link and SPI, which their tables cover"
+
+# ------------------------------------------------------------------------------
+# Power and IR
+# ------------------------------------------------------------------------------
+
+# The virus window of the workload run, 1,728 cycles of walk 5 (Brambling
+# power, section 1.2). The typical corner holds the access energies that the
+# additions below are taken from.
+[power]
+workload = "test=workload"
+from_ns  = "virus_from_ns"
+to_ns    = "virus_to_ns"
+mode     = "func"
+corner   = "typ_1p20V_25C"
+
+# Access power of the missed cycles of each type's least accessed instance,
+# added to every instance of the type (Brambling power, section 3.2):
+# u_lst2 misses 1,728 of 1,728 cycles at 110.92 pJ, u_fb2 and u_fb3 miss 167
+# at 80.02 pJ, over 17.28 us.
+[power.macro_mw]
+RM_IHPSG13_1P_1024x64_c2_bm_bist = 11.092
+RM_IHPSG13_1P_512x64_c2_bm_bist  = 0.773
+
+# Each core net is fed at its five supply pads, on the strap from the pad's
+# core-side pin to the ring, 1.5 um inside the pad (flow report
+# pad_connections.rpt). The bond pads' ports reach the grid only through the
+# pad cells, which the analysis does not model.
+[power.sources]
+VDD = [
+  ["TopMetal2",  318.50,  845.00],    # pad_vdd_0, west
+  ["TopMetal2",  318.50, 1896.00],    # pad_vdd_1, west
+  ["TopMetal1", 2408.00, 3589.50],    # pad_vdd_2, north
+  ["TopMetal1",  547.00,  318.50],    # pad_vdd_3, south
+  ["TopMetal2", 2737.50, 1861.00],    # pad_vdd_4, east
+]
+VSS = [
+  ["TopMetal2",  318.50,  389.89],    # pad_vss_0, west
+  ["TopMetal2",  318.50, 1440.48],    # pad_vss_1, west
+  ["TopMetal1", 2632.02, 3589.50],    # pad_vss_2, north
+  ["TopMetal1",  992.71,  318.50],    # pad_vss_3, south
+  ["TopMetal2", 2737.50, 1957.71],    # pad_vss_4, east
+]
+
+# ------------------------------------------------------------------------------
 # Corners: the I/O cells' Liberty beside the kit's
 # ------------------------------------------------------------------------------
 

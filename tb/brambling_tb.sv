@@ -815,8 +815,7 @@ module brambling_tb;
   int           link_words_checked;
   longint       toggle_from;
   longint       toggle_to;
-  longint       toggle_bits;
-  longint       toggle_words;
+  int           toggle_trace [longint];
   bit   [31:0]  last_word;
   longint       drv_clk_edges;
 
@@ -1038,8 +1037,7 @@ module brambling_tb;
     end
     link_words_checked++;
     if (sample.cycle >= toggle_from && sample.cycle < toggle_to) begin
-      toggle_bits += $countones(sample.data ^ last_word);
-      toggle_words++;
+      toggle_trace[sample.cycle] = $countones(sample.data ^ last_word);
     end
     last_word = sample.data;
 
@@ -1355,43 +1353,374 @@ module brambling_tb;
   // Test: workload
   // ==========================================================================
 
-  bit [63:0] activity_before [16];
-  bit [63:0] activity_after  [16];
+  // The power window runs from a quiet point between frame-buffer writes
+  // just ahead of the last pixel to the first such point that closes a whole
+  // number of slots after frame-ready. The activity registers are read on
+  // either side of it, and the receiver's writes and playback's steady reads
+  // outside it are taken off, so the counts cover exactly the window.
+  localparam int WINDOW_LEAD    = 10;
+  localparam int WRITE_LATENCY  = 12;
+  localparam int BURST_GUARD    = 32;
+  localparam int ACTIVITY_REGS  = 16;
+  localparam int EVENT_MEMORY   = 8;
+  localparam int TOGGLE_SPAN    = 24000;
 
-  task automatic read_activity(ref bit [63:0] values [16]);
-    block_read(SPACE_REGS, REG_ACCESS, 16);
-    for (int i = 0; i < 16; i++) begin
-      values[i] = stage[i];
+  string     memory_names [12] = '{"u_fb0", "u_fb1", "u_fb2", "u_fb3", "u_lst0", "u_lst1", "u_lst2",
+                                   "u_gain", "u_evr0", "u_evf0", "u_evr1", "u_evf1"};
+  int        read_lag_first;
+  int        read_lag_next;
+  bit [31:0] activity_before [ACTIVITY_REGS];
+  bit [31:0] activity_after  [ACTIVITY_REGS];
+  longint    read_before     [ACTIVITY_REGS];
+  longint    read_after      [ACTIVITY_REGS];
+  longint    burst_end_before;
+  longint    burst_start_after;
+  longint    time_to_cycle;
+  realtime   anchor_ns;
+  longint    anchor_time;
+  int        frame_in_span;
+  int        switches_in_span;
+
+  // --------------------------------------------------------------------------
+  // Frame-buffer words completed on the beam link
+  // --------------------------------------------------------------------------
+
+  bit     completions_on;
+  longint completion_time [$];
+  int     completion_bank [$];
+
+  // a word completes with pixel 14 or 15 of its 16-pixel block
+  always @(posedge pixel_clk) begin
+    if (completions_on && beam_driven_pixel >= 0 && beam_driven_pixel % 16 >= 14) begin
+      completion_time.push_back(core_time);
+      completion_bank.push_back(2 * ((beam_driven_pixel / 128) % 2) + beam_driven_pixel % 2);
+    end
+  end
+
+  function automatic bit completion_within(longint first, longint last);
+    foreach (completion_time[i]) begin
+      if (completion_time[i] >= first && completion_time[i] <= last) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int writes_between(int bank, longint first, longint last);
+    int count;
+
+    count = 0;
+    foreach (completion_time[i]) begin
+      if (completion_bank[i] == bank && completion_time[i] >= first && completion_time[i] < last) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // A counter read in cycle t holds the events up to cycle t-2, and a word is
+  // written 1 to WRITE_LATENCY cycles after it completes. The bands below
+  // allow one more cycle on each side.
+  function automatic bit read_clear(longint t);
+    return !completion_within(t - WRITE_LATENCY - 3, t - 1);
+  endfunction
+
+  function automatic bit edge_clear(longint t);
+    return !completion_within(t - WRITE_LATENCY - 1, t);
+  endfunction
+
+  function automatic longint last_odd_completion();
+    for (int i = completion_time.size() - 1; i >= 0; i--) begin
+      if (completion_bank[i] % 2 == 1) begin
+        return completion_time[i];
+      end
+    end
+    return 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Activity bursts
+  // --------------------------------------------------------------------------
+
+  // TIME read as the first word and as a later word of a burst gives the
+  // cycle in which the core serves each kind of request
+  task automatic measure_read_lags();
+    spi_acquire();
+    spi_transfer(1, SPACE_REGS, REG_TIME, 1);
+    read_lag_first = int'(longint'(spi_data[0][31:0]) - spi_request_time);
+    spi_transfer(1, SPACE_REGS, REG_TIME - 1, 2);
+    read_lag_next = int'(longint'(spi_data[1][31:0]) - spi_word_time[0]);
+    spi_release();
+  endtask
+
+  // cycles from chip select to the read of each word, with word 1 requested
+  // at the first data bit of word 0
+  function automatic longint read_offset(int word);
+    real bit_cycles;
+
+    bit_cycles = 100.0 / clk_period_ns;
+    if (word == 0) begin
+      return longint'(23.5 * bit_cycles) + read_lag_first;
+    end
+    return longint'((32.5 + real'(64 * (word - 1))) * bit_cycles) + read_lag_next;
+  endfunction
+
+  // clearance of the frame-buffer reads of a burst from the write bands, on
+  // the word grid that runs on from an odd word completed at `reference`
+  function automatic real burst_clearance(longint start, longint reference);
+    real pair;
+    real worst;
+
+    pair  = 16.0 * beam_period_ns / clk_period_ns;
+    worst = pair;
+    for (int bank = 0; bank < 4; bank++) begin
+      real phase;
+      real clearance;
+
+      phase     = real'(start + read_offset(bank) - reference);
+      phase     = phase - pair * $floor(phase / pair);
+      clearance = phase - real'(WRITE_LATENCY + 4);
+      if (pair - 2.0 - phase < clearance) begin
+        clearance = pair - 2.0 - phase;
+      end
+      if (clearance < worst) begin
+        worst = clearance;
+      end
+    end
+    return worst;
+  endfunction
+
+  // chip select falls on the clk edge that starts cycle `start`
+  task automatic activity_burst(longint start, ref bit [31:0] values [ACTIVITY_REGS],
+                                ref longint times [ACTIVITY_REGS]);
+    wait_until_cycle(start + time_to_cycle - 3);
+    @(posedge clk);
+    #1ns;
+    anchor_ns   = $realtime - 1ns;
+    anchor_time = core_time;
+    if (start <= anchor_time) begin
+      fail($sformatf("bench timing: activity burst planned for TIME %0d starts late", start));
+    end
+    #(real'(start - anchor_time) * clk_period_ns * 1ns - 1ns);
+    if (spi_busy) begin
+      fail($sformatf("bench timing: activity burst at TIME %0d finds the SPI host busy", start));
+    end
+    spi_acquire();
+    spi_transfer(1, SPACE_REGS, REG_ACCESS, ACTIVITY_REGS, -1, 1);
+    for (int i = 0; i < ACTIVITY_REGS; i++) begin
+      values[i] = spi_data[i][31:0];
+      times[i]  = (i == 0) ? spi_request_time + read_lag_first : spi_word_time[i - 1] + read_lag_next;
+    end
+    spi_release();
+  endtask
+
+  // Reads of walk `number`'s counters: one burst after the previous
+  // frame-ready, one a whole number of slots later after the window.
+  task automatic measure_window(int number);
+    longint latency;
+    longint earliest;
+    longint reference;
+    longint start_before;
+    longint start_after;
+    longint window_start;
+    longint window_guess;
+    longint last_read;
+    int     flips;
+    real    best;
+
+    wait_walks(number);
+    wait_resolved(number - 2);
+    time_to_cycle = walks[number - 1].last_pixel_cycle - walks[number - 1].last_pixel_time;
+    latency       = walks[number - 2].ready_time - walks[number - 2].last_pixel_time;
+    earliest      = walks[number - 1].last_pixel_time + latency + BURST_GUARD;
+    toggle_from   = earliest + time_to_cycle;
+    toggle_to     = toggle_from + TOGGLE_SPAN;
+
+    // before the window
+    reference    = last_odd_completion();
+    start_before = earliest;
+    best         = -1.0e9;
+    for (longint start = earliest; start < earliest + 32; start++) begin
+      if (burst_clearance(start, reference) > best) begin
+        best         = burst_clearance(start, reference);
+        start_before = start;
+      end
+    end
+    activity_burst(start_before, activity_before, read_before);
+    burst_end_before = core_time;
+
+    // after the window, a whole number of slots later
+    wait_walks(number + 1);
+    window_start = walks[number].last_pixel_time - WINDOW_LEAD;
+    window_guess = window_start + SLOT_WORDS * ((latency + WINDOW_LEAD) / SLOT_WORDS + 3);
+    reference    = last_odd_completion();
+    earliest     = start_before + SLOT_WORDS * ((window_guess + BURST_GUARD - start_before) / SLOT_WORDS + 1);
+    start_after  = earliest;
+    best         = -1.0e9;
+    for (int step = 0; step < 4; step++) begin
+      if (burst_clearance(earliest + SLOT_WORDS * step, reference) > best) begin
+        best        = burst_clearance(earliest + SLOT_WORDS * step, reference);
+        start_after = earliest + SLOT_WORDS * step;
+      end
+    end
+    activity_burst(start_after, activity_after, read_after);
+    burst_start_after = start_after;
+
+    // frame played over both bursts, from the link once it has passed them
+    wait_resolved(number);
+    last_read = read_after[ACTIVITY_REGS - 1] + time_to_cycle;
+    while (link_queue.size() > 0 && link_queue[0].cycle <= last_read) begin
+      wait_us(1.0);
+    end
+    flips            = 0;
+    switches_in_span = 0;
+    foreach (worlds[0].switch_cycles[i]) begin
+      if (worlds[0].switch_cycles[i] > last_read) begin
+        flips++;
+      end else if (worlds[0].switch_cycles[i] >= read_before[0] + time_to_cycle - 2 * SLOT_WORDS) begin
+        switches_in_span++;
+      end
+    end
+    frame_in_span = (worlds[0].playing < 0) ? -1 : (worlds[0].playing + flips) % 2;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Counts over the window
+  // --------------------------------------------------------------------------
+
+  task automatic report_window(int number);
+    bit [31:0] raw    [ACTIVITY_REGS];
+    bit [31:0] counts [ACTIVITY_REGS];
+    longint    window_start;
+    longint    window_end;
+    longint    span;
+    int        slots;
+    int        rise_words;
+    int        fall_words;
+    int        outside;
+    int        toggles;
+    real       from_ns;
+
+    window_start = walks[number].last_pixel_time - WINDOW_LEAD;
+    slots        = int'((walks[number].ready_time + 2 - window_start + SLOT_WORDS - 1) / SLOT_WORDS);
+    for (int tries = 0; tries < 4 && !edge_clear(window_start + SLOT_WORDS * slots); tries++) begin
+      slots++;
+    end
+    window_end = window_start + SLOT_WORDS * slots;
+    span       = read_after[0] - read_before[0];
+
+    // conditions for exact counts
+    if (!edge_clear(window_start) || !edge_clear(window_end)) begin
+      fail($sformatf("bench timing: window TIME %0d to %0d ends next to a frame-buffer write",
+                     window_start, window_end));
+    end
+    if (burst_end_before > window_start || burst_start_after < window_end) begin
+      fail("bench timing: an activity burst overlaps the window");
+    end
+    for (int i = 0; i < ACTIVITY_REGS; i++) begin
+      if (read_before[i] < walks[number - 1].ready_time + 2 || read_after[i] > walks[number + 1].last_pixel_time
+          || read_after[i] - read_before[i] != span) begin
+        fail($sformatf("bench timing: activity register 0x%0h read at TIME %0d and %0d", REG_ACCESS + i,
+                       read_before[i], read_after[i]));
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      if (!read_clear(read_before[bank]) || !read_clear(read_after[bank])) begin
+        fail($sformatf("bench timing: %s read next to a frame-buffer write", memory_names[bank]));
+      end
+    end
+    if (span % SLOT_WORDS != 0 || frame_in_span < 0 || switches_in_span != 0) begin
+      fail($sformatf("bench timing: activity span of %0d cycles, frame %0d playing, %0d switches in it",
+                     span, frame_in_span, switches_in_span));
+    end
+
+    // receiver writes and playback reads outside the window
+    for (int i = 0; i < ACTIVITY_REGS; i++) begin
+      raw[i]    = activity_after[i] - activity_before[i];
+      counts[i] = raw[i];
+    end
+    outside = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      int writes;
+
+      writes       = writes_between(bank, read_before[bank], window_start)
+                   + writes_between(bank, window_end, read_after[bank]);
+      counts[bank] = raw[bank] - 32'(writes);
+      outside     += writes;
+    end
+    rise_words = (CAP_MIN + 3) / 4;
+    fall_words = (CAP_MIN + 3) / 4;
+    if (frame_in_span >= 0) begin
+      int rise;
+      int fall;
+
+      rise = EVENT_MEMORY + 2 * frame_in_span;
+      fall = rise + 1;
+      expect_equal($sformatf("%s reads over %0d whole slots", memory_names[rise], span / SLOT_WORDS),
+                   64'(raw[rise]), 64'(rise_words * (span / SLOT_WORDS)));
+      expect_equal($sformatf("%s reads over %0d whole slots", memory_names[fall], span / SLOT_WORDS),
+                   64'(raw[fall]), 64'(fall_words * (span / SLOT_WORDS)));
+      expect_equal($sformatf("BUSY_PLAYBACK over %0d whole slots", span / SLOT_WORDS),
+                   64'(raw[15]), 64'((rise_words + fall_words) * (span / SLOT_WORDS)));
+      counts[rise] = 32'(rise_words * slots);
+      counts[fall] = 32'(fall_words * slots);
+      counts[15]   = 32'((rise_words + fall_words) * slots);
+    end
+    note($sformatf("activity read %0d cycles before and %0d after the window; %0d receiver writes and %0d slots of playback outside it",
+                   window_start - read_before[0], read_after[0] - window_end, outside, span / SLOT_WORDS - slots));
+
+    // drv_data over the window
+    toggles = 0;
+    for (longint cycle = window_start + time_to_cycle; cycle < window_end + time_to_cycle; cycle++) begin
+      if (!toggle_trace.exists(cycle)) begin
+        fail($sformatf("bench: drv_data at cycle %0d was not traced", cycle));
+        break;
+      end
+      toggles += toggle_trace[cycle];
+    end
+
+    // clk edge of window_start, plus half a period so that no edge is near
+    from_ns = (anchor_ns / 1ns) + (real'(window_start - anchor_time) + 0.5) * clk_period_ns;
+    $display("FIGURE frame_latency_cycles %0d", latency_max);
+    $display("FIGURE virus_from_ns %0d", longint'(from_ns));
+    $display("FIGURE virus_to_ns %0d", longint'(from_ns + real'(window_end - window_start) * clk_period_ns));
+    $display("ACTIVITY window %0d cycles, TIME %0d to %0d (walk %0d: last pixel %0d, ready %0d)",
+             window_end - window_start, window_start, window_end, number, walks[number].last_pixel_time,
+             walks[number].ready_time);
+    $display("ACTIVITY drv_data   %0.1f of 32 bits toggle a cycle", real'(toggles) / real'(window_end - window_start));
+    for (int m = 0; m < 12; m++) begin
+      $display("ACTIVITY %-6s accesses %0d", memory_names[m], counts[m]);
+    end
+    $display("ACTIVITY lanes     busy cycles %0d", counts[12]);
+    $display("ACTIVITY gain      duties %0d", counts[13]);
+    $display("ACTIVITY scheduler emitters %0d", counts[14]);
+    $display("ACTIVITY playback  event words %0d", counts[15]);
+
+    expect_equal("BUSY_GAIN over the window", 64'(counts[13]), 64'(EMITTERS));
+    expect_equal("BUSY_SCHEDULER over the window", 64'(counts[14]), 64'(EMITTERS));
+    if (counts[12] < 32'(table_walk_cycles - 8) || counts[12] > 32'(LATENCY_LIMIT)) begin
+      fail($sformatf("BUSY_LANES over the window is %0d cycles, the walk model gives %0d",
+                     counts[12], table_walk_cycles));
     end
   endtask
 
   task automatic test_workload();
-    string  names [12];
-    longint window_start;
-    longint window_end;
-    int     measured;
-    int     frame;
+    int measured;
+    int frame;
 
-    names = '{"u_fb0", "u_fb1", "u_fb2", "u_fb3", "u_lst0", "u_lst1", "u_lst2", "u_gain",
-              "u_evr0", "u_evf0", "u_evr1", "u_evf1"};
     gains_virus();
     bring_up("virus");
-    measured = 3;
+    measure_read_lags();
+    completions_on = 1'b1;
+
+    // Playback switches frames about 3,000 cycles after the last pixels of
+    // walks 3 and 6, so walk 5 keeps one frame playing over both bursts.
+    measured = 5;
 
     joined = 0;
     fork
       begin
-        wait_resolved(measured - 1);
-        read_activity(activity_before);
-        window_start = walks[measured - 1].last_pixel_cycle;
-
-        // the link checker holds samples from this last pixel until the walk resolves
-        wait_walks(measured + 1);
-        toggle_from  = walks[measured].last_pixel_cycle;
-        toggle_to    = toggle_from + WINDOW_CYCLES;
-        wait_resolved(measured);
-        read_activity(activity_after);
-        window_end = walks[measured].last_pixel_cycle;
+        measure_window(measured);
         joined++;
       end
     join_none
@@ -1415,34 +1744,10 @@ module brambling_tb;
         end
       end
     end
-
-    $display("FIGURE frame_latency_cycles %0d", latency_max);
-    $display("FIGURE virus_from_ns %0d", longint'(walks[measured].last_pixel_ns));
-    $display("FIGURE virus_to_ns %0d", longint'(walks[measured].last_pixel_ns
-             + real'(walks[measured].ready_cycle - walks[measured].last_pixel_cycle) * run_clk_ns));
-    $display("ACTIVITY window %0d cycles (walk %0d)", window_end - window_start, measured);
-    while (link_queue.size() > 0 && link_queue[0].cycle < toggle_to) begin
-      wait_us(1.0);
-    end
-    $display("ACTIVITY drv_data   %0.1f of 32 bits toggle a cycle", real'(toggle_bits) / real'(toggle_words));
-    for (int m = 0; m < 12; m++) begin
-      $display("ACTIVITY %-6s accesses %0d", names[m], 32'(activity_after[m] - activity_before[m]));
-    end
-    $display("ACTIVITY lanes     busy cycles %0d", 32'(activity_after[12] - activity_before[12]));
-    $display("ACTIVITY gain      duties %0d", 32'(activity_after[13] - activity_before[13]));
-    $display("ACTIVITY scheduler emitters %0d", 32'(activity_after[14] - activity_before[14]));
-    $display("ACTIVITY playback  event words %0d", 32'(activity_after[15] - activity_before[15]));
-
-    expect_equal("BUSY_GAIN over one walk", 64'(32'(activity_after[13] - activity_before[13])), 64'(EMITTERS));
-    expect_equal("BUSY_SCHEDULER over one walk", 64'(32'(activity_after[14] - activity_before[14])), 64'(EMITTERS));
-    if (32'(activity_after[12] - activity_before[12]) < 32'(table_walk_cycles - 8)
-        || 32'(activity_after[12] - activity_before[12]) > 32'(LATENCY_LIMIT)) begin
-      fail($sformatf("BUSY_LANES over one walk is %0d cycles, the walk model gives %0d",
-                     32'(activity_after[12] - activity_before[12]), table_walk_cycles));
-    end
     if (latency_count < measured + 1) begin
       fail("workload measured too few frames");
     end
+    report_window(measured);
     check_counters("after the workload");
   endtask
 
