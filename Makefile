@@ -13,6 +13,7 @@ all: place
 
 include flow/flow.mk
 include scripts/gate_sims.mk
+include scripts/layout_checks.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -71,7 +72,8 @@ docs:
 
 # The command runs first and the project's own checks run whatever its
 # verdict, so that one pass lists every miss. Either failing fails the target.
-OWN_CHECKS = scan-flush reset-x reset-x-rtl gate-sims-selftest
+OWN_CHECKS = scan-flush reset-x reset-x-rtl gate-sims-selftest \
+             check-clock-tree check-clock-ir check-tm2 check-utilization layout-checks-selftest
 
 signoff: $(FLOW_BUILD)/final.odb
 	status=0; \

@@ -64,8 +64,8 @@ Space                      Width     Use
 halo                       20 um     keep-out on every side of every macro
 pin channel                100 um    two halos and 60 um of rows for the wrappers
 back-to-back gap           40 um     two halos, between macro edges without pins
-spine                      60 um     rows between the two columns, south of the
-                                     notch
+spine                      160 um    rows between the two columns, south of the
+                                     notch, 200 um between the macros
 south band                 150 um    rows under both columns, along the south edge
 =========================  ========  =============================================
 
@@ -133,7 +133,9 @@ core L                                             5.416 mm2
 
 The L is 0.75 ``W`` ``H``, so ``W`` = (2.170 + 3.246) mm2 / (0.75 x 3144.96 um)
 = 2296.2 um, rounded up to 2296.32 um. The west band between the core edge and
-the west column is then 263.68 um wide and the east band 323.68 um. The area
+the west column is then 163.68 um wide and the east band 323.68 um. The spine
+was widened from 60 um to 160 um of rows after the first global route, which
+found the north-south tracks between the columns full (run m2-02). The area
 figures are those of the design with 1,536 emitters.
 
 The floorplan check accepts 40% to 52% of the free area after placement. Above
@@ -231,8 +233,14 @@ Metal1       horizontal  0.44 um   follow-pins on every row
 The ring follows the L. Along the notch's south and east edges it runs as two
 10 um straps of each layer, 5 um to 30 um inside the notch. The TopMetal1 pair
 continues down the spine and feeds its rows. The other straps stay at least
-18 um away from these legs. The ring takes the core supply pads' ``vdd`` and
-``vss`` pins.
+18 um away from these legs.
+
+Each core supply pad's core-side pin, 70 um wide, is joined to its net's ring
+leg by a strap on the layer that crosses the legs (TopMetal2 on the west and
+east sides, TopMetal1 on the north and south), with TopVia2 arrays onto the
+leg. Where the strap would meet the other net's strap ends it is cut, with
+5 um of spacing, so three of the ground pads have two pieces. The pad ring's
+own supply rails are the nets ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``.
 
 The 10 um ring lines keep 5 um apart, as TopMetal2 requires for lines wider
 than 5 um that run side by side over more than 50 um. Metal5 pairs lie inside
@@ -250,14 +258,17 @@ height, which halves the strap pitch there.
 
 Each SRAM brings ``VDD!``, ``VDDARRAY!`` and ``VSS!`` up as vertical Metal4
 lines. Metal5 straps of 3 um every 30 um cross each macro, join these lines and
-reach the TopMetal1 straps above. ``VDD!`` and ``VDDARRAY!`` both connect to
+reach the TopMetal1 straps above. The macro grid's halo is 19 um, 1 um inside
+the keep-out, so that a row rail ending at the keep-out keeps its via
+stacks. ``VDD!`` and ``VDDARRAY!`` both connect to
 ``VDD``.
 
 6.3 Signal layers
 -----------------
 
-Signals and clocks are routed on Metal2 to Metal5. Metal1 carries cell pins and
-rails only, and TopMetal1 and TopMetal2 carry the grid only.
+Signals are routed on Metal2 to Metal5 and clocks on Metal4 and Metal5. Metal1
+carries cell pins and rails only, and TopMetal1 and TopMetal2 carry the grid
+only.
 
 7. Blockages
 ============

@@ -459,6 +459,8 @@ shift register are cleared only by ``spi_cs_n`` high, which is blocked in
 test mode. After ``rst_n`` the slave ignores ``spi_sclk`` until a transfer
 starts with the bit counter cleared, so the rest of a transfer that a reset
 cut is ignored. ``spi_cs_n`` must be high while the chip is powered up.
+The SPI slave takes ``rst_n`` without a reset synchronizer, so the host must
+hold ``spi_sclk`` low from 10 ns before to 10 ns after ``rst_n`` rises.
 
 10.4 First access after a reset
 -------------------------------

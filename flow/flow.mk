@@ -78,7 +78,8 @@ $(FLOW_BUILD)/reports/shift_timing.rpt: $(FLOW_BUILD)/place.odb $(FLOW_SOURCE)/s
 # Clock trees to the routed database
 # ------------------------------------------------------------------------------
 
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_SOURCE)/scripts/cts.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_SOURCE)/scripts/cts.tcl $(FLOW_SOURCE)/scripts/clock_balance.tcl \
+                       $(FLOW_COMMON)
 	$(call flow_stage,cts)
 
 $(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/cts.odb $(FLOW_SOURCE)/scripts/repair.tcl $(FLOW_COMMON)
@@ -88,7 +89,8 @@ $(FLOW_BUILD)/shift_hold.odb: $(FLOW_BUILD)/repair.odb $(FLOW_SOURCE)/scripts/sh
                               $(FLOW_SOURCE)/brambling_shift.sdc
 	$(call flow_stage,shift_hold)
 
-$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/shift_hold.odb $(FLOW_SOURCE)/scripts/grt.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/shift_hold.odb $(FLOW_SOURCE)/scripts/grt.tcl $(FLOW_SOURCE)/scripts/clock_balance.tcl \
+                       $(FLOW_COMMON)
 	$(call flow_stage,grt)
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_SOURCE)/scripts/drt.tcl $(FLOW_COMMON)

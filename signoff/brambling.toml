@@ -34,8 +34,58 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 # ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+# The binary pointers' top bits are the Gray pointers' top bits, which
+# synthesis merged, so they are named by the binary register.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_pixel.u_fifo.rd_bin[3]", "u_core.u_pixel.u_fifo.rd_gray", "u_core.u_pixel.u_fifo.wr_bin[3]",
+          "u_core.u_pixel.u_fifo.wr_gray", "u_core.u_pixel.u_rx.restart_toggle", "u_core.u_regs.ctrl[0]",
+          "u_core.u_regs.spi_acknowledge", "u_core.u_spi.request"]
+reason = "beam FIFO Gray pointers, receiver restart and enable, SPI request and acknowledge toggles, each into a two-flop synchronizer"
+
+# The SPI slave has no reset synchronizer. The host holds spi_sclk low
+# around the release of rst_n (Brambling interface, section 10.3).
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi.*"]
+reason = "spi_sclk is held low while rst_n releases"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "u_core.u_resets.fb_release"]
+reason = "chip reset and the frame-buffer side's release of the beam FIFO, each into a reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_pixel.u_fifo.entry"]
+to     = ["u_core.u_pixel.u_fb_ctrl.word"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi.wdata", "u_core.u_spi.space", "u_core.u_spi.address", "u_core.u_spi.read"]
+to     = ["u_core.u_regs.host_wdata", "u_core.u_regs.host_space", "u_core.u_regs.host_addr", "u_core.u_regs.command_read"]
+reason = "SPI command fields held from the request toggle until the acknowledge, loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_regs.spi_rdata"]
+to     = ["u_core.u_spi.rdata_held"]
+reason = "read data held in clk, loaded into the SPI domain on the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
 # Inserted test logic
 # ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = []
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
 
 [[allow]]
 what   = "latch"

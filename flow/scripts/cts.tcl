@@ -173,88 +173,13 @@ estimate_parasitics -placement
 # Each node of the clk tree whose latest sink is early gets buffers at its
 # input, from the top down, until every subtree ends near the latest sink.
 # The SRAM taps are left early on purpose.
-set step_ns    0.13
-set delay_master sg13g2_buf_4
-
-proc clock_children {net} {
-  set children {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst   [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_slgcp* $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend children [list $iterm [$output getNet]]
-        }
-      }
-    }
-  }
-  return $children
-}
-
-proc sink_arrivals {net} {
-  set arrivals {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set pin  [[$iterm getMTerm] getName]
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && $pin eq "CLK"} {
-      lappend arrivals [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
-    }
-  }
-  return $arrivals
-}
-
-# Latest sink arrival below each net, and the input pin that leads to it
-proc latest_below {net} {
-  global latest
-  set worst -1.0
-  foreach arrival [sink_arrivals $net] {
-    set worst [expr {max($worst, $arrival)}]
-  }
-  foreach child [clock_children $net] {
-    lassign $child input output
-    if {[string match clkbuf_sram_* [[$input getInst] getName]]} {
-      continue
-    }
-    set worst [expr {max($worst, [latest_below $output])}]
-  }
-  dict set latest [$net getName] $worst
-  return $worst
-}
-
-proc balance {net target added} {
-  global latest step_ns delay_master inserted
-  foreach child [clock_children $net] {
-    lassign $child input output
-    set inst [$input getInst]
-    if {[string match clkbuf_sram_* [$inst getName]]} {
-      continue
-    }
-    set below [dict get $latest [$output getName]]
-    if {$below < 0} {
-      continue
-    }
-    set missing [expr {$target - $below - $added}]
-    set count   [expr {max(0, int($missing / $step_ns))}]
-    set pin_name "[$inst getName]/[[$input getMTerm] getName]"
-    lassign [$inst getLocation] x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $delay_master -load_pins [get_pins $pin_name] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clkbal_[incr inserted]
-    }
-    balance $output $target [expr {$added + $count * $step_ns}]
-  }
-}
+source $flow_dir/scripts/clock_balance.tcl
 
 # The target stays at the first round's latest sink, and each round adds
 # whole buffers only below it, so that no round moves the target.
 set root [[[$block findInst pad_clk] findITerm p2c] getNet]
 set inserted 0
+set balance_prefix clkbal
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   set latest {}

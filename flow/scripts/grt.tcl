@@ -121,6 +121,20 @@ if {[catch {global_route -congestion_iterations 30 -verbose -congestion_report_f
 estimate_parasitics -global_routing
 set_false_path -to [get_ports {drv_sync drv_latch drv_data[*]}]
 global_route -start_incremental
+
+# The routed clock wires spread the flops' arrivals again (0.65 ns estimated
+# at the tree, 1.1 ns on the global routes), so the early subtrees get one
+# more round of delay.
+source $flow_dir/scripts/clock_balance.tcl
+set root [[[$block findInst pad_clk] findITerm p2c] getNet]
+set inserted 0
+set balance_prefix clkbal_grt
+set latest {}
+set target [latest_below $root]
+balance $root $target 0.0
+puts "balancing on the global routes: latest clk sink [format %.3f $target] ns, $inserted buffers"
+detailed_placement
+
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement

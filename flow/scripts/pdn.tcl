@@ -107,8 +107,10 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # The SRAMs bring VDD!, VDDARRAY! and VSS! up as upright Metal4 lines. Metal5
 # lines across each macro pick them up and reach the TopMetal1 straps.
+# The grid's halo is 1 um inside the 20 um keep-out. At 20 um a row rail
+# that ends 0.06 um inside the keep-out lost its vias over 845 um.
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
-  -grid_over_boundary -halo {20 20 20 20}
+  -grid_over_boundary -halo {19 19 19 19}
 add_pdn_stripe -grid sram -layer Metal5 -width 3.00 -pitch 30.00 -offset 10.00
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
