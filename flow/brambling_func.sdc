@@ -51,13 +51,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan enable is low outside shift, so no scan path is timed between domains.
 set_case_analysis 0 [get_ports scan_en]
 
-# The timer still checks the scan data pins with scan_en held low, and would
-# time each chain's hops between domains. No data enters there in this mode,
-# and the shift mode times those paths. The pins exist once the flops are
-# swapped for scan flops.
-if {[llength [get_pins -quiet */SCD]]} {
-  set_false_path -to [get_pins */SCD]
-}
+# With scan_en held low a scan flop's SCD input selects nothing, which the
+# timer does not derive from the case analysis: it would time each chain's
+# hops between domains. The scan data checks are disabled in this mode, and
+# the shift mode times those paths.
+set_disable_timing -from CLK -to SCD [get_lib_cells {*/sg13g2_sdfrbpq_1 */sg13g2_sdfrbpq_2}]
 
 # ------------------------------------------------------------------------------
 # Derates
