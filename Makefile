@@ -75,7 +75,7 @@ docs:
 OWN_CHECKS = scan-flush reset-x reset-x-rtl gate-sims-selftest \
              check-clock-tree check-clock-ir check-tm2 check-utilization layout-checks-selftest
 
-signoff: $(FLOW_BUILD)/final.odb
+signoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 	status=0; \
 	$(SIGNOFF) -j 8 || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \

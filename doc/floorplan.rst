@@ -313,3 +313,51 @@ scan_flops      every flip-flop is a scan flip-flop, every clock gate has its
                 test enable connected
 scan_chains     eight chains from ``beam_data[7:0]`` to ``drv_data[7:0]``
 ==============  ==============================================================
+
+9. Seal ring and fill
+=====================
+
+The stream is made from the final DEF by KLayout, with the layouts of the
+standard cells, I/O cells, bond pads and SRAMs merged in. The kit's seal ring
+and the fill are then added to the top cell.
+
+The seal ring is the kit's ``sealring`` cell drawn to the full die, so its
+boundary is the die outline. Its positions from the die edge are listed below.
+
+=====================  ========  ==========================================
+Item                   Distance  Note
+=====================  ========  ==========================================
+seal ring passivation  25.0 um   4.2 um wide
+seal ring metal        32.2 um   4.2 um wide, reaching 53.2 um at the corners
+bond pad               70.0 um   opening 2.1 um further in
+I/O cell               140.0 um
+=====================  ========  ==========================================
+
+The bond pads keep 33.6 um from the seal ring, more than the 25 um that the kit
+recommends for wire bonding.
+
+Fill is drawn on datatype 22 of each layer, inside the seal ring. The I/O ring
+and the bond pads get none on any layer, and the SRAMs none below Metal5.
+Activ and GatPoly fill keeps 1.2 um from every cell outline and 12 um from the
+bond pad openings, so it lies in the notch, the macro halos and the bands
+inside and outside the pad ring. The patterns are listed below.
+
+=============  ===============================================  ========  ========
+Layer          Shapes                                           Space     Keep-out
+=============  ===============================================  ========  ========
+Activ          4.6 x 5.0 um, then 2.0 x 2.4 um                  1.4 um    1.2 um
+GatPoly        5.0 x 3.4 um bar across each Activ box           1.0 um    1.2 um
+Metal1         3.5 um squares, then 1.0 um                      1.5 um    0.5 um
+Metal2         4.5 um squares, then 1.0 um                      1.0 um    0.5 um
+Metal3 to 5    4.0 um squares, then 1.0 um                      2.0 um    1.0 um
+TopMetal1, 2   5 x 10 um                                        3.1 um    3.1 um
+=============  ===============================================  ========  ========
+
+On the placed design with filler cells, the fill brings Activ to 42.9%,
+GatPoly to 22.0%, Metal1 to Metal5 to 41.7% to 50.1% and TopMetal1 and
+TopMetal2 to 47.8% and 39.5%, and the kit's density rules pass. The routed
+figures come from the sign-off DRC run (run m2-04).
+
+Each bond pad opening lies 8.14 um from the Activ of its own I/O cell, below
+the 11.2 um of the kit's recommended rule Pad.d1R. Moving the bond pads out
+by about 3.1 um would clear it.

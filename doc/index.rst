@@ -25,6 +25,7 @@ Document                                Content
 `Brambling interface`_                  ports, link protocols, tables, registers, resets and test modes
 `Brambling design review`_              failing cases of the architecture, their fixes, runs and status
 `Brambling integration notes`_          pinout, supplies, start-up, host programming, counters, test and hand-off
+`Brambling power`_                      power virus, its window and counts, SRAM access power, power and IR results
 ======================================  ==========================================================================
 
 .. _Brambling specification: specification.html
@@ -32,3 +33,4 @@ Document                                Content
 .. _Brambling interface: interface.html
 .. _Brambling design review: design_review.html
 .. _Brambling integration notes: integration.html
+.. _Brambling power: power.html

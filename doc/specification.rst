@@ -247,10 +247,21 @@ Clock         Source               Period               Setup unc.  Hold unc.  D
 ============  ===================  ===================  ==========  =========  ==============================
 
 The ``clk`` tree has an insertion delay of 3.5 ns from the pad, the pad
-included, and a skew of at most 0.6 ns. The SRAM clock pins are sinks of the
-register tree. The pad is on the south edge at the x of the inner corner of the
-L, so the trunk reaches the three arms over about the same distance.
-``drv_clk`` is taken from the tree at the latency of the driver-link flops.
+included, and a skew of at most 0.6 ns between its registers. The pad is on
+the south edge at the x of the inner corner of the L, so the trunk reaches the
+three arms over about the same distance. The tree is built by the flow's tree
+builder with leaf clusters of at most 8 sinks (the library's fanout limit)
+and ``sg13g2_buf_16`` on the trunk, routed on Metal4 and Metal5 only. The
+builder balances the gated branches apart from the trunk, so a balancing step
+then inserts ``sg13g2_buf_4`` stages at the inputs of early subtrees, once
+after the tree and once on the global routes.
+
+Each SRAM clock pin is driven by its own buffer on a trunk net three levels
+above the leaf buffer nearest to the macro, so the SRAMs are clocked ahead of
+their registers. This adds hold margin at their inputs, which need up to
+1.05 ns at the slow corner, and time to the read, and takes it from the
+address and data, which have 5 ns to spare. ``drv_clk`` is driven from a leaf
+of the tree beside the driver pads.
 
 The design has 57 clock gates (run m1-02). Each is a ``clock_gate``, which
 synthesis maps to ``sg13g2_slgcp_1``. The 43 gates of the register file and
@@ -344,9 +355,32 @@ shift      1            1          ``clk`` in all domains, 25 MHz        all clo
 Timing is signed off in the modes ``func`` and ``shift``. The shift
 constraints set ``test_mode``, hold ``rst_n`` released and leave ``scan_en``
 free, so they time the capture paths between the domains as well as the
-shift paths. The eight chains are ordered by placement and hold 1,146 or
-1,147 flip-flops each (run m1-03). Lockup latches are added where a chain
-crosses between branches of the clock tree once the tree is built.
+shift paths.
+
+The eight chains are stitched after global placement along a Hilbert curve
+over the die, so that neighbours in a chain are neighbours on the die (mean
+hop 20 um). Chain 0 starts with the ``beam_clk`` flip-flops and chain 1 with
+the ``spi_sclk`` ones, each from its scan-in pad, and every chain ends on the
+output register of its ``drv_data`` bit. A lockup latch
+(``sg13g2_dllrq_1``, open while its launching clock is low) sits where a
+chain passes from the beam or SPI tree to the ``clk`` tree. The chains are
+listed in the table below.
+
+=====  ==================  ==================  ============  ==============
+Chain  Scan in             Scan out            Shift cycles  Lockup latches
+=====  ==================  ==================  ============  ==============
+0      ``beam_data[0]``    ``drv_data[0]``     1,147         1
+1      ``beam_data[1]``    ``drv_data[1]``     1,147         1
+2-4    ``beam_data[i]``    ``drv_data[i]``     1,147         0
+5-7    ``beam_data[i]``    ``drv_data[i]``     1,146         0
+=====  ==================  ==================  ============  ==============
+
+The falling-edge ``spi_miso`` register is left off the chains, with its scan
+enable tied low. As a chain member its scan enable would have to settle at
+the falling edge, 20 ns after the rising edge, which is when the tester may
+still be driving ``scan_en``. Its function is tested by the bench, and the
+scan flush (``make scan-flush``) shifts a pattern through every chain of the
+routed netlist.
 
 3. Budgets and results
 ======================
@@ -687,14 +721,15 @@ receiver write cycles, one in 16, which the full-rate beam link causes, and
 the scheduler loses the same cycles. A walk reads all of ``u_lst0`` and half
 of ``u_lst1``, and does not read ``u_lst2``.
 
-The power is measured over the window of one walk, from the last pixel of a
-beam frame to its frame-ready, in which the lanes and the scheduler are busy.
-The run marks this window with the figures ``virus_from_ns`` and
-``virus_to_ns``, and it lasted 1,672 cycles in bench run ``workload``. The
-run prints the access count
-of each memory and the activity of each unit from the activity registers
-(Brambling interface, section 9). ``BUSY_PLAYBACK`` counts the event words
-that playback reads, ``ceil(n/4)`` for a list of ``n`` events in each slot.
+The power is measured over a window of 1,728 cycles (36 slots) around the
+fifth walk of the run, from just before the last pixel of a beam frame to the
+first slot boundary after its frame-ready that falls between receiver
+writes. The run marks it with the figures ``virus_from_ns`` and
+``virus_to_ns``, and prints the access count of each memory and the busy
+cycles of each unit over exactly that window, from the activity registers
+(Brambling interface, section 9) read on either side of it. The counts are in
+Brambling power, section 2. ``BUSY_PLAYBACK`` counts the event words that
+playback reads, ``ceil(n/4)`` for a list of ``n`` events in each slot.
 
 The function reads the list, gain and played event memories less often than
 each cycle, and the Liberty energy of an idle cycle is near zero. For each
@@ -706,17 +741,16 @@ access power of the missed cycles of its least accessed instance, as follows.
     P_added = E_access x 100 MHz x (1 - A_min / N)
 
 Here ``N`` is the number of cycles in the window, ``A_min`` the smallest access
-count of the instances of that type, and ``E_access`` the larger of the read
-and write energies in section 1.4. The expected additions are given in the
-table below.
+count of the instances of that type, and ``E_access`` the write energy at the
+typical corner, the larger of the two. The additions from bench run
+``workload`` are given in the table below.
 
 ==========  ========================================  ==============  ============  ===========
 Type        Least accessed instance                   Missed cycles   Each (mW)     All (mW)
 ==========  ========================================  ==============  ============  ===========
-1024x64     ``u_lst2``, not read by a walk of         all             11.09         88.7
+1024x64     ``u_lst2``, not read by a walk of         1,728 of 1,728  11.092        88.74
             1,536 list words
-512x64      any bank, idle in three of four           3/64            0.38          1.5
-            receiver write cycles
+512x64      ``u_fb2`` and ``u_fb3``                   167 of 1,728    0.773         3.09
 ==========  ========================================  ==============  ============  ===========
 
 No power figure has been measured yet. The power analysis needs the routed

@@ -20,7 +20,7 @@ flow_stage = mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports && \
 
 FLOW_COMMON = $(FLOW_SOURCE)/scripts/setup.tcl $(FLOW_SOURCE)/brambling_func.sdc
 
-.PHONY: synth floorplan place route final ci-flow
+.PHONY: synth floorplan place route final handoff ci-flow
 
 synth:     $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -99,3 +99,18 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_SOURCE)/scripts/drt.tcl $(
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/route.odb \
                                                                   $(FLOW_SOURCE)/scripts/final.tcl $(FLOW_COMMON)
 	$(call flow_stage,final)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Abstract, netlist, constraints, and a timing model and parasitics for each
+# corner, each corner in a session of its own.
+handoff: $(FLOW_BUILD)/handoff/brambling_slow.lib $(FLOW_BUILD)/handoff/brambling_fast.lib
+
+$(FLOW_BUILD)/handoff/brambling_%.lib: $(FLOW_BUILD)/final.odb $(FLOW_SOURCE)/scripts/handoff.tcl $(FLOW_COMMON)
+	mkdir -p $(FLOW_BUILD)/logs
+	FLOW_CORNERS=$* HANDOFF_CORNER=$* $(FLOW_OPENROAD) $(FLOW_SOURCE)/scripts/handoff.tcl \
+	  > $(FLOW_BUILD)/logs/handoff_$*.log 2>&1 || { tail -n 40 $(FLOW_BUILD)/logs/handoff_$*.log; exit 1; }
+
+include $(FLOW_SOURCE)/gds.mk

@@ -27,10 +27,10 @@ GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_c
 
 GDS_SCRIPTS := $(FLOW_SOURCE)/scripts/gds_finish.py $(FLOW_SOURCE)/scripts/gds_check.py
 
-GDS_MERGE  = GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(GDS_DESIGN) \
-             -rd tech_file=$(GDS_BUILD)/$(GDS_DESIGN).lyt -rd layer_map=$(GDS_PLATFORM)/sg13g2.map -rd seal_file=
+GDS_MERGE       = GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(GDS_DESIGN) \
+                  -rd tech_file=$(GDS_BUILD)/$(GDS_DESIGN).lyt -rd layer_map=$(GDS_PLATFORM)/sg13g2.map -rd seal_file=
 GDS_KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(GDS_KIT)/libs.tech/klayout klayout -n sg13g2 -zz
-GDS_CHECK  = $(GDS_PYTHON) $(FLOW_SOURCE)/scripts/gds_check.py --allow-empty '$(GDS_ALLOW_EMPTY)'
+GDS_CHECK       = $(GDS_PYTHON) $(FLOW_SOURCE)/scripts/gds_check.py --allow-empty '$(GDS_ALLOW_EMPTY)'
 
 # Run one step into its own log. On failure show the log's end and drop the
 # target.

@@ -75,6 +75,7 @@ log(f"seal ring {seal_length + 2 * edge_box:.2f} x {seal_width + 2 * edge_box:.2
 # Outlines
 # ------------------------------------------------------------------------------
 
+# Instance outlines by kind
 io_outline = pya.Region()
 macro_outline = pya.Region()
 cell_outline = pya.Region()
@@ -151,10 +152,9 @@ inside = seal_inside.sized(-dbu_of(2.0))
 
 # Activ and GatPoly
 #
-# A unit is an Activ:filler box under a GatPoly:filler bar, as in the kit's
-# Magic fill, and the bar overhangs the box by 0.2 um (GFil.j). Open ground
-# comes to 60% Activ, under the 65% of AFil.g3. Units stay 1.2 um clear of
-# every cell outline and 12 um clear of bond pad openings (Pad.d1R).
+# A unit is an Activ:filler box under a GatPoly:filler bar that overhangs it
+# by 0.2 um (GFil.j), as in the kit's Magic fill. Open ground comes to 60%
+# Activ, under the 65% of AFil.g3.
 active_unit = fill_cell("brambling_fill_active", [
     ((1, 22), (0.2, 0.0, 4.8, 5.0)),
     ((5, 22), (0.0, 0.8, 5.0, 4.2)),
@@ -163,11 +163,14 @@ active_small = fill_cell("brambling_fill_active_small", [
     ((1, 22), (0.2, 0.0, 2.2, 2.4)),
     ((5, 22), (0.0, 0.5, 2.4, 1.9)),
 ])
+# Keep-outs
 hbt_marks = drawn(26, (0,))
 pad_openings = drawn(9, (0,)) & io_outline
 active_blocked = ((io_outline + macro_outline + cell_outline + via_outline + hbt_marks).sized(dbu_of(1.2))
                   + pad_openings.sized(dbu_of(12.0)))
 active_region = inside.sized(-dbu_of(4.0)) - active_blocked
+
+# Large units, then small ones
 left, placed = fill(active_region, active_unit, 5.0, 5.0, 1.0, 1.4, 1.0)
 left, placed_small = fill(left, active_small, 2.4, 2.4, 1.0, 1.0, 1.0)
 log(f"Activ and GatPoly: {placed} units, {placed_small} small units on {area_mm2(active_region):.3f} mm2")
@@ -201,8 +204,8 @@ for name, number, keep_out, large, large_space, small, small_space in metals:
 
 # TopMetal1 and TopMetal2
 #
-# The kit's 5 x 10 um boxes. The 3 um spaces of TM1Fil.b and TM1Fil.c get
-# 0.1 um more, since exactly 3 um gave markers in the kit's own fill.
+# The kit's 5 x 10 um boxes. Spaces are 3.1 um where TM1Fil.b and TM1Fil.c
+# ask 3 um, since the kit's own filler found stray markers at exactly 3 um.
 for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
     cell = fill_cell(f"brambling_fill_{name}", [((number, 22), (0, 0, 5.0, 10.0))])
     blocked = io_outline + drawn(number, skip=io_cells)
@@ -214,6 +217,7 @@ for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
 # Output
 # ------------------------------------------------------------------------------
 
+# Fill per layer
 for number in FILL_LAYERS:
     index = layout.find_layer(number, 22)
     shapes = pya.Region(top.begin_shapes_rec(index)) if index is not None else pya.Region()

@@ -14,21 +14,27 @@ set platform_dir $::env(PLATFORM_DIR)
 
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 
-define_corners slow fast
+# Every stage loads both corners. A hand-off view loads only its own, since a
+# timing model written with both loaded takes the slow corner's delays.
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {slow fast}}]
+define_corners {*}$corners
 
-read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+set corner_views {
+  slow {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C}
+  fast {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C}
+}
 
 # The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a library whose
 # unit is the picofarad, which stops repair_design (RSZ-0169). A run-time
 # copy takes the intended 0.064 pF, the largest load of its own tables.
 file mkdir $build_dir/lib
-foreach master $sram_masters {
-  foreach {corner view} {slow slow_1p08V_125C fast fast_1p32V_m55C} {
-    set source $platform_dir/lib/${master}_${view}.lib
-    set copy   $build_dir/lib/${master}_${view}.lib
+foreach corner $corners {
+  set views [dict get $corner_views $corner]
+  read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_[dict get $views stdcell].lib
+  read_liberty -corner $corner $platform_dir/lib/sg13g2_io_[dict get $views io].lib
+  foreach master $sram_masters {
+    set source $platform_dir/lib/${master}_[dict get $views sram].lib
+    set copy   $build_dir/lib/${master}_[dict get $views sram].lib
     if {![file exists $copy] || [file mtime $copy] < [file mtime $source]} {
       set channel [open $source]
       set text    [read $channel]
