@@ -7,7 +7,7 @@ CONFIG  := signoff/brambling.toml
 SIGNOFF := signoff run $(CONFIG)
 PYTHON  ?= python3
 
-.PHONY: all ci function mutants coverage early cases cases-check signoff docs clean
+.PHONY: all ci function mutants coverage early cases cases-check signoff ir-maps docs clean
 
 all: place
 
@@ -78,8 +78,18 @@ OWN_CHECKS = scan-flush reset-x reset-x-rtl gate-sims-selftest \
 signoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 	status=0; \
 	$(SIGNOFF) -j 8 || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) ir-maps || status=1; \
 	exit $$status
+
+# Drop maps of both rails from the sign-off IR run
+IR_DIR := build/signoff/brambling/ir
+
+ir-maps:
+	mkdir -p build/checks
+	for net in VDD VSS; do \
+	  $(PYTHON) scripts/ir_map.py $(IR_DIR)/$$net.voltage.csv $$net 1.2 build/checks/ir_$$net.ppm && \
+	  convert build/checks/ir_$$net.ppm build/checks/ir_$$net.png || exit 1; \
+	done
 
 clean:
 	rm -rf build/flow build/signoff build/doc

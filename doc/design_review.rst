@@ -22,7 +22,8 @@ failed, not yet run or open.
 ========
 
 The cases are listed in the table below. Rows DR1 to DR9 were found on the
-first architecture, and rows C1 to C7 on the revised design.
+first architecture, rows C1 to C7 on the revised design, and rows C8 to C11
+in its layout.
 
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | ID   | Failing case                         | Severity | Fix                                  | Covered by               | Status                 |
@@ -142,6 +143,32 @@ first architecture, and rows C1 to C7 on the revised design.
 |      | the older image every period and the |          | 6.2).                                | never taken again        |                        |
 |      | display alternated between the last  |          |                                      |                          |                        |
 |      | two images.                          |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| C8   | The 100 um spine between the macro   | high     | The spine is 200 um between the      | Global route in the flow | passed (run m2-02,     |
+|      | columns carried every north-south    |          | macros, taken from the west band     |                          | converged with no      |
+|      | wire beside the side bands, because  |          | (Brambling floorplan, section 2.2).  |                          | overflow)              |
+|      | the SRAMs block Metal2 and Metal4.   |          |                                      |                          |                        |
+|      | With the clock tree and the chains   |          |                                      |                          |                        |
+|      | the global route did not converge    |          |                                      |                          |                        |
+|      | (16,600 overflow).                   |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| C9   | The core supply pads were on the pad | high     | The ring rails are the chip          | Strap report of the      | passed (run m2-03, 10  |
+|      | ring's own rails and reached the     |          | supplies, and each supply pad gets a | power-grid stage, grid,  | of 10 pads). Sign-off  |
+|      | core ring at two of ten pads, so the |          | strap with vias to its ring leg      | IR and LVS at sign-off   | results in run m2-04   |
+|      | core grid was fed from no pad.       |          | (Brambling floorplan, section 6.1).  |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| C10  | In shift, the falling-edge           | medium   | The register stays off the chains    | Shift-mode timing at     | results in run m2-04   |
+|      | ``spi_miso`` register on a chain     |          | with its scan enable tied low, and   | sign-off, scan flush     |                        |
+|      | needs ``scan_en`` at the falling     |          | the tester strobes ``spi_miso``      |                          |                        |
+|      | edge, 20 ns after the rising one,    |          | against the falling edge (Brambling  |                          |                        |
+|      | when the tester may still drive it   |          | specification, section 2.4).         |                          |                        |
+|      | (1.39 ns short), and ``spi_miso``    |          |                                      |                          |                        |
+|      | missed its 10 ns strobe by 2.05 ns.  |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| C11  | The SPI slave takes ``rst_n``        | medium   | The host holds ``spi_sclk`` low from | Crossings check at       | passed (crossings on   |
+|      | without a reset synchronizer, so a   |          | 10 ns before to 10 ns after          | sign-off, listed as a    | the stitched netlist). |
+|      | release next to an ``spi_sclk`` edge |          | ``rst_n`` rises (Brambling           | crossing of its own      | Not tested in the      |
+|      | can leave its flops split.           |          | interface, section 10.3).            |                          | bench                  |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 
 2. Status

@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# ir_map.py -- static IR drop map of one rail as a picture
+# ==============================================================================
+"""Bins the voltages of one rail over the die and writes a PPM picture, red at
+the largest drop and blue at none. Usage: ir_map.py CSV NET NOMINAL_V OUT.ppm"""
+
+import csv
+import sys
+
+WIDTH = 306
+HEIGHT = 391
+DIE_UM = (3056.64, 3908.52)
+
+
+def column(header, start):
+    for index, name in enumerate(header):
+        if name.strip().lower().startswith(start):
+            return index
+    sys.exit(f"FAIL ir_map: no column starting with '{start}' in {header}")
+
+
+def colour(fraction):
+    # blue, cyan, green, yellow, red
+    stops = [(0, 0, 160), (0, 180, 255), (0, 200, 0), (255, 230, 0), (220, 0, 0)]
+    position = min(max(fraction, 0.0), 1.0) * (len(stops) - 1)
+    low = int(position)
+    high = min(low + 1, len(stops) - 1)
+    weight = position - low
+    return bytes(round(a + (b - a) * weight) for a, b in zip(stops[low], stops[high]))
+
+
+def main():
+    if len(sys.argv) != 5:
+        sys.exit(__doc__)
+    path, net, nominal, out = sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[4]
+    ground = net.upper().startswith("VSS")
+
+    drop = [[None] * WIDTH for _ in range(HEIGHT)]
+    points = 0
+    with open(path, newline="") as handle:
+        rows = csv.reader(handle)
+        header = next(rows, None)
+        if header is None:
+            sys.exit(f"FAIL ir_map: {path} is empty")
+        x_col = column(header, "x")
+        y_col = column(header, "y")
+        v_col = column(header, "volt")
+        for row in rows:
+            x, y, volts = float(row[x_col]), float(row[y_col]), float(row[v_col])
+            value = volts if ground else nominal - volts
+            i = min(WIDTH - 1, max(0, int(x / DIE_UM[0] * WIDTH)))
+            j = min(HEIGHT - 1, max(0, int((DIE_UM[1] - y) / DIE_UM[1] * HEIGHT)))
+            if drop[j][i] is None or value > drop[j][i]:
+                drop[j][i] = value
+            points += 1
+    if not points:
+        sys.exit(f"FAIL ir_map: {path} holds no voltages")
+
+    worst = max(value for line in drop for value in line if value is not None)
+    scale = worst if worst > 0 else 1.0
+    with open(out, "wb") as picture:
+        picture.write(f"P6 {WIDTH} {HEIGHT} 255\n".encode())
+        for line in drop:
+            for value in line:
+                picture.write(b"\x18\x18\x18" if value is None else colour(value / scale))
+    print(f"{net}: {points} points, worst drop {worst * 1000:.2f} mV ({worst / nominal * 100:.3f}%), map {out}")
+
+
+if __name__ == "__main__":
+    main()
