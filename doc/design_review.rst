@@ -66,8 +66,8 @@ in its layout.
 |      | slot 0 from the old frame.           |          | (Brambling interface, section 6.2).  |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | DR6  | Raising ``spi_cs_n`` cleared the     | high     | ``spi_cs_n`` clears only the bit     | ``spi`` run, and the     | passed (bench run      |
-|      | request toggle and the held fields,  |          | counter and the shift register. The  | scan shift simulation    | spi). Scan shift       |
-|      | so the core ran a second command     |          | rest is reset by ``rst_n`` alone,    | through all chains       | simulation not yet run |
+|      | request toggle and the held fields,  |          | counter and the shift register. The  | scan shift simulation    | spi, scan flush after  |
+|      | so the core ran a second command     |          | rest is reset by ``rst_n`` alone,    | through all chains       | an earlier tree)       |
 |      | with reset values. In shift,         |          | and the clear is blocked in test     |                          |                        |
 |      | ``spi_cs_n`` held the SPI flops      |          | mode (Brambling interface, section   |                          |                        |
 |      | cleared.                             |          | 10.3).                               |                          |                        |
@@ -133,9 +133,9 @@ in its layout.
 | C6   | Scan capture paths between clock     | medium   | The shift-mode constraints leave     | Shift-mode timing at     | constraints in place   |
 |      | domains were timed in neither mode.  |          | ``scan_en`` free, so the capture     | sign-off                 | (``scan_en`` free in   |
 |      |                                      |          | paths between all domains are timed  |                          | the shift SDC).        |
-|      |                                      |          | at 25 MHz and get hold repair.       |                          | Capture paths timed at |
-|      |                                      |          |                                      |                          | placement, hold repair |
-|      |                                      |          |                                      |                          | not yet run            |
+|      |                                      |          | at 25 MHz and get hold repair.       |                          | Shift hold repaired    |
+|      |                                      |          |                                      |                          | (501 buffers, run      |
+|      |                                      |          |                                      |                          | m2-04), setup +11.3 ns |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | C7   | A frame that playback had left kept  | high     | A frame is taken only if it became   | ``switch_sweep`` run,    | passed (bench run      |
 |      | its ready flag, so with beam frames  |          | ready after the playing frame was    | and the bench's check    | switch_sweep)          |
@@ -196,8 +196,12 @@ Both long-group tables fill the 3,072 list words, against a walk limit of
 3,776 cycles. At 1,536 emitters the shape with 21 entries fills only 2,944
 words and walks in 3,716 cycles, within the rule.
 
-The following have not been run: the clock tree, hold repair and routing, the
-port timing with the propagated clock, the power analysis of the virus and the
-IR drop that rests on it, and the gate-level simulation of scan shift through
-the chains. The rows that depend on them keep the status not yet run for that
-part.
+The clock tree, hold repair in both modes and the global route have been run
+(runs m2-01 to m2-04). The scan flush through all eight chains passed on the
+netlist after the clock tree and hold repair of an earlier pass, before the
+``spi_miso`` register left the chains, and the sign-off command's logic
+checks passed on the global-route netlist. The following have not been run:
+the port timing on extracted parasitics, the power analysis of the virus and
+the IR drop that rests on it, and DRC and LVS, because the first detailed
+route lost its database (run m2-04). The rows that depend on them keep the
+status not yet run for that part.

@@ -670,6 +670,31 @@ north and south sides have room for 33 pads of 80 um each and the east and
 west sides for 44, so 154 in all. The 73 pads take less than half of that,
 and the die size is set by the core and not by the pads.
 
+
+At RTL freeze the outline is derived again from the cell area after the
+clock tree, hold repair and global route of run m2-04, which fills 55.02% of
+the free area of the current floorplan. The 10% allowance was too small. A
+tie cell for each SRAM pin and the scan-enable buffers took the placed area
+from 1.026 mm2 to 1.072 mm2, and the clock tree with its balancing buffers
+and the hold buffers of both modes then added another 11%. The steps are given below. The core height stays at 3144.96 um, which
+the west column and the south band set.
+
+==============================================  ========================
+Step                                            Value
+==============================================  ========================
+cell area at global route (run m2-04)           1.194 mm2
+free area at 52%                                2.297 mm2
+SRAMs with 20 um halos                          3.246 mm2
+core L                                          5.543 mm2
+core width, 5.543 mm2 / (0.75 x 3144.96 um)     2349.8 um, 2350.08 um on the 0.48 um grid
+core bounding box                               2350.08 x 3144.96 um
+die                                             3110.40 x 3908.52 um
+==============================================  ========================
+
+This outline is the one that the 52% rule fixes at RTL freeze. The runs of
+this stage were made on the outline of run m1-03, and the next floorplan takes
+the wider one, which adds 53.76 um to the east band.
+
 3.4 IR drop
 -----------
 

@@ -5,3 +5,7 @@ m1-03,1536,detailed placement,0.119,0.000,-0.236,not run,not run,2296.32 x 3144.
 m1-04,1536,global route (trial; not converged),0.119,0.000,-0.236,36.9% of tiles (placer estimate),not run,2296.32 x 3144.96,1.026,47.3,runs/m1/m1-04.rst
 m1-05,1536,bench mutants,,,,,,,,,runs/m1/m1-05.rst
 m1-06,1536,detailed placement (global route outside the flow: converged),0.111,0.000,-0.191,0 (derived adjustments),not run,2296.32 x 3144.96,1.025,47.2,runs/m1/m1-06.rst
+m2-01,1536,clock tree (placement estimate),-1.760,-53.140,see record,not run,not run,2296.32 x 3144.96,not recorded,not recorded,runs/m2/m2-01.rst
+m2-02,1536,global route (not converged),-0.320,-5.380,see record,16600 (3 iterations),not run,2296.32 x 3144.96,not recorded,not recorded,runs/m2/m2-02.rst
+m2-03,1536,power grid (supply pads joined),,,,,,2296.32 x 3144.96,,,runs/m2/m2-03.rst
+m2-04,1536,detailed route (4 iterations; database lost),-0.030,-0.030,0.030,0,360 router markers,2296.32 x 3144.96,1.194,55.02,runs/m2/m2-04.rst

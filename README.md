@@ -9,28 +9,45 @@ emitter states to the LED driver ICs at 32 bits a cycle. The core runs at
 100 MHz with twelve single-port SRAMs inside a ring of 73 pads. Tables and
 registers load over SPI.
 
-![Placed design](runs/m1/place.png)
+![Congestion on the global routes, run m2-02](runs/m2/congestion_after.png)
 
-The design is not signed off. It has been placed, but not yet given a clock
-tree or routed, and RTL freeze has not been declared. A global route of the
-placed design, run outside the flow, converges with no overflow (run m1-06).
+The design is not signed off. It has been taken through scan stitching,
+clock-tree synthesis, timing repair and a global route that converges with no
+overflow. Its first detailed route (run m2-04) reached 360 router markers,
+but the routed database was lost to a script error, so no GDS of the routed
+design exists and the full sign-off run has not been made. The logic checks
+of the sign-off command pass on the global-route netlist. The picture shows
+the routing congestion of the global route (run m2-02).
+
+RTL freeze: the RTL is frozen at commit 77091d0, the last one to change
+`rtl/`. The runs of this stage called for no RTL change. The clock muxes are
+mapped to a library cell in synthesis, and the falling-edge `spi_miso`
+register is left off the scan chains by the flow.
+
+The outline that the 52% rule gives for the cell area at global route
+(1.194 mm2) is a core bounding box of 2350.08 x 3144.96 um and a die of
+3110.40 x 3908.52 um (Brambling specification, section 3.3). The current
+floorplan is 2296.32 x 3144.96 um.
 
 ## Targets and results
 
 The table lists each target of the specification against the latest measured
 figure and the run that gave it. Run records are in [runs/](runs/).
 
-| Target                        | Specification                       | Measured                                 | Run           |
-|-------------------------------|-------------------------------------|------------------------------------------|---------------|
-| Emitters                      | 1,536 to 2,048                      | 1,536 (`EMITTERS`)                       | m1-02         |
-| Instances                     | about 32,000 (estimate)             | 42,969 logic cells, 93,179 in all        | m1-02         |
-| Core clock, slow corner, OCV  | 10 ns, WNS at placement >= -0.5 ns  | WNS +0.111 ns, TNS 0 (placed)            | m1-06         |
-| Frame latency                 | at most 4,096 cycles                | 1,672 cycles (virus workload)            | bench         |
-| Utilization (52% rule)        | 52% of the free area at sign-off    | 47.2% placed, 52% with 10% for tree, hold | m1-06        |
-| Core bounding box, die        | fixed at RTL freeze                 | 2296.32 x 3144.96 um, die 3056.64 x 3908.52 um | m1-03   |
-| Hold, skew, insertion         | 50 ps, 0.6 ns, 3.5 ns               | not yet measured (no clock tree)         |               |
-| Static IR drop                | 1.6% at the virus power             | not yet measured                         |               |
-| DRC, LVS, antenna             | clean                               | not yet run                              |               |
+| Target                        | Specification                       | Measured                                      | Run    |
+|-------------------------------|-------------------------------------|-----------------------------------------------|--------|
+| Emitters                      | 1,536 to 2,048                      | 1,536 (`EMITTERS`)                            | m1-02  |
+| Instances                     | about 32,000 (estimate)             | 42,969 logic cells, 62,442 placed cells       | m2-04  |
+| Core clock, slow corner, OCV  | 10 ns                               | WNS -0.03 ns, TNS -0.03 ns at global route    | m2-04  |
+| Hold                          | 50 ps at slow and fast              | WNS +0.03 ns at global route                  | m2-04  |
+| Core clock insertion          | at most 3.5 ns from the pad         | 4.14 ns (global routes, slow, no derate)      | m2-04  |
+| Core clock skew               | at most 0.6 ns                      | 0.545 ns between registers (global routes)    | m2-04  |
+| Frame latency                 | at most 4,096 cycles                | 1,672 cycles (virus workload)                 | bench  |
+| Utilization (52% rule)        | 52% of the free area                | 55.02% at global route                        | m2-04  |
+| Core bounding box, die        | fixed at RTL freeze by the 52% rule | rule gives 2350.08 x 3144.96 um, die 3110.40 x 3908.52 um; built 2296.32 x 3144.96 um | m2-04 |
+| Global route                  | no overflow                         | no overflow                                   | m2-02  |
+| Static IR drop                | 1.6% at the virus power             | not yet measured                              |        |
+| DRC, LVS, antenna             | clean                               | 360 router markers, 49 antenna pins after detailed route; DRC and LVS not run | m2-04 |
 
 ## Checks
 
@@ -40,20 +57,39 @@ The test command that continuous integration calls is
 
 It checks that the committed list tables are the generator's output and
 that the generator rejects two tables that break the layout rule, builds the
-documents, runs `signoff run signoff/brambling.toml --only lock,design,bench`
-and `--only mutants`, takes the design from synthesis through global
-placement (failing on an unconstrained endpoint, a constraint that matches
-nothing, an illegal macro or an unconnected supply pin), holds the placed
-design to the floorplan and scan targets (`scripts/check_floorplan.tcl`) and
-runs `signoff run --early` on the placed database. `.ci/run` installs what it
-needs and calls it. The run takes about 17 minutes.
+documents, and then runs side by side `signoff run signoff/brambling.toml
+--only lock,design,bench`, `--only mutants` and `--only coverage`, and the
+flow from synthesis through scan stitching (failing on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply pin). It holds the stitched design to the floorplan and
+scan targets (`scripts/check_floorplan.tcl`) and runs `signoff run --early`
+on it. `.ci/run` installs what it needs and calls it. The run takes about
+20 minutes.
 
-Open items stand in `signoff/pending`. The bench passes all nine runs, and
-the mutation check catches 29 of 30 mutants over all modules and 17 of 20 in
-control logic (run m1-05).
+`make signoff` builds the design from a clean checkout to the GDS with seal
+ring and fill, runs `signoff run signoff/brambling.toml`, and then the
+project's own checks of what the command does not measure, listed below,
+and draws the IR drop maps of both rails. It takes hours and runs outside
+CI. Open items stand in `signoff/pending`.
 
-Other targets: `make place` (synthesis to detailed placement), `make cases`
-(the list tables), `make docs` (the documents), `make coverage`.
+| Own check                 | Target                                                        | Script                          |
+|---------------------------|---------------------------------------------------------------|---------------------------------|
+| `scan-flush`              | a pattern through each of the eight chains, gate netlist      | `tb/scan_flush_tb.sv`           |
+| `reset-x`, `reset-x-rtl`  | no unknown control output after reset, Icarus, four-state     | `tb/reset_x_tb.sv`              |
+| `check-clock-tree`        | clk insertion 3.5 ns from the pad, skew 0.6 ns                | `scripts/check_clock_tree.tcl`  |
+| `check-clock-ir`          | drop at every clock cell within 1.2% at the virus power       | `scripts/check_clock_ir.tcl`    |
+| `check-tm2`               | 5 um between wide TopMetal2 lines side by side over 50 um     | `scripts/check_tm2_spacing.py`  |
+| `check-utilization`       | cells within 52% of the free area                             | `scripts/check_utilization.tcl` |
+
+Each check fails on a bad input in `gate-sims-selftest` and
+`layout-checks-selftest`. The constraints set no clock-path slew limit, so
+no own clock-slew check is needed. The bench passes all nine runs, the
+mutation check catches 29 of 30 mutants over all modules and 17 of 20 in
+control logic (run m1-05), and coverage reaches 100% of lines and branches.
+
+Other targets: `make place`, `make route`, `make final`, `make gds`,
+`make handoff` (abstract, netlist, constraints, and a timing model and
+parasitics per corner), `make cases`, `make docs`, `make coverage`.
 
 ## Tools
 
@@ -62,6 +98,7 @@ The project needs these installed tools:
 - `signoff` 1.6, the sign-off command, configured in `signoff/`
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platform ihp-sg13g2)
 - Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout
+- ImageMagick (`convert`), for the IR drop maps
 - the IHP SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`
 
 ## Layout
