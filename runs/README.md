@@ -4,7 +4,11 @@
 stage it reached. Slack figures are from the flow's own report at that stage:
 setup at the slow corner (1.08 V, 125 C) with 5% derates and the clock
 uncertainty, hold at the fast corner (informative before the clock tree).
-Utilization is the floorplan check's figure: placed standard-cell area over
-the core L less the SRAMs, their halos and the notch. Overflow and DRC are
-"not run" until global and detailed routing exist. Each run has a record in
-`m1/` with the tool's lines, the diagnosis and the figures before and after.
+Utilization is placed standard-cell area over the core L less the SRAMs,
+their halos and the notch (the floorplan check's figure in `m1/`, the
+utilization check's after the clock tree in `m2/`). Overflow is the global
+router's and DRC the detailed router's marker count. Each run has a record in
+`m1/` or `m2/` with the tool's lines, the diagnosis and the figures before and
+after. The global-route figures of run m2-04 leave out the driver-link ports,
+whose forwarded clock a session with both corners loaded times against the
+wrong corner.
