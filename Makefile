@@ -87,7 +87,7 @@ IR_DIR := build/signoff/brambling/ir
 ir-maps:
 	mkdir -p build/checks
 	for net in VDD VSS; do \
-	  $(PYTHON) scripts/ir_map.py $(IR_DIR)/$$net.voltage.csv $$net 1.2 build/checks/ir_$$net.ppm && \
+	  $(PYTHON) scripts/ir_map.py $(IR_DIR)/$$net.voltage.csv $$net 1.2 $(FLOW_BUILD)/final.def build/checks/ir_$$net.ppm && \
 	  convert build/checks/ir_$$net.ppm build/checks/ir_$$net.png || exit 1; \
 	done
 

@@ -21,12 +21,12 @@ macro columns (section 2) and the core width from the 52% rule (section 3).
 ============================  ====================  ==========================
 Item                          Size                  Note
 ============================  ====================  ==========================
-core bounding box             2296.32 x 3144.96 um  ``W`` x ``H``
-notch                         1148.16 x 1572.48 um  north-west quarter
-core L                        5.416 mm2             0.75 ``W`` ``H``
+core bounding box             2350.08 x 3144.96 um  ``W`` x ``H``
+notch                         1175.04 x 1572.48 um  north-west quarter
+core L                        5.543 mm2             0.75 ``W`` ``H``
 margin, core to die edge      380.16 um (x),        70 bond pad, 70 seal ring
                               381.78 um (y)         offset, 180 pad, 60 gap
-die                           3056.64 x 3908.52 um
+die                           3110.40 x 3908.52 um
 ============================  ====================  ==========================
 
 ``W`` is a multiple of 0.96 um, so that the notch edge falls on the 0.48 um
@@ -114,9 +114,11 @@ the site and track grid, always away from the previous macro.
 
 The core is sized so that the standard cells fill 52% of the free area, which
 is the core L less the SRAMs with their halos. The notch is not part of the L.
-The standard-cell area is the placed area with scan flip-flops and repair
-buffers, plus 10% for the clock tree and the hold buffers that come later. The
-figures are given below.
+The outline was first derived from the placed area with 10% for the clock tree
+and the hold buffers (run m1-03: 2296.32 um wide). At RTL freeze it was
+derived again from the cell area after the clock tree, hold repair and global
+route (run m2-04), where the 10% allowance had proved too small. The figures
+are given below.
 
 =================================================  ================
 Figure                                             Value
@@ -124,19 +126,19 @@ Figure                                             Value
 SRAM area                                          2.712 mm2
 halos (20 um round each macro)                     0.534 mm2
 SRAMs with halos                                   3.246 mm2
-placed standard-cell area                          1.026 mm2
-clock tree and hold buffers, 10% of the above      0.103 mm2
-standard-cell area at sign-off                     1.129 mm2
-free area needed at 52%                            2.170 mm2
-core L                                             5.416 mm2
+cell area at global route (run m2-04)              1.194 mm2
+free area needed at 52%                            2.297 mm2
+core L                                             5.543 mm2
 =================================================  ================
 
-The L is 0.75 ``W`` ``H``, so ``W`` = (2.170 + 3.246) mm2 / (0.75 x 3144.96 um)
-= 2296.2 um, rounded up to 2296.32 um. The west band between the core edge and
-the west column is then 163.68 um wide and the east band 323.68 um. The spine
-was widened from 60 um to 160 um of rows after the first global route, which
-found the north-south tracks between the columns full (run m2-02). The area
-figures are those of the design with 1,536 emitters.
+The L is 0.75 ``W`` ``H``, so ``W`` = (2.297 + 3.246) mm2 / (0.75 x 3144.96 um)
+= 2349.8 um, rounded up to 2350.08 um on the 0.96 um grid. The macro columns
+stand either side of the core's centre line, so the extra 53.76 um is shared:
+the west band between the core edge and the west column's halo is 190.66 um wide and
+the east band 349.98 um (run m2-06). The spine was widened from 60 um to 160 um of rows
+after the first global route, which found the north-south tracks between the
+columns full (run m2-02). The area figures are those of the design with 1,536
+emitters.
 
 The floorplan check accepts 40% to 52% of the free area after placement. Above
 52% the outline has to be derived again, because the clock tree and the hold

@@ -691,9 +691,10 @@ core bounding box                               2350.08 x 3144.96 um
 die                                             3110.40 x 3908.52 um
 ==============================================  ========================
 
-This outline is the one that the 52% rule fixes at RTL freeze. The runs of
-this stage were made on the outline of run m1-03, and the next floorplan takes
-the wider one, which adds 53.76 um to the east band.
+This outline is the one that the 52% rule fixes at RTL freeze. Runs m2-01 to
+m2-05 were made on the outline of run m1-03; run m2-06 and later use the wider
+one, which adds 26.88 um to each side band, since the macro columns stand
+either side of the core's centre line.
 
 3.4 IR drop
 -----------

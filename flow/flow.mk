@@ -20,12 +20,13 @@ flow_stage = mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports && \
 
 FLOW_COMMON = $(FLOW_SOURCE)/scripts/setup.tcl $(FLOW_SOURCE)/brambling_func.sdc
 
-.PHONY: synth floorplan place route final handoff ci-flow
+.PHONY: synth floorplan place route eco final handoff ci-flow
 
 synth:     $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place:     $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/reports/shift_timing.rpt
 route:     $(FLOW_BUILD)/route.odb
+eco:       $(FLOW_BUILD)/eco.odb
 final:     $(FLOW_BUILD)/final.odb
 
 ci-flow: $(FLOW_BUILD)/stitch.odb
@@ -96,7 +97,10 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/shift_hold.odb $(FLOW_SOURCE)/scripts/grt.t
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_SOURCE)/scripts/drt.tcl $(FLOW_COMMON)
 	$(call flow_stage,drt)
 
-$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/route.odb \
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_SOURCE)/scripts/eco.tcl $(FLOW_COMMON)
+	$(call flow_stage,eco)
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/eco.odb \
                                                                   $(FLOW_SOURCE)/scripts/final.tcl $(FLOW_COMMON)
 	$(call flow_stage,final)
 

@@ -3,14 +3,29 @@
 # ir_map.py -- static IR drop map of one rail as a picture
 # ==============================================================================
 """Bins the voltages of one rail over the die and writes a PPM picture, red at
-the largest drop and blue at none. Usage: ir_map.py CSV NET NOMINAL_V OUT.ppm"""
+the largest drop and blue at none. Usage: ir_map.py CSV NET NOMINAL_V DEF OUT.ppm
+The die size is read from the DEF's DIEAREA."""
 
 import csv
 import sys
 
-WIDTH = 306
+WIDTH = 311
 HEIGHT = 391
-DIE_UM = (3056.64, 3908.52)
+
+
+def die_size(path):
+    with open(path) as handle:
+        units = None
+        for line in handle:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                numbers = [float(word) for word in words if word.lstrip("-").isdigit()]
+                if units is None or len(numbers) != 4:
+                    sys.exit(f"FAIL ir_map: unreadable DIEAREA in {path}")
+                return (numbers[2] - numbers[0]) / units, (numbers[3] - numbers[1]) / units
+    sys.exit(f"FAIL ir_map: no DIEAREA in {path}")
 
 
 def column(header, start):
@@ -31,9 +46,10 @@ def colour(fraction):
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) != 6:
         sys.exit(__doc__)
-    path, net, nominal, out = sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[4]
+    path, net, nominal, out = sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[5]
+    die_um = die_size(sys.argv[4])
     ground = net.upper().startswith("VSS")
 
     drop = [[None] * WIDTH for _ in range(HEIGHT)]
@@ -49,8 +65,8 @@ def main():
         for row in rows:
             x, y, volts = float(row[x_col]), float(row[y_col]), float(row[v_col])
             value = volts if ground else nominal - volts
-            i = min(WIDTH - 1, max(0, int(x / DIE_UM[0] * WIDTH)))
-            j = min(HEIGHT - 1, max(0, int((DIE_UM[1] - y) / DIE_UM[1] * HEIGHT)))
+            i = min(WIDTH - 1, max(0, int(x / die_um[0] * WIDTH)))
+            j = min(HEIGHT - 1, max(0, int((die_um[1] - y) / die_um[1] * HEIGHT)))
             if drop[j][i] is None or value > drop[j][i]:
                 drop[j][i] = value
             points += 1

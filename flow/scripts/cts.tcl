@@ -41,6 +41,53 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_b
   -distance_between_buffers 400 -repair_clock_nets
 
 # ------------------------------------------------------------------------------
+# Clock gates and the forwarded clock
+# ------------------------------------------------------------------------------
+
+# The tree builder puts the root buffer of a gated branch where the branch
+# needs it, and leaves the gate where the placer put it, up to 520 um away.
+# The gate (only a _1 size exists) then drives that wire itself: the SRAM
+# read-data branches arrived 0.42 ns after every other sink (run m2-06). Each
+# gate whose only load is over 30 um away is moved beside it, so that a tree
+# buffer drives the long wire instead.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [[lindex $loads 0] getLocation] load_x load_y
+  if {abs($load_x - $gate_x) + abs($load_y - $gate_y) > 30 * $dbu} {
+    $inst setLocation $load_x $load_y
+    incr moved_gates
+  }
+}
+puts "clock gates moved beside their branch root: $moved_gates"
+
+# The driver link's forwarded clock pad hung on a leaf net beside a clock
+# gate and two tree buffers, 650 um from the leaf buffer; its input and wire
+# slowed the gate's clock by 0.9 ns at the fast corner (run m2-06). It gets a
+# buffer of its own beside the leaf buffer.
+set pad_pin [[$block findInst pad_drv_clk] findITerm c2p]
+foreach iterm [[$pad_pin getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins pad_drv_clk/c2p] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clkbuf_drv_clk
+    break
+  }
+}
+
+# ------------------------------------------------------------------------------
 # SRAM taps
 # ------------------------------------------------------------------------------
 

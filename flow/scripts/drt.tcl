@@ -11,10 +11,10 @@ read_stage grt
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
-# Four iterations take the markers from 54,872 to 106. The next three took
-# them only to 103 at a minute and a half each, so the route stops here and
-# the markers left are listed for a repair on the routed database.
-detailed_route -droute_end_iter 4 -verbose 1 \
+# The router stops as soon as no marker is left. With the cells padded, the
+# late iterations (a minute and a half each) work on a few small spots; 30
+# is a bound on the run time, not a target.
+detailed_route -droute_end_iter 30 -verbose 1 \
   -output_drc $build_dir/reports/drt_violations.rpt
 
 check_antennas -report_file $build_dir/reports/drt_antennas.rpt

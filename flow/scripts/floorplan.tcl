@@ -41,7 +41,7 @@ unset_dont_touch $pads
 
 # Core bounding box from the 52% rule. The die adds the pad ring, the bond
 # pads, the seal ring offset and a 60 um gap for the core ring on each side.
-set core_width  2296.32
+set core_width  2350.08
 set core_height 3144.96
 set margin_x    380.16
 set margin_y    381.78

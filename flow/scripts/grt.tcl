@@ -88,7 +88,10 @@ check_placement
 
 # Vertical tracks are the scarce ones: the SRAMs block Metal2 and Metal4, so
 # north-south wires share the spine and the two side bands. The adjustments
-# are kept small for that reason.
+# are kept small for that reason. With 0.30/0.25/0.10/0.10 the route (with the
+# SRAM diodes) was still in its third round of 30 congestion iterations after
+# 20 minutes, giving up the non-default rule of one clock net a round, and
+# was stopped (run m2-06).
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 foreach {layer adjustment} {Metal2 0.15 Metal3 0.15 Metal4 0.05 Metal5 0.05} {
   set_global_routing_layer_adjustment $layer $adjustment

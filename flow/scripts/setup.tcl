@@ -140,6 +140,17 @@ proc read_stage {stage} {
   set_dont_use [get_lib_cells {*/sg13g2_IOPad* */sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 }
 
+# One free site to the right of every cell while the logic is placed and
+# stitched. The router left 103 Metal2/Metal3 shorts and spacing markers in
+# three clusters packed to full density after 64 iterations (run m2-04). The
+# tree, repair and diode stages place without padding, so that their cells
+# take the gaps near their nets: with padding in every stage the pin channels
+# filled, and legalization moved logic and tree buffers by up to 500 um into
+# other channels (run m2-06).
+proc pad_cells {} {
+  set_placement_padding -global -left 0 -right 1
+}
+
 # Every supply pin of every instance must sit on a supply net.
 proc check_supplies {} {
   foreach inst [[ord::get_db_block] getInsts] {
