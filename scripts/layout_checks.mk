@@ -4,6 +4,7 @@
 
 LAYOUT_ODB        ?= build/flow/final.odb
 LAYOUT_GDS        ?= build/flow/final.gds
+LAYOUT_DEF        ?= build/flow/final.def
 LAYOUT_SIGNOFF    ?= build/signoff/brambling
 LAYOUT_CHECKS_DIR ?= build/layout_checks
 LAYOUT_PYTHON     ?= $(or $(PYTHON_EXE),python3)
@@ -14,10 +15,11 @@ LAYOUT_ENV         = FLOW_DIR=$(abspath flow) BUILD_DIR=$(abspath build/flow) PL
 LAYOUT_OPENROAD    = openroad -no_init -no_splash -exit -threads 4
 layout_comma      := ,
 
-.PHONY: layout-checks check-clock-tree check-clock-ir check-tm2 check-utilization \
-        layout-checks-selftest check-clock-tree-bad check-clock-ir-bad check-tm2-bad check-utilization-bad
+.PHONY: layout-checks check-clock-tree check-clock-ir check-tm2 check-utilization check-signal-layers \
+        layout-checks-selftest check-clock-tree-bad check-clock-ir-bad check-tm2-bad check-utilization-bad \
+        check-signal-layers-bad
 
-layout-checks: check-clock-tree check-clock-ir check-tm2 check-utilization
+layout-checks: check-clock-tree check-clock-ir check-tm2 check-utilization check-signal-layers
 
 # Run a check into its log. A check passes only on its own PASS line, so a
 # crash that still exits with 0 fails.
@@ -55,12 +57,17 @@ check-utilization:
 	$(call layout_check,check_utilization,\
 	  $(LAYOUT_ENV) $(LAYOUT_OPENROAD) scripts/check_utilization.tcl)
 
+check-signal-layers:
+	$(call layout_check,check_signal_layers,\
+	  $(LAYOUT_PYTHON) scripts/check_signal_layers.py --def $(LAYOUT_DEF))
+
 # ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
 
-layout-checks-selftest: check-clock-tree-bad check-clock-ir-bad check-tm2-bad check-utilization-bad
-	@echo "PASS layout-checks-selftest: all four checks fail on their bad inputs"
+layout-checks-selftest: check-clock-tree-bad check-clock-ir-bad check-tm2-bad check-utilization-bad \
+                        check-signal-layers-bad
+	@echo "PASS layout-checks-selftest: all five checks fail on their bad inputs"
 
 check-clock-tree-bad:
 	$(call layout_check_bad,check_clock_tree,\
@@ -91,3 +98,8 @@ check-utilization-bad:
 	$(call layout_check_bad,check_utilization,\
 	  $(LAYOUT_ENV) UTILIZATION_LIMIT=10 $(LAYOUT_OPENROAD) scripts/check_utilization.tcl,\
 	  [0-9.]+% of the free area .* limit 10%)
+
+check-signal-layers-bad:
+	$(call layout_check_bad,check_signal_layers,\
+	  $(LAYOUT_PYTHON) scripts/check_signal_layers.py --def tests/cases/layout_checks/signal_layers_bad.def,\
+	  1 nets above Metal5: high_net)

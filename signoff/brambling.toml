@@ -109,10 +109,11 @@ reason = "the output pads' Liberty limits lie below the 10 pF board load of the 
 # ------------------------------------------------------------------------------
 
 # The virus window of the workload run, 1,728 cycles of walk 5 (Brambling
-# power, section 1.2). The typical corner holds the access energies that the
+# power, section 1.2). The power run loads its tables with clk at the full
+# rate, so that the whole run keeps the signed-off period. The typical corner holds the access energies that the
 # additions below are taken from.
 [power]
-workload = "test=workload"
+workload = "test=workload +load_clk_ns=10"
 from_ns  = "virus_from_ns"
 to_ns    = "virus_to_ns"
 mode     = "func"
@@ -134,16 +135,16 @@ RM_IHPSG13_1P_512x64_c2_bm_bist  = 0.773
 VDD = [
   ["TopMetal2",  318.50,  845.00],    # pad_vdd_0, west
   ["TopMetal2",  318.50, 1896.00],    # pad_vdd_1, west
-  ["TopMetal1", 2408.00, 3589.50],    # pad_vdd_2, north
-  ["TopMetal1",  547.00,  318.50],    # pad_vdd_3, south
-  ["TopMetal2", 2737.50, 1861.00],    # pad_vdd_4, east
+  ["TopMetal1", 2442.00, 3589.50],    # pad_vdd_2, north
+  ["TopMetal1",  554.00,  318.50],    # pad_vdd_3, south
+  ["TopMetal2", 2791.50, 1861.00],    # pad_vdd_4, east
 ]
 VSS = [
   ["TopMetal2",  318.50,  389.89],    # pad_vss_0, west
   ["TopMetal2",  318.50, 1440.48],    # pad_vss_1, west
-  ["TopMetal1", 2632.02, 3589.50],    # pad_vss_2, north
-  ["TopMetal1",  992.71,  318.50],    # pad_vss_3, south
-  ["TopMetal2", 2737.50, 1957.71],    # pad_vss_4, east
+  ["TopMetal1", 2658.90, 3589.50],    # pad_vss_2, north
+  ["TopMetal1", 1016.15,  318.50],    # pad_vss_3, south
+  ["TopMetal2", 2791.50, 1957.71],    # pad_vss_4, east
 ]
 
 # ------------------------------------------------------------------------------

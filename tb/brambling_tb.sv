@@ -54,7 +54,6 @@ module brambling_tb;
 
   localparam int  ERRORS_SHOWN    = 25;
   localparam int  READ_CYCLES     = 32;
-  localparam real LOAD_CLK_NS     = 100.0;
   localparam int  CTRL_SWEEP      = 5;
   localparam real CTRL_SWEEP_STEP = 20.0;
 
@@ -103,6 +102,7 @@ module brambling_tb;
   string test_name;
   real   clk_period_ns;
   real   run_clk_ns;
+  real   load_clk_ns;
   real   beam_period_ns;
   real   beam_phase_ns;
   bit    beam_running;
@@ -457,10 +457,11 @@ module brambling_tb;
   // Table loads
   // --------------------------------------------------------------------------
 
-  // Long table bursts run with clk at 100 ns and beam_clk stopped. A write
-  // needs the core for a few cycles of each 6.4 us word, so the slower clock
-  // only cuts simulated cycles; reads, frames and the checked link all run at
-  // the full rate, since a read must be served within the dummy byte.
+  // Long table bursts run with clk at 100 ns (+load_clk_ns) and beam_clk
+  // stopped. A write needs the core for a few cycles of each 6.4 us word, so
+  // the slower clock only cuts simulated cycles; reads, frames and the
+  // checked link all run at the full rate, since a read must be served within
+  // the dummy byte.
   task automatic load_clock(bit slow);
     foreach (walks[i]) begin
       if (slow && !walks[i].resolved) begin
@@ -468,7 +469,7 @@ module brambling_tb;
       end
     end
     beam_running  = !slow;
-    clk_period_ns = slow ? LOAD_CLK_NS : run_clk_ns;
+    clk_period_ns = slow ? load_clk_ns : run_clk_ns;
     wait_cycles(2);
   endtask
 
@@ -2654,6 +2655,11 @@ module brambling_tb;
     if (!$value$plusargs("period_ns=%f", run_clk_ns)) begin
       run_clk_ns = 10.0;
     end
+
+    // The power run loads at the full rate, so that clk keeps its period
+    if (!$value$plusargs("load_clk_ns=%f", load_clk_ns)) begin
+      load_clk_ns = 100.0;
+    end
     clk_period_ns = run_clk_ns;
 
     rst_n       = (test_name == "resets");
@@ -2692,7 +2698,7 @@ module brambling_tb;
       beam_phase_ns = 0.0;
     end
     $display("BENCH %s: clk %0.3f ns (%0.0f ns in table loads), beam_clk %0.3f ns, spi_sclk 100 ns, %0d emitters",
-             test_name, run_clk_ns, LOAD_CLK_NS, beam_period_ns, EMITTERS);
+             test_name, run_clk_ns, load_clk_ns, beam_period_ns, EMITTERS);
     if (!known) begin
       $display("BENCH FAIL unknown test %s", test_name);
       $finish;

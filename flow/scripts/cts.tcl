@@ -26,6 +26,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The forwarded clock pad is left out of the tree too (see below).
+set drv_clk_pin [[$block findInst pad_drv_clk] findITerm c2p]
+$drv_clk_pin disconnect
+
 # ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
@@ -73,19 +77,28 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates moved beside their branch root: $moved_gates"
 
-# The driver link's forwarded clock pad hung on a leaf net beside a clock
-# gate and two tree buffers, 650 um from the leaf buffer; its input and wire
-# slowed the gate's clock by 0.9 ns at the fast corner (run m2-06). It gets a
-# buffer of its own beside the leaf buffer.
-set pad_pin [[$block findInst pad_drv_clk] findITerm c2p]
-foreach iterm [[$pad_pin getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    lassign [[$iterm getInst] getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins pad_drv_clk/c2p] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clkbuf_drv_clk
+# The driver link's forwarded clock must leave the pad ring ahead of the data
+# it strobes: its pad rises 0.7 ns slower than a data pad falls, and as a
+# leaf sink of the tree it missed output hold by 0.37 ns at the fast corner
+# with 3.1 ns of output setup to spare (run m2-05). It is taken from the
+# trunk behind the first buffer after the clock pad, through a buffer of its
+# own.
+set root [[[$block findInst pad_clk] findITerm p2c] getNet]
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    set trunk_buffer [$iterm getInst]
     break
   }
 }
+set drv_clk_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_drv_clk]
+set drv_clk_net    [odb::dbNet_create $block clkbuf_drv_clk_net]
+$drv_clk_net setSigType CLOCK
+[$drv_clk_buffer findITerm A] connect [[$trunk_buffer findITerm X] getNet]
+[$drv_clk_buffer findITerm X] connect $drv_clk_net
+$drv_clk_pin connect $drv_clk_net
+lassign [$trunk_buffer getLocation] x y
+$drv_clk_buffer setLocation $x $y
+$drv_clk_buffer setPlacementStatus PLACED
 
 # ------------------------------------------------------------------------------
 # SRAM taps
@@ -198,6 +211,50 @@ foreach item $srams {
   puts $taps [format "%-44s %-40s %s" [$sram getName] [$chosen getName] $name]
 }
 close $taps
+
+# ------------------------------------------------------------------------------
+# Fanout limit on clock nets
+# ------------------------------------------------------------------------------
+
+# The tree builder gave the root buffers of the beam tree and of six SRAM
+# read-data branches 16 loads, against the library's limit of 8 (run m2-05).
+# The loads of such a net are split by position into groups of at most 8,
+# each behind a buffer of its own.
+set split_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+  set loads  [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $group {
+      lassign $load x y pin
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins $pin
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] \
+      -location [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]] \
+      -buffer_name clkbuf_split_[incr split_buffers]
+  }
+}
+puts "buffers added for the clock fanout limit: $split_buffers"
 
 global_connect
 detailed_placement

@@ -125,6 +125,15 @@ estimate_parasitics -global_routing
 set_false_path -to [get_ports {drv_sync drv_latch drv_data[*]}]
 global_route -start_incremental
 
+# Cells that legalization moved far from their nets after the tree and the
+# repairs were left driving long wires: 248 pins over the slew limit, 95
+# over the capacitance limit and one path 4 ns short at sign-off (run
+# m2-05). Those nets are repaired on the routes, scan enable included.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+
 # The routed clock wires spread the flops' arrivals again (0.65 ns estimated
 # at the tree, 1.1 ns on the global routes), so the early subtrees get one
 # more round of delay.
