@@ -318,6 +318,11 @@ module brambling_tb;
 
   // gain words past the emitters' part of the memory, as written
   bit [63:0]   gain_spare [int];
+
+  // Table words written since power-up. The SRAMs start with any content, so
+  // the others are not checked.
+  bit          list_written [LIST_WORDS];
+  bit          gain_written [GAIN_WORDS];
   zone_temps_t temps_copy;
   int          cap_copy;
   bit   [2:0]  ctrl_copy;
@@ -346,9 +351,11 @@ module brambling_tb;
 
   function automatic void note_write(int space, int address, bit [63:0] value);
     if (space == SPACE_LIST && address < LIST_WORDS) begin
-      lists_copy[address] = value;
+      lists_copy[address]   = value;
+      list_written[address] = 1'b1;
     end else if (space == SPACE_GAIN && address < GAIN_WORDS) begin
-      gains_copy[address] = value;
+      gains_copy[address]   = value;
+      gain_written[address] = 1'b1;
     end else if (space == SPACE_GAIN && address < GAIN_DEPTH) begin
       gain_spare[address] = value;
     end else if (space == SPACE_REGS) begin
@@ -434,6 +441,9 @@ module brambling_tb;
       bit [63:0] expected;
 
       if (space == SPACE_LIST) begin
+        if (address + i < LIST_WORDS && !list_written[address + i]) begin
+          continue;
+        end
         expected = (address + i < LIST_WORDS) ? lists_copy[address + i] : '0;
       end else if (space == SPACE_GAIN && address + i >= GAIN_WORDS && address + i < GAIN_DEPTH) begin
         if (!gain_spare.exists(address + i)) begin
@@ -441,6 +451,9 @@ module brambling_tb;
         end
         expected = gain_spare[address + i];
       end else if (space == SPACE_GAIN) begin
+        if (address + i < GAIN_WORDS && !gain_written[address + i]) begin
+          continue;
+        end
         expected = (address + i < GAIN_WORDS) ? gains_copy[address + i] : '0;
       end else if (space == SPACE_REGS) begin
         expected = register_expected(address + i);
@@ -450,6 +463,14 @@ module brambling_tb;
       if (!$isunknown(expected)) begin
         expect_equal($sformatf("%s word 0x%0h", what, address + i), stage[i], expected);
       end
+    end
+  endtask
+
+  // Words that a check needs as they stand, read into the copies
+  task automatic adopt_words(int space, int address, int words);
+    block_read(space, address, words);
+    for (int i = 0; i < words; i++) begin
+      note_write(space, address + i, stage[i]);
     end
   endtask
 
@@ -2025,6 +2046,7 @@ module brambling_tb;
     end
 
     // a burst cut in its second word keeps the first
+    adopt_words(SPACE_LIST, 700, 2);
     spi_acquire();
     spi_data[0] = 64'h0123_4567_89AB_CDEF;
     spi_data[1] = 64'hFEDC_BA98_7654_3210;
@@ -2250,6 +2272,8 @@ module brambling_tb;
     block_check(SPACE_REGS, REG_ZONE_TEMP, 4, "ZONE_TEMP after spi_cs_n cut a write");
 
     // tables are out of reach while CORE_RESET holds the pipeline
+    adopt_words(SPACE_LIST, 700, 1);
+    adopt_words(SPACE_GAIN, GAIN_WORDS - 1, 1);
     reg_write(REG_CTRL, CTRL_RX_EN | CTRL_CORE_RESET);
     spi_acquire();
     spi_data[0] = 64'h0F0F_0F0F_0F0F_0F0F;
