@@ -7,7 +7,7 @@ CONFIG  := signoff/brambling.toml
 SIGNOFF := signoff run $(CONFIG)
 PYTHON  ?= python3
 
-.PHONY: all ci function mutants coverage early cases cases-check signoff ir-maps docs clean
+.PHONY: all ci function mutants coverage early cases cases-check signoff ir-maps virus-activity docs clean
 
 all: place
 
@@ -79,8 +79,15 @@ OWN_CHECKS = scan-flush reset-x reset-x-rtl gate-sims-selftest \
 signoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 	status=0; \
 	$(SIGNOFF) -j 8 || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) ir-maps || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) ir-maps virus-activity || status=1; \
 	exit $$status
+
+# The virus workload's switching activity, as the power check read it
+virus-activity:
+	test -s $(LAYOUT_SIGNOFF)/activity/activity.tcl || \
+	  { echo "FAIL virus-activity: no activity from the sign-off power run"; exit 1; }
+	mkdir -p $(FLOW_BUILD)/handoff
+	gzip -c $(LAYOUT_SIGNOFF)/activity/activity.tcl > $(FLOW_BUILD)/handoff/brambling_virus_activity.tcl.gz
 
 # Drop maps of both rails from the sign-off IR run
 IR_DIR := build/signoff/brambling/ir

@@ -277,8 +277,9 @@ netlist          Verilog gate-level netlist with pad cells                      
 SPEF             parasitics extracted from the routed layout                     not yet built
 SDC              constraints of the modes ``func`` and ``shift``                 not yet built
 pinout           pad names, order and coordinates                                not yet built
-virus activity   switching activity of the ``workload`` run over its window,     not yet built
-                 with the power report and the added SRAM access power stated
+virus activity   switching activity of every pin over the window of the          ``make
+                 ``workload`` run, as the power check read it (toggle rate and   virus-activity``
+                 duty, OpenSTA form), with the added SRAM access power stated    after sign-off
 ===============  ==============================================================  ===============
 
 Figures in the hand-off that rest on estimates, such as the SRAM access power

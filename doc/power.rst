@@ -33,7 +33,7 @@ gain table                  gain 65,535 for the emitters of even link words, 32 
 ``CAP``                     ``W`` = 48, the reset value
 beam link                   frames back to back at 50 MHz (``beam_clk`` 20.002 ns), random
                             pixels of 130 to 255
-``clk``                     10 ns
+``clk``                     10 ns, table loads included (``+load_clk_ns=10``)
 ``spi_sclk``                100 ns, register reads only, outside the window
 ==========================  =================================================================
 
@@ -203,7 +203,7 @@ The power check uses the settings below.
 =========================  ============================================================
 Setting                    Value
 =========================  ============================================================
-workload                   ``test=workload``
+workload                   ``test=workload +load_clk_ns=10``
 window                     ``virus_from_ns`` to ``virus_to_ns``
 mode                       ``func``
 corner                     ``typ_1p20V_25C``
@@ -211,26 +211,28 @@ added macro power          11.092 mW each 1024x64, 0.773 mW each 512x64
 =========================  ============================================================
 
 The core nets ``VDD`` and ``VSS`` have no block pins. The IR check therefore
-feeds each of them at one source for each of its five pads, on the ring leg
-at the pad's centre line, as listed below.
+feeds each of them at one source for each of its five pads, on the strap from
+the pad's core-side pin to the ring, 1.5 um inside the pad. The points are
+those of the power-grid stage's report of the pad straps on the 52% outline,
+as listed below.
 
 ======  ============  ===========  ==================
 Net     Pad           Layer        Point (um)
 ======  ============  ===========  ==================
-VDD     ``vdd_0``     TopMetal1    355.16, 845.00
-VDD     ``vdd_1``     TopMetal1    355.16, 1896.00
-VDD     ``vdd_2``     TopMetal2    2408.00, 3551.74
-VDD     ``vdd_3``     TopMetal2    547.00, 356.78
-VDD     ``vdd_4``     TopMetal1    2701.48, 1861.00
-VSS     ``vss_0``     TopMetal1    370.16, 378.00
-VSS     ``vss_1``     TopMetal1    370.16, 1429.00
-VSS     ``vss_2``     TopMetal2    2627.00, 3536.74
-VSS     ``vss_3``     TopMetal2    1001.00, 371.78
-VSS     ``vss_4``     TopMetal1    2686.48, 1954.00
+VDD     ``vdd_0``     TopMetal2    318.50, 845.00
+VDD     ``vdd_1``     TopMetal2    318.50, 1896.00
+VDD     ``vdd_2``     TopMetal1    2442.00, 3589.50
+VDD     ``vdd_3``     TopMetal1    554.00, 318.50
+VDD     ``vdd_4``     TopMetal2    2791.50, 1861.00
+VSS     ``vss_0``     TopMetal2    318.50, 389.89
+VSS     ``vss_1``     TopMetal2    318.50, 1440.48
+VSS     ``vss_2``     TopMetal1    2658.90, 3589.50
+VSS     ``vss_3``     TopMetal1    1016.15, 318.50
+VSS     ``vss_4``     TopMetal2    2791.50, 1957.71
 ======  ============  ===========  ==================
 
-The west and east pads feed the TopMetal1 legs of the ring, and the north and
-south pads the TopMetal2 legs.
+The west and east pads' straps are drawn in TopMetal2, and the north and south
+pads' in TopMetal1.
 
 5. Results
 ==========

@@ -45,6 +45,51 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_b
   -distance_between_buffers 400 -repair_clock_nets
 
 # ------------------------------------------------------------------------------
+# Tree buffers over the SRAMs
+# ------------------------------------------------------------------------------
+
+# The tree builder puts branch points over the SRAMs, and legalization then
+# moves those buffers past the macro column, up to 1 mm from their loads:
+# the read-data branches reached 300 ps of clock slew at the typical corner
+# (run m2-05). Every tree buffer over 100 um from the centre of its loads
+# is moved there, in three passes so that parents follow their children.
+set moved_buffers 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst [$block getInsts] {
+    if {![string match clk* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      continue
+    }
+    set centre_x [expr {$sum_x / $loads}]
+    set centre_y [expr {$sum_y / $loads}]
+    lassign [$inst getLocation] x y
+    if {abs($centre_x - $x) + abs($centre_y - $y) > 100 * $dbu} {
+      $inst setLocation $centre_x $centre_y
+      incr moved_buffers
+    }
+  }
+}
+detailed_placement
+puts "tree buffers moved to their loads: $moved_buffers"
+
+# ------------------------------------------------------------------------------
 # Clock gates and the forwarded clock
 # ------------------------------------------------------------------------------
 
