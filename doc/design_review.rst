@@ -130,12 +130,12 @@ in its layout.
 |      | groups and many short ones overran   |          | interface, sections 3.4 and 7.1).    |                          |                        |
 |      | 4,096 cycles.                        |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| C6   | Scan capture paths between clock     | medium   | The shift-mode constraints leave     | Shift-mode timing at     | constraints in place   |
-|      | domains were timed in neither mode.  |          | ``scan_en`` free, so the capture     | sign-off                 | (``scan_en`` free in   |
-|      |                                      |          | paths between all domains are timed  |                          | the shift SDC).        |
-|      |                                      |          | at 25 MHz and get hold repair.       |                          | Shift hold repaired    |
-|      |                                      |          |                                      |                          | (501 buffers, run      |
-|      |                                      |          |                                      |                          | m2-04), setup +11.3 ns |
+| C6   | Scan capture paths between clock     | medium   | The shift-mode constraints leave     | Shift-mode timing at     | failed (run m2-07:     |
+|      | domains were timed in neither mode.  |          | ``scan_en`` free, so the capture     | sign-off                 | shift hold -0.23 ns at |
+|      |                                      |          | paths between all domains are timed  |                          | 82 endpoints after the |
+|      |                                      |          | at 25 MHz and get hold repair.       |                          | hold repair of the     |
+|      |                                      |          |                                      |                          | flow)                  |
+|      |                                      |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | C7   | A frame that playback had left kept  | high     | A frame is taken only if it became   | ``switch_sweep`` run,    | passed (bench run      |
 |      | its ready flag, so with beam frames  |          | ready after the playing frame was    | and the bench's check    | switch_sweep)          |
@@ -152,23 +152,38 @@ in its layout.
 |      | the global route did not converge    |          |                                      |                          |                        |
 |      | (16,600 overflow).                   |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| C9   | The core supply pads were on the pad | high     | The ring rails are the chip          | Strap report of the      | passed (run m2-03, 10  |
-|      | ring's own rails and reached the     |          | supplies, and each supply pad gets a | power-grid stage, grid,  | of 10 pads). Sign-off  |
-|      | core ring at two of ten pads, so the |          | strap with vias to its ring leg      | IR and LVS at sign-off   | results in run m2-04   |
-|      | core grid was fed from no pad.       |          | (Brambling floorplan, section 6.1).  |                          |                        |
+| C9   | The core supply pads were on the pad | high     | The ring rails are the chip          | Strap report of the      | failed (runs m2-05 and |
+|      | ring's own rails and reached the     |          | supplies, and each supply pad gets a | power-grid stage, grid,  | m2-07: the VDD straps  |
+|      | core ring at two of ten pads, so the |          | strap with vias to its ring leg      | IR and LVS at sign-off   | land on the pads' vss  |
+|      | core grid was fed from no pad.       |          | (Brambling floorplan, section 6.1).  |                          | rail, so LVS finds VDD |
+|      |                                      |          |                                      |                          | in two pieces; VSS     |
+|      |                                      |          |                                      |                          | passes)                |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| C10  | In shift, the falling-edge           | medium   | The register stays off the chains    | Shift-mode timing at     | results in run m2-04   |
-|      | ``spi_miso`` register on a chain     |          | with its scan enable tied low, and   | sign-off, scan flush     |                        |
-|      | needs ``scan_en`` at the falling     |          | the tester strobes ``spi_miso``      |                          |                        |
-|      | edge, 20 ns after the rising one,    |          | against the falling edge (Brambling  |                          |                        |
+| C10  | In shift, the falling-edge           | medium   | The register stays off the chains    | Shift-mode timing at     | passed (run m2-07: no  |
+|      | ``spi_miso`` register on a chain     |          | with its scan enable tied low, and   | sign-off, scan flush     | shift-mode miss at     |
+|      | needs ``scan_en`` at the falling     |          | the tester strobes ``spi_miso``      |                          | spi_miso; scan flush   |
+|      | edge, 20 ns after the rising one,    |          | against the falling edge (Brambling  |                          | through all 8 chains)  |
 |      | when the tester may still drive it   |          | specification, section 2.4).         |                          |                        |
 |      | (1.39 ns short), and ``spi_miso``    |          |                                      |                          |                        |
 |      | missed its 10 ns strobe by 2.05 ns.  |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | C11  | The SPI slave takes ``rst_n``        | medium   | The host holds ``spi_sclk`` low from | Crossings check at       | passed (crossings on   |
-|      | without a reset synchronizer, so a   |          | 10 ns before to 10 ns after          | sign-off, listed as a    | the stitched netlist). |
-|      | release next to an ``spi_sclk`` edge |          | ``rst_n`` rises (Brambling           | crossing of its own      | Not tested in the      |
-|      | can leave its flops split.           |          | interface, section 10.3).            |                          | bench                  |
+|      | without a reset synchronizer, so a   |          | 10 ns before to 10 ns after          | sign-off, listed as a    | the final netlist, run |
+|      | release next to an ``spi_sclk`` edge |          | ``rst_n`` rises (Brambling           | crossing of its own      | m2-07). Not tested in  |
+|      | can leave its flops split.           |          | interface, section 10.3).            |                          | the bench              |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| C12  | The gate-level runs start the SRAMs  | medium   | The bench checks only words written  | Sign-off gatesim         | passed (run m2-07, 18  |
+|      | with random contents, and the bench  |          | since power-up, and the checks of    |                          | of 18)                 |
+|      | expected words that it had never     |          | dropped or cut writes first read     |                          |                        |
+|      | written to read zero, so spi and     |          | their words.                         |                          |                        |
+|      | resets failed on both netlists.      |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| C13  | The tree builder put branch points   | medium   | The tree stage moves each tree       | Clocks check at sign-off | failed (run m2-07: 180 |
+|      | of the SRAM read-data branches over  |          | buffer to the centre of its loads    |                          | ps at 2 pins)          |
+|      | the SRAMs, and legalization moved    |          | and each clock gate beside its       |                          |                        |
+|      | them up to 1 mm from their loads     |          | branch root (run m2-06).             |                          |                        |
+|      | (clock-pin slew 303 ps at the        |          |                                      |                          |                        |
+|      | typical corner against 150 ps).      |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 
 2. Status
@@ -196,12 +211,8 @@ Both long-group tables fill the 3,072 list words, against a walk limit of
 3,776 cycles. At 1,536 emitters the shape with 21 entries fills only 2,944
 words and walks in 3,716 cycles, within the rule.
 
-The clock tree, hold repair in both modes and the global route have been run
-(runs m2-01 to m2-04). The scan flush through all eight chains passed on the
-netlist after the clock tree and hold repair of an earlier pass, before the
-``spi_miso`` register left the chains, and the sign-off command's logic
-checks passed on the global-route netlist. The following have not been run:
-the port timing on extracted parasitics, the power analysis of the virus and
-the IR drop that rests on it, and DRC and LVS, because the first detailed
-route lost its database (run m2-04). The rows that depend on them keep the
-status not yet run for that part.
+The full sign-off run was first made on the routes of run m2-04 (run m2-05),
+and every check but the kit's DRC deck and the RTL-only checks was run on the
+routed design of the 52% outline (run m2-07). The own scan flush and reset
+checks passed on the final netlist of both. The statuses in the table are
+those of run m2-07 where it ran the check, and of run m2-05 otherwise.

@@ -252,16 +252,21 @@ the south edge at the x of the inner corner of the L, so the trunk reaches the
 three arms over about the same distance. The tree is built by the flow's tree
 builder with leaf clusters of at most 8 sinks (the library's fanout limit)
 and ``sg13g2_buf_16`` on the trunk, routed on Metal4 and Metal5 only. The
-builder balances the gated branches apart from the trunk, so a balancing step
-then inserts ``sg13g2_buf_4`` stages at the inputs of early subtrees, once
-after the tree and once on the global routes.
+builder places some branch points over the SRAMs, so after the tree every
+tree buffer is moved to the centre of its loads, each clock gate beside the
+root buffer of its branch, and every clock net with more than 8 loads is
+split. The builder balances the gated branches apart from the trunk, so a
+balancing step then inserts ``sg13g2_buf_4`` stages at the inputs of early
+subtrees, once after the tree and once on the global routes.
 
 Each SRAM clock pin is driven by its own buffer on a trunk net three levels
 above the leaf buffer nearest to the macro, so the SRAMs are clocked ahead of
 their registers. This adds hold margin at their inputs, which need up to
 1.05 ns at the slow corner, and time to the read, and takes it from the
-address and data, which have 5 ns to spare. ``drv_clk`` is driven from a leaf
-of the tree beside the driver pads.
+address and data, which have 5 ns to spare. ``drv_clk`` is taken from the
+trunk behind the first buffer after the clock pad, through a buffer of its
+own, so that the forwarded clock leaves the pad ring ahead of the data: its
+pad rises about 0.7 ns slower than a data pad falls.
 
 The design has 57 clock gates (run m1-02). Each is a ``clock_gate``, which
 synthesis maps to ``sg13g2_slgcp_1``. The 43 gates of the register file and

@@ -9,3 +9,5 @@ m2-01,1536,clock tree (placement estimate),-1.760,-53.140,see record,not run,not
 m2-02,1536,global route (not converged),-0.320,-5.380,see record,16600 (3 iterations),not run,2296.32 x 3144.96,not recorded,not recorded,runs/m2/m2-02.rst
 m2-03,1536,power grid (supply pads joined),,,,,,2296.32 x 3144.96,,,runs/m2/m2-03.rst
 m2-04,1536,detailed route (4 iterations; database lost),-0.030,-0.030,0.030,0,360 router markers,2296.32 x 3144.96,1.194,55.02,runs/m2/m2-04.rst
+m2-05,1536,full sign-off run (m2-04 routes; DRC 2 h 9 min),-3.986,-42.990,-0.596,0,327 router markers; 211 sign-off DRC markers,2296.32 x 3144.96,1.194,55.02,runs/m2/m2-05.rst
+m2-06,1536,global route (trials on the 52% outline),0.060,0.000,-0.050,0,not run,2350.08 x 3144.96,1.187,51.69,runs/m2/m2-06.rst

@@ -12,3 +12,8 @@ router's and DRC the detailed router's marker count. Each run has a record in
 after. The global-route figures of run m2-04 leave out the driver-link ports,
 whose forwarded clock a session with both corners loaded times against the
 wrong corner.
+
+From run m2-05 on, a run that reached sign-off gives sign-off's figures: the
+worst setup slack and its TNS at the slow corner in `func`, the worst hold
+slack over all modes and corners, and the markers of the routing check and of
+the kit's DRC deck.
