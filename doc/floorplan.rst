@@ -244,6 +244,15 @@ leg. Where the strap would meet the other net's strap ends it is cut, with
 5 um of spacing, so three of the ground pads have two pieces. The pad ring's
 own supply rails are the nets ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``.
 
+The straps are not yet right for the VDD pads. Each strap starts 3 um inside
+its pad, where the pad cell's ``vss`` rail lies nearest the core and its
+``vdd`` rail below that (for a south pad, ``vss`` at 300 to 318 um and ``vdd``
+at 280 to 298 um above the die's edge), so a VDD strap lands on ``vss`` on
+the same layer.
+Sign-off finds one VDD-to-VSS short there and VDD in two pieces (run m2-07).
+A VDD strap has to cross the ``vss`` rail on the other top layer and drop onto
+the ``vdd`` rail.
+
 The 10 um ring lines keep 5 um apart, as TopMetal2 requires for lines wider
 than 5 um that run side by side over more than 50 um. Metal5 pairs lie inside
 rows, clear of the Metal1 rails, so that the rails' via stacks to TopMetal1

@@ -238,21 +238,27 @@ pads' in TopMetal1.
 ==========
 
 The power and IR figures that are handed off carry the addition of
-section 3.2, 91.83 mW in all, and are stated with it. They need the routed
-design and have not been run, as the table below shows.
+section 3.2, 91.83 mW in all, and are stated with it. The figures below are
+those of the sign-off command on the routed design of run m2-07, at the
+typical corner over the virus window (17,280 ns).
 
-========================================  ==============
+========================================  ===================================
 Figure                                    Value
-========================================  ==============
-total power                               not yet run
-internal power                            not yet run
-switching power                           not yet run
-leakage power                             not yet run
-clock network power                       not yet run
-macro power, addition included            not yet run
-pad power                                 not yet run
+========================================  ===================================
+total power                               494.76 mW
+internal power                            196.99 mW
+switching power                           205.91 mW
+leakage power                             0.02 mW
+clock network power                       39.89 mW
+macro power, addition included            139.65 mW
+pad power                                 269.11 mW
+core power, pads left out                 225.65 mW
 addition included                         91.83 mW
-IR drop, ``VDD``                          not yet run
-IR drop, ``VSS``                          not yet run
-IR drop at the clock buffers              not yet run
-========================================  ==============
+IR drop, ``VDD``                          not analysed, VDD not in one piece
+IR drop, ``VSS``                          14.9 mV, 1.24%
+IR drop at the clock buffers              not analysed, VDD not in one piece
+========================================  ===================================
+
+VDD is not analysed. In run m2-07 the VDD straps of the supply pads
+(Brambling floorplan, section 6.1) land on the pads' ``vss`` rail, so the core
+grid is apart from the pad ring's VDD.

@@ -9,25 +9,25 @@ emitter states to the LED driver ICs at 32 bits a cycle. The core runs at
 100 MHz with twelve single-port SRAMs inside a ring of 73 pads. Tables and
 registers load over SPI.
 
-![Congestion on the global routes, run m2-02](runs/m2/congestion_after.png)
+![Routed layout, run m2-07](runs/m2/m2-07.png)
 
-The design is not signed off. It has been taken through scan stitching,
-clock-tree synthesis, timing repair and a global route that converges with no
-overflow. Its first detailed route (run m2-04) reached 360 router markers,
-but the routed database was lost to a script error, so no GDS of the routed
-design exists and the full sign-off run has not been made. The logic checks
-of the sign-off command pass on the global-route netlist. The picture shows
-the routing congestion of the global route (run m2-02).
+The design is not signed off. The picture shows the routed layout of run
+m2-07 on the outline that the 52% rule gives at RTL freeze: a core bounding
+box of 2350.08 x 3144.96 um and a die of 3110.40 x 3908.52 um (Brambling
+specification, section 3.3). Detailed routing ends with no router marker and
+no antenna violation. The first full sign-off run (run m2-05, on the
+earlier outline) and the run of every layout and timing check on run m2-07
+list the misses that remain, each in `signoff/pending`: the VDD straps of
+the supply pads land on the pads' `vss` rail, a few weak cells in the lane
+accumulators drive long wires (setup -3.58 ns), shift-mode hold, the clock
+insertion (3.529 ns against 3.5 ns) and skew (0.704 ns against 0.6 ns), and
+the kit deck's findings on fill, pad-strap slits and TopVia2 arrays. The
+kit's DRC deck was not run on run m2-07.
 
 RTL freeze: the RTL is frozen at commit 77091d0, the last one to change
 `rtl/`. The runs of this stage called for no RTL change. The clock muxes are
 mapped to a library cell in synthesis, and the falling-edge `spi_miso`
 register is left off the scan chains by the flow.
-
-The outline that the 52% rule gives for the cell area at global route
-(1.194 mm2) is a core bounding box of 2350.08 x 3144.96 um and a die of
-3110.40 x 3908.52 um (Brambling specification, section 3.3). The current
-floorplan is 2296.32 x 3144.96 um.
 
 ## Targets and results
 
@@ -37,17 +37,20 @@ figure and the run that gave it. Run records are in [runs/](runs/).
 | Target                        | Specification                       | Measured                                      | Run    |
 |-------------------------------|-------------------------------------|-----------------------------------------------|--------|
 | Emitters                      | 1,536 to 2,048                      | 1,536 (`EMITTERS`)                            | m1-02  |
-| Instances                     | about 32,000 (estimate)             | 42,969 logic cells, 62,442 placed cells       | m2-04  |
-| Core clock, slow corner, OCV  | 10 ns                               | WNS -0.03 ns, TNS -0.03 ns at global route    | m2-04  |
-| Hold                          | 50 ps at slow and fast              | WNS +0.03 ns at global route                  | m2-04  |
-| Core clock insertion          | at most 3.5 ns from the pad         | 4.14 ns (global routes, slow, no derate)      | m2-04  |
-| Core clock skew               | at most 0.6 ns                      | 0.545 ns between registers (global routes)    | m2-04  |
+| Instances                     | about 32,000 (estimate)             | 42,867 logic cells, 62,090 placed cells       | m2-07  |
+| Core clock, slow corner, OCV  | 10 ns                               | WNS -3.58 ns, TNS -27.28 ns (23 endpoints)    | m2-07  |
+| Hold                          | 50 ps at slow and fast              | -0.009 ns in `func`, -0.23 ns in `shift`      | m2-07  |
+| Core clock insertion          | at most 3.5 ns from the pad         | 3.529 ns (sign-off extraction, slow)          | m2-07  |
+| Core clock skew               | at most 0.6 ns                      | 0.704 ns between registers                    | m2-07  |
 | Frame latency                 | at most 4,096 cycles                | 1,672 cycles (virus workload)                 | bench  |
-| Utilization (52% rule)        | 52% of the free area                | 55.02% at global route                        | m2-04  |
-| Core bounding box, die        | fixed at RTL freeze by the 52% rule | rule gives 2350.08 x 3144.96 um, die 3110.40 x 3908.52 um; built 2296.32 x 3144.96 um | m2-04 |
-| Global route                  | no overflow                         | no overflow                                   | m2-02  |
-| Static IR drop                | 1.6% at the virus power             | not yet measured                              |        |
-| DRC, LVS, antenna             | clean                               | 360 router markers, 49 antenna pins after detailed route; DRC and LVS not run | m2-04 |
+| Utilization (52% rule)        | 52% of the free area                | 51.71%                                        | m2-07  |
+| Core bounding box, die        | fixed at RTL freeze by the 52% rule | 2350.08 x 3144.96 um, die 3110.40 x 3908.52 um | m2-07 |
+| Global route                  | no overflow                         | no overflow                                   | m2-07  |
+| Power, virus workload         | (reported)                          | 494.8 mW, 225.6 mW without the pads           | m2-07  |
+| Static IR drop                | 1.6% at the virus power             | VSS 1.24%; VDD not analysed, not in one piece | m2-07  |
+| Router markers, antenna       | none                                | none after the `eco` stage                    | m2-07  |
+| DRC (kit deck)                | clean                               | 211 markers; not run on m2-07                 | m2-05  |
+| LVS                           | clean                               | VDD in two pieces, one VDD-to-VSS short       | m2-07  |
 
 ## Checks
 
@@ -80,9 +83,14 @@ CI. Open items stand in `signoff/pending`.
 | `check-clock-ir`          | drop at every clock cell within 1.2% at the virus power       | `scripts/check_clock_ir.tcl`    |
 | `check-tm2`               | 5 um between wide TopMetal2 lines side by side over 50 um     | `scripts/check_tm2_spacing.py`  |
 | `check-utilization`       | cells within 52% of the free area                             | `scripts/check_utilization.tcl` |
+| `check-signal-layers`     | every routed signal and clock wire on Metal1 to Metal5        | `scripts/check_signal_layers.py`|
 
 Each check fails on a bad input in `gate-sims-selftest` and
-`layout-checks-selftest`. The constraints set no clock-path slew limit, so
+`layout-checks-selftest`. `check-signal-layers` stands in for the routing
+check's top-layer rule, which counts the signal ports on the bond pads'
+TopMetal2 and so cannot pass on a chip with a pad ring (a `tool:` row in
+`signoff/pending`). `make virus-activity` keeps the power check's switching
+activity as a hand-off view. The constraints set no clock-path slew limit, so
 no own clock-slew check is needed. The bench passes all nine runs, the
 mutation check catches 29 of 30 mutants over all modules and 17 of 20 in
 control logic (run m1-05), and coverage reaches 100% of lines and branches.
