@@ -265,22 +265,24 @@ In the application ``test_mode`` and ``scan_en`` are tied low.
 =================
 
 The views in the table below are built by ``make`` from the final routed
-database. No routed database exists yet, so none has been built.
+database. The status gives the run that they were last built from. They carry
+the open items of that run (``signoff/pending``), and are not signed off.
 
-===============  ==============================================================  ===============
+===============  ==============================================================  ======================
 View             Content                                                         Status
-===============  ==============================================================  ===============
-GDS              layout with seal ring and fill                                  not yet built
-LEF              outline, pins and obstructions                                  not yet built
-Liberty          timing model at the slow, typical and fast corners              not yet built
-netlist          Verilog gate-level netlist with pad cells                       not yet built
-SPEF             parasitics extracted from the routed layout                     not yet built
-SDC              constraints of the modes ``func`` and ``shift``                 not yet built
-pinout           pad names, order and coordinates                                not yet built
-virus activity   switching activity of every pin over the window of the          ``make
-                 ``workload`` run, as the power check read it (toggle rate and   virus-activity``
-                 duty, OpenSTA form), with the added SRAM access power stated    after sign-off
-===============  ==============================================================  ===============
+===============  ==============================================================  ======================
+GDS              layout with seal ring and fill (``make gds``)                   built, run m2-07
+LEF              outline, pins and obstructions (``make handoff``)               built, run m2-07
+Liberty          timing model at the slow and fast corners, one session each     built, run m2-07;
+                                                                                 typical not built
+netlist          Verilog gate-level netlist with pad cells                       built, run m2-07
+SPEF             parasitics extracted from the routed layout, slow and fast      built, run m2-07
+SDC              constraints of the modes ``func`` and ``shift``                 built, run m2-07
+pinout           pad names, order and coordinates                                section 1
+virus activity   switching activity of every pin over the window of the          built, run m2-07
+                 ``workload`` run, as the power check read it (toggle rate and   (``make
+                 duty, OpenSTA form), with the added SRAM access power stated    virus-activity``)
+===============  ==============================================================  ======================
 
 Figures in the hand-off that rest on estimates, such as the SRAM access power
 added for missed cycles, are stated as such in the view that carries them.

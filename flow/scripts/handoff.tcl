@@ -16,7 +16,7 @@ file mkdir $views
 # takes the slow corner's clock-to-output delays.
 set rules $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
-write_spef -corner $corner $views/brambling_$corner.spef
+write_spef $views/brambling_$corner.spef
 write_timing_model -scene $corner -library_name brambling_$corner $views/brambling_$corner.lib
 
 if {$corner eq "slow"} {

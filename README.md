@@ -95,7 +95,8 @@ no own clock-slew check is needed. The bench passes all nine runs, the
 mutation check catches 29 of 30 mutants over all modules and 17 of 20 in
 control logic (run m1-05), and coverage reaches 100% of lines and branches.
 
-Other targets: `make place`, `make route`, `make final`, `make gds`,
+Other targets: `make place`, `make route`, `make eco` (antenna repair on the
+routes), `make final`, `make gds`,
 `make handoff` (abstract, netlist, constraints, and a timing model and
 parasitics per corner), `make cases`, `make docs`, `make coverage`.
 
