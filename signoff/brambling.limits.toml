@@ -4,7 +4,8 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 64000
+# twice the first synthesis at 1,536 emitters (about 43,000 logic cells)
+cells = 86000
 
 [limits]
 # 2% at 1.25 times the virus power, held at the simulated power
@@ -99,3 +100,9 @@ against   = "pin"
 [[goal]]
 figure = "bench_frame_latency_cycles"
 max    = 4096
+
+# outline fixed at RTL freeze by the 52% utilization rule
+# (die 3110.40 x 3908.52 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 12157061
