@@ -74,7 +74,7 @@ docs:
 # verdict, so that one pass lists every miss. Either failing fails the target.
 OWN_CHECKS = scan-flush reset-x reset-x-rtl gate-sims-selftest \
              check-clock-tree check-clock-ir check-tm2 check-utilization check-signal-layers \
-             layout-checks-selftest
+             check-pad-straps layout-checks-selftest
 
 signoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 	status=0; \

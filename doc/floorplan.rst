@@ -237,21 +237,37 @@ The ring follows the L. Along the notch's south and east edges it runs as two
 continues down the spine and feeds its rows. The other straps stay at least
 18 um away from these legs.
 
-Each core supply pad's core-side pin, 70 um wide, is joined to its net's ring
-leg by a strap on the layer that crosses the legs (TopMetal2 on the west and
-east sides, TopMetal1 on the north and south), with TopVia2 arrays onto the
-leg. Where the strap would meet the other net's strap ends it is cut, with
-5 um of spacing, so three of the ground pads have two pieces. The pad ring's
-own supply rails are the nets ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``.
+Both supply pad cells carry the core rails across their inner end on
+TopMetal1, ``vss`` 2 to 20 um from the core-side edge and ``vdd`` 22 to 40 um
+from it, and a VDD pad also carries its ``vdd`` pin on TopMetal2 over the
+``vdd`` rail. The straps to the ring are drawn from the pad master's pins in
+each pad's orientation, as the table shows.
 
-The straps are not yet right for the VDD pads. Each strap starts 3 um inside
-its pad, where the pad cell's ``vss`` rail lies nearest the core and its
-``vdd`` rail below that (for a south pad, ``vss`` at 300 to 318 um and ``vdd``
-at 280 to 298 um above the die's edge), so a VDD strap lands on ``vss`` on
-the same layer.
-Sign-off finds one VDD-to-VSS short there and VDD in two pieces (run m2-07).
-A VDD strap has to cross the ``vss`` rail on the other top layer and drop onto
-the ``vdd`` rail.
+==========  ============  ===================================================
+Pad         Sides         Strap
+==========  ============  ===================================================
+VSS         west, east    TopMetal2 from over the ``vss`` rail, TopVia2
+                          arrays onto the rail and onto the TopMetal1 leg
+VSS         south, north  TopMetal1 from over the ``vss`` rail, TopVia2
+                          arrays onto the TopMetal2 leg
+VDD         west, east    TopMetal2 from over the ``vdd`` pin across the
+                          ``vss`` rail, TopVia2 arrays onto the leg
+VDD         south, north  TopMetal2 from over the ``vdd`` pin to 12 um
+                          outside the pad, TopVia2 arrays down to TopMetal1
+                          5 to 12 um outside it, TopMetal1 on to the leg
+==========  ============  ===================================================
+
+A strap is cut into pieces of at most 24 um across, 3 um apart, because top
+metal wider than 30 um needs slits. Pieces keep 5 um from the other net's
+shapes, 3 um from their own net's wide shapes, and either take in a 2.2 um
+strap of their own net or keep 3 um from it. The TopVia2 arrays use the
+kit's cut of 0.9 um, spacing of 1.06 um and enclosure of 0.5 um. The grid
+check does not join a pad pin to a strap, so ``check_pad_straps`` lays every
+strap and via over the pad pins and stops the grid stage on a strap over
+another net's pin or a pad with no strap on its own. In run m2-07 every VDD
+strap began 3 um inside its pad on the ``vss`` rail, and the check finds ten
+faults in that database. The pad ring's own supply rails are the nets
+``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``.
 
 The 10 um ring lines keep 5 um apart, as TopMetal2 requires for lines wider
 than 5 um that run side by side over more than 50 um. Metal5 pairs lie inside

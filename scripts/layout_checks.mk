@@ -16,10 +16,10 @@ LAYOUT_OPENROAD    = openroad -no_init -no_splash -exit -threads 4
 layout_comma      := ,
 
 .PHONY: layout-checks check-clock-tree check-clock-ir check-tm2 check-utilization check-signal-layers \
-        layout-checks-selftest check-clock-tree-bad check-clock-ir-bad check-tm2-bad check-utilization-bad \
-        check-signal-layers-bad
+        check-pad-straps layout-checks-selftest check-clock-tree-bad check-clock-ir-bad check-tm2-bad \
+        check-utilization-bad check-signal-layers-bad check-pad-straps-bad
 
-layout-checks: check-clock-tree check-clock-ir check-tm2 check-utilization check-signal-layers
+layout-checks: check-clock-tree check-clock-ir check-tm2 check-utilization check-signal-layers check-pad-straps
 
 # Run a check into its log. A check passes only on its own PASS line, so a
 # crash that still exits with 0 fails.
@@ -61,13 +61,17 @@ check-signal-layers:
 	$(call layout_check,check_signal_layers,\
 	  $(LAYOUT_PYTHON) scripts/check_signal_layers.py --def $(LAYOUT_DEF))
 
+check-pad-straps:
+	$(call layout_check,check_pad_straps,\
+	  $(LAYOUT_ENV) $(LAYOUT_OPENROAD) scripts/check_pad_straps.tcl)
+
 # ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
 
 layout-checks-selftest: check-clock-tree-bad check-clock-ir-bad check-tm2-bad check-utilization-bad \
-                        check-signal-layers-bad
-	@echo "PASS layout-checks-selftest: all five checks fail on their bad inputs"
+                        check-signal-layers-bad check-pad-straps-bad
+	@echo "PASS layout-checks-selftest: all six checks fail on their bad inputs"
 
 check-clock-tree-bad:
 	$(call layout_check_bad,check_clock_tree,\
@@ -103,3 +107,11 @@ check-signal-layers-bad:
 	$(call layout_check_bad,check_signal_layers,\
 	  $(LAYOUT_PYTHON) scripts/check_signal_layers.py --def tests/cases/layout_checks/signal_layers_bad.def,\
 	  1 nets above Metal5: high_net)
+
+# A VDD pad whose strap lands on its vss rail
+check-pad-straps-bad:
+	$(call layout_check_bad,check_pad_straps,\
+	  PAD_STRAPS_DEF=tests/cases/layout_checks/pad_straps_bad.def \
+	  PAD_STRAPS_LEFS="$(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_io.lef" \
+	  $(LAYOUT_OPENROAD) scripts/check_pad_straps.tcl,\
+	  2 faults at 1 supply pads)

@@ -127,24 +127,25 @@ corner   = "typ_1p20V_25C"
 RM_IHPSG13_1P_1024x64_c2_bm_bist = 11.092
 RM_IHPSG13_1P_512x64_c2_bm_bist  = 0.773
 
-# Each core net is fed at its five supply pads, on the strap from the pad's
-# core-side pin to the ring, 1.5 um inside the pad (flow report
-# pad_connections.rpt). The bond pads' ports reach the grid only through the
-# pad cells, which the analysis does not model.
+# Each core net is fed at its five supply pads, on the strap over the pad's
+# own rail: TopMetal2 over the vdd pin of a VDD pad, and over the vss rail of
+# a VSS pad on the west and east sides, TopMetal1 over it on the south and
+# north (flow report pad_connections.rpt). The bond pads' ports reach the
+# grid only through the pad cells, which the analysis does not model.
 [power.sources]
 VDD = [
-  ["TopMetal2",  318.50,  845.00],    # pad_vdd_0, west
-  ["TopMetal2",  318.50, 1896.00],    # pad_vdd_1, west
-  ["TopMetal1", 2442.00, 3589.50],    # pad_vdd_2, north
-  ["TopMetal1",  554.00,  318.50],    # pad_vdd_3, south
-  ["TopMetal2", 2791.50, 1861.00],    # pad_vdd_4, east
+  ["TopMetal2",  289.00,  824.50],    # pad_vdd_0, west
+  ["TopMetal2",  289.00, 1880.56],    # pad_vdd_1, west
+  ["TopMetal2", 2421.50, 3619.00],    # pad_vdd_2, north
+  ["TopMetal2",  533.50,  289.00],    # pad_vdd_3, south
+  ["TopMetal2", 2821.00, 1840.50],    # pad_vdd_4, east
 ]
 VSS = [
-  ["TopMetal2",  318.50,  389.89],    # pad_vss_0, west
-  ["TopMetal2",  318.50, 1440.48],    # pad_vss_1, west
-  ["TopMetal1", 2658.90, 3589.50],    # pad_vss_2, north
-  ["TopMetal1", 1016.15,  318.50],    # pad_vss_3, south
-  ["TopMetal2", 2791.50, 1957.71],    # pad_vss_4, east
+  ["TopMetal2",  309.00,  391.78],    # pad_vss_0, west
+  ["TopMetal2",  309.00, 1428.96],    # pad_vss_1, west
+  ["TopMetal1", 2658.10, 3599.00],    # pad_vss_2, north
+  ["TopMetal1",  998.00,  309.00],    # pad_vss_3, south
+  ["TopMetal2", 2801.00, 1926.48],    # pad_vss_4, east
 ]
 
 # ------------------------------------------------------------------------------

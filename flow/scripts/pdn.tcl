@@ -127,20 +127,60 @@ foreach obstruction $notch_obstructions {
 
 # pdngen's own pad connections (-connect_to_pads) reached two of the ten core
 # supply pads here, because the straps' ends over the ring block its paths.
-# Each pad's core-side pin (70 um wide, TopMetal1 and TopMetal2) gets a strap
-# to its net's ring leg on the layer that crosses the leg, with vias onto it.
+# Each supply pad gets its own straps from its own net's rail to its net's
+# ring leg, drawn from the pad master's pins in the pad's orientation:
+#
+# - Both pad masters carry their vss rail on TopMetal1 along the core-side
+#   edge (2 to 20 um in) and the vdd rail behind it (22 to 40 um in). A VSS
+#   pad's strap starts over its vss rail; a VDD pad's strap starts over the
+#   pad's TopMetal2 vdd pin, crosses the vss rail on TopMetal2 and, where the
+#   ring legs run on TopMetal2 (south and north), drops to TopMetal1 outside
+#   the pad.
+# - Each strap crosses its net's ring leg on the other top layer, with
+#   TopVia2 arrays drawn to the kit's rules (cut 0.9 um, spacing 1.06 um,
+#   enclosure 0.5 um) where the two layers overlap.
+# - A strap is cut into pieces of at most 24 um across, 3 um apart, since
+#   top metal wider than 30 um needs slits.
+# - Pieces keep 5 um from every other shape on their layer but the leg.
+#
 # The grid checker joins no shapes that merely overlap on one layer, so the
-# leg's own layer is not used. Pieces that would touch another net's shapes
-# on the strap layer are cut out with 5 um of spacing.
+# leg's own layer is not used to reach it.
 set top1 [$tech findLayer TopMetal1]
 set top2 [$tech findLayer TopMetal2]
+set cut2 [$tech findLayer TopVia2]
 set gap  [expr {5 * $dbu}]
+set piece_max [expr {24 * $dbu}]
+set piece_gap [expr {3 * $dbu}]
+# TopVia2 rules from the kit: TV2.a, TV2.b, TV2.c and TV2.d
+set tv2_cut   [expr {round(0.90 * $dbu)}]
+set tv2_space [expr {round(1.06 * $dbu)}]
+set tv2_enc   [expr {round(0.50 * $dbu)}]
 
+# Boxes of a special-wire via on one layer, in die coordinates
+proc via_layer_boxes {box layer} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  lassign [$box getViaXY] ox oy
+  set boxes {}
+  foreach via_box [$via getBoxes] {
+    if {[$via_box getTechLayer] eq $layer} {
+      lappend boxes [list [expr {[$via_box xMin] + $ox}] [expr {[$via_box yMin] + $oy}] \
+                          [expr {[$via_box xMax] + $ox}] [expr {[$via_box yMax] + $oy}]]
+    }
+  }
+  return $boxes
+}
+
+# Boxes of a net's special wires on a layer, via enclosures included
 proc shapes_on {net layer} {
   set boxes {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $layer} {
+      if {[$box isVia]} {
+        lappend boxes {*}[via_layer_boxes $box $layer]
+      } elseif {[$box getTechLayer] eq $layer} {
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
@@ -154,6 +194,9 @@ proc free_intervals {low high taken} {
   set start $low
   foreach interval [lsort -integer -index 0 $taken] {
     lassign $interval a b
+    if {$start >= $high} {
+      break
+    }
     if {$a > $start} {
       lappend free [list $start [expr {min($a, $high)}]]
     }
@@ -165,20 +208,137 @@ proc free_intervals {low high taken} {
   return $free
 }
 
-proc tech_via_fit {width height} {
-  global block top1 top2
-  set best NULL
-  set best_area 0
-  foreach via [$block getVias] {
-    if {[$via getBottomLayer] ne $top1 || [$via getTopLayer] ne $top2} {
+# Die boxes of a pad's pin on a layer, through the instance's transform
+proc pin_boxes {inst pin layer} {
+  set boxes {}
+  set transform [$inst getTransform]
+  set mterm [[$inst getMaster] findMTerm $pin]
+  if {$mterm eq "NULL"} {
+    return {}
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      if {[$geometry getTechLayer] ne $layer} {
+        continue
+      }
+      set p [odb::new_Point [$geometry xMin] [$geometry yMin]]
+      set q [odb::new_Point [$geometry xMax] [$geometry yMax]]
+      $transform apply $p
+      $transform apply $q
+      lappend boxes [list [expr {min([$p getX], [$q getX])}] [expr {min([$p getY], [$q getY])}] \
+                          [expr {max([$p getX], [$q getX])}] [expr {max([$p getY], [$q getY])}]]
+    }
+  }
+  return $boxes
+}
+
+# A pad's frame: positions along its side, and reach from its core-side edge
+# towards the core (negative inside the pad).
+proc to_frame {side edge box} {
+  lassign $box x0 y0 x1 y1
+  switch $side {
+    south { return [list $x0 $x1 [expr {$y0 - $edge}] [expr {$y1 - $edge}]] }
+    north { return [list $x0 $x1 [expr {$edge - $y1}] [expr {$edge - $y0}]] }
+    west  { return [list $y0 $y1 [expr {$x0 - $edge}] [expr {$x1 - $edge}]] }
+    east  { return [list $y0 $y1 [expr {$edge - $x1}] [expr {$edge - $x0}]] }
+  }
+}
+
+proc from_frame {side edge a0 a1 r0 r1} {
+  switch $side {
+    south { return [list $a0 [expr {$edge + $r0}] $a1 [expr {$edge + $r1}]] }
+    north { return [list $a0 [expr {$edge - $r1}] $a1 [expr {$edge - $r0}]] }
+    west  { return [list [expr {$edge + $r0}] $a0 [expr {$edge + $r1}] $a1] }
+    east  { return [list [expr {$edge - $r1}] $a0 [expr {$edge - $r0}] $a1] }
+  }
+}
+
+# Pieces of at most piece_max across (piece_max + 3 um where that takes in
+# a narrow strap of their own net), 3 um apart, none under 10 um, over
+# [low, high]; each narrow strap wholly inside a piece or 3 um clear of it
+proc split_pieces {low high narrow} {
+  global dbu piece_max piece_gap
+  set stretch [expr {$piece_max + 3 * $dbu}]
+  set least   [expr {10 * $dbu}]
+  set pieces {}
+  set start $low
+  while {$high - $start >= $least} {
+    set end [expr {min($start + $piece_max, $high)}]
+    set moved 0
+    foreach shape $narrow {
+      lassign $shape s0 s1
+      if {$s1 <= $start - $piece_gap || $s0 >= $end + $piece_gap} {
+        continue
+      }
+      if {$s0 >= $start && $s1 <= $end} {
+        continue
+      }
+      if {$s0 < $start} {
+        set start [expr {$s1 + $piece_gap}]
+        set moved 1
+        break
+      }
+      if {$s1 <= $start + $stretch && $s1 <= $high} {
+        set end $s1
+      } else {
+        set end [expr {$s0 - $piece_gap}]
+        break
+      }
+    }
+    if {$moved} {
       continue
     }
-    set box [$via getBBox]
-    set dx [expr {[$box xMax] - [$box xMin]}]
-    set dy [expr {[$box yMax] - [$box yMin]}]
-    if {$dx <= $width && $dy <= $height && $dx * $dy > $best_area} {
-      set best $via
-      set best_area [expr {$dx * $dy}]
+    if {$end - $start >= $least} {
+      lappend pieces [list $start $end]
+    }
+    set start [expr {$end + $piece_gap}]
+  }
+  return $pieces
+}
+
+# A TopVia2 array that fills a box with the kit's cut, spacing and enclosure
+proc tv2_array {width height} {
+  global block top1 top2 cut2 tv2_cut tv2_space tv2_enc
+  set pitch [expr {$tv2_cut + $tv2_space}]
+  set cols [expr {($width - 2 * $tv2_enc + $tv2_space) / $pitch}]
+  set rows [expr {($height - 2 * $tv2_enc + $tv2_space) / $pitch}]
+  if {$cols < 1 || $rows < 1} {
+    return NULL
+  }
+  set name "pad_tv2_${cols}x${rows}"
+  set via [$block findVia $name]
+  if {$via ne "NULL"} {
+    return $via
+  }
+  set via [odb::dbVia_create $block $name]
+  set params [odb::dbViaParams]
+  $params setBottomLayer $top1
+  $params setCutLayer $cut2
+  $params setTopLayer $top2
+  $params setXCutSize $tv2_cut
+  $params setYCutSize $tv2_cut
+  $params setXCutSpacing $tv2_space
+  $params setYCutSpacing $tv2_space
+  foreach setter {setXTopEnclosure setYTopEnclosure setXBottomEnclosure setYBottomEnclosure} {
+    $params $setter $tv2_enc
+  }
+  $params setNumCutCols $cols
+  $params setNumCutRows $rows
+  $via setViaParams $params
+  return $via
+}
+
+# The shape of a pin nearest the core edge, ignoring the pad's bond-side pin
+# (within 10 um of the far edge) and short pieces
+proc front_shape {inst pin layer side edge depth} {
+  set best {}
+  foreach box [pin_boxes $inst $pin $layer] {
+    lassign [to_frame $side $edge $box] a0 a1 r0 r1
+    if {$r0 < -($depth - 10 * [[ord::get_db_block] getDbUnitsPerMicron]) || $a1 - $a0 < 50 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+      continue
+    }
+    if {$best eq "" || $r1 > [lindex $best 3]} {
+      set best [list $a0 $a1 $r0 $r1]
     }
   }
   return $best
@@ -186,17 +346,23 @@ proc tech_via_fit {width height} {
 
 set core_box [$block getCoreArea]
 set pad_report [open $build_dir/reports/pad_connections.rpt w]
+set pad_straps {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
     continue
   }
-  set net   [$block findNet [expr {$master eq "sg13g2_IOPadVdd" ? "VDD" : "VSS"}]]
-  set other [$block findNet [expr {$master eq "sg13g2_IOPadVdd" ? "VSS" : "VDD"}]]
+  set own_name   [expr {$master eq "sg13g2_IOPadVdd" ? "VDD" : "VSS"}]
+  set other_name [expr {$master eq "sg13g2_IOPadVdd" ? "VSS" : "VDD"}]
+  set own_pin    [string tolower $own_name]
+  set other_pin  [string tolower $other_name]
+  set net   [$block findNet $own_name]
+  set other [$block findNet $other_name]
   set pad [$inst getBBox]
   set inset [expr {5 * $dbu}]
 
-  # Side, the pin's span along it and the pad's inner edge
+  # Side, the pad's span along it and its core-side edge. Legs run on
+  # TopMetal2 along south and north, on TopMetal1 along west and east.
   if {[$pad xMax] <= [$core_box xMin]} {
     set side west
   } elseif {[$pad xMin] >= [$core_box xMax]} {
@@ -206,142 +372,159 @@ foreach inst [$block getInsts] {
   } else {
     set side north
   }
-  set vertical_side [expr {$side in {west east}}]
-  if {$vertical_side} {
+  switch $side {
+    west  { set edge [$pad xMax] }
+    east  { set edge [$pad xMin] }
+    south { set edge [$pad yMax] }
+    north { set edge [$pad yMin] }
+  }
+  if {$side in {west east}} {
     set span [list [expr {[$pad yMin] + $inset}] [expr {[$pad yMax] - $inset}]]
-    set edge [expr {$side eq "west" ? [$pad xMax] : [$pad xMin]}]
+    set depth [expr {[$pad xMax] - [$pad xMin]}]
     set leg_layer $top1
     set cross_layer $top2
   } else {
     set span [list [expr {[$pad xMin] + $inset}] [expr {[$pad xMax] - $inset}]]
-    set edge [expr {$side eq "south" ? [$pad yMax] : [$pad yMin]}]
+    set depth [expr {[$pad yMax] - [$pad yMin]}]
     set leg_layer $top2
     set cross_layer $top1
   }
   lassign $span span_low span_high
 
-    # Ring legs of both nets along this side, as distances from the pad edge
+  # The pad's rails: its own net's TopMetal1 rail, whether the other net's
+  # rail lies in front of it, and its own TopMetal2 pin
+  set own_rail [front_shape $inst $own_pin $top1 $side $edge $depth]
+  set other_rail [front_shape $inst $other_pin $top1 $side $edge $depth]
+  set own_top2 [front_shape $inst $own_pin $top2 $side $edge $depth]
+  if {$own_rail eq ""} {
+    utl::error FLW 63 "[$inst getName]: no $own_pin rail on TopMetal1 in $master"
+  }
+  set behind [expr {$other_rail ne "" && [lindex $other_rail 2] > [lindex $own_rail 3]}]
+  if {$behind && $own_top2 eq ""} {
+    utl::error FLW 64 "[$inst getName]: the $own_pin rail lies behind the $other_pin rail and has no TopMetal2 pin"
+  }
+
+  # Ring legs of both nets along this side, in the pad's frame
   set legs {}
   foreach candidate [list $net $other] {
     foreach box [shapes_on $candidate $leg_layer] {
-      lassign $box x0 y0 x1 y1
-      if {$vertical_side} {
-        set along [list $y0 $y1]
-        set near [expr {$side eq "west" ? $x0 - $edge : $edge - $x1}]
-        set far  [expr {$side eq "west" ? $x1 - $edge : $edge - $x0}]
-      } else {
-        set along [list $x0 $x1]
-        set near [expr {$side eq "south" ? $y0 - $edge : $edge - $y1}]
-        set far  [expr {$side eq "south" ? $y1 - $edge : $edge - $y0}]
-      }
-      lassign $along a0 a1
+      lassign [to_frame $side $edge $box] a0 a1 r0 r1
       set covered [expr {min($a1, $span_high) - max($a0, $span_low)}]
-      if {$covered >= 20 * $dbu && $a1 - $a0 > 500 * $dbu && $near >= 0 && $near < 150 * $dbu} {
-        lappend legs [list $near $far [$candidate getName] $a0 $a1]
+      if {$covered >= 20 * $dbu && $a1 - $a0 > 500 * $dbu && $r0 >= 0 && $r0 < 150 * $dbu} {
+        lappend legs [list $r0 $r1 [$candidate getName] $a0 $a1]
       }
     }
   }
   set legs [lsort -integer -index 0 $legs]
-  set own [lsearch -exact -index 2 $legs [$net getName]]
+  set own [lsearch -exact -index 2 $legs $own_name]
   if {$own < 0} {
-    utl::error FLW 60 "[$inst getName]: no [$net getName] ring leg in front of the pad"
+    utl::error FLW 60 "[$inst getName]: no $own_name ring leg in front of the pad"
   }
   lassign [lindex $legs $own] leg_near leg_far leg_name leg_start leg_end
   set span_low  [expr {max($span_low, $leg_start)}]
   set span_high [expr {min($span_high, $leg_end)}]
-  set layer $cross_layer
 
-  # Strap pieces clear of the other net on the strap layer
-  set taken {}
-  foreach box [shapes_on $other $layer] {
-    lassign $box x0 y0 x1 y1
-    if {$vertical_side} {
-      set reach [expr {$side eq "west" ? ($x0 < $edge + $leg_far + $gap && $x1 > $edge - 3 * $dbu - $gap) \
-                                       : ($x1 > $edge - $leg_far - $gap && $x0 < $edge + 3 * $dbu + $gap)}]
-      if {$reach} {
-        lappend taken [list [expr {$y0 - $gap}] [expr {$y1 + $gap}]]
-      }
+  # A strap over the pad's TopMetal2 pin stays within the pin's length.
+  if {$behind} {
+    set span_low  [expr {max($span_low, [lindex $own_top2 0])}]
+    set span_high [expr {min($span_high, [lindex $own_top2 1])}]
+  }
+
+  # The strap's segments (layer, reach from, reach to) and its via zones
+  # (reach from, reach to), and the feed point's layer and reach
+  lassign $own_rail - - rail_r0 rail_r1
+  set zones [list [list $leg_near $leg_far]]
+  if {!$behind} {
+    set segments [list [list $cross_layer $rail_r0 $leg_far]]
+    if {$cross_layer eq $top2} {
+      lappend zones [list $rail_r0 $rail_r1]
+    }
+    set feed_layer $cross_layer
+    set feed_r [expr {($rail_r0 + $rail_r1) / 2}]
+  } else {
+    lassign $own_top2 - - pin_r0 pin_r1
+    if {$cross_layer eq $top2} {
+      set segments [list [list $top2 $pin_r0 $leg_far]]
     } else {
-      set reach [expr {$side eq "south" ? ($y0 < $edge + $leg_far + $gap && $y1 > $edge - 3 * $dbu - $gap) \
-                                        : ($y1 > $edge - $leg_far - $gap && $y0 < $edge + 3 * $dbu + $gap)}]
-      if {$reach} {
-        lappend taken [list [expr {$x0 - $gap}] [expr {$x1 + $gap}]]
+      # Down to TopMetal1 between 5 and 12 um outside the pad
+      set jog_near [expr {5 * $dbu}]
+      set jog_far  [expr {12 * $dbu}]
+      set segments [list [list $top2 $pin_r0 $jog_far] [list $top1 $jog_near $leg_far]]
+      lappend zones [list $jog_near $jog_far]
+    }
+    set feed_layer $top2
+    set feed_r [expr {($pin_r0 + $pin_r1) / 2}]
+  }
+
+  # Pieces keep 5 um from the other net's shapes and 3 um from their own
+  # net's wide shapes on each segment's layer. Their own net's narrow straps
+  # (2.2 um) lie either wholly inside a piece or 3 um clear of it.
+  set taken {}
+  set narrow {}
+  foreach segment $segments {
+    lassign $segment layer seg_r0 seg_r1
+    foreach candidate [list $net $other] {
+      foreach box [shapes_on $candidate $layer] {
+        lassign [to_frame $side $edge $box] a0 a1 r0 r1
+        if {$candidate eq $net && $layer eq $leg_layer && $r0 == $leg_near && $r1 == $leg_far} {
+          continue
+        }
+        if {$r0 >= $seg_r1 + $gap || $r1 <= $seg_r0 - $gap} {
+          continue
+        }
+        if {$candidate ne $net} {
+          lappend taken [list [expr {$a0 - $gap}] [expr {$a1 + $gap}]]
+        } elseif {$a1 - $a0 > 5 * $dbu} {
+          lappend taken [list [expr {$a0 - $piece_gap}] [expr {$a1 + $piece_gap}]]
+        } else {
+          lappend narrow [list $a0 $a1]
+        }
       }
     }
+  }
+  if {[info exists ::env(PDN_DEBUG)]} {
+    puts "[$inst getName] span $span_low $span_high taken [lsort -integer -index 0 $taken] narrow [lsort -integer -index 0 $narrow]"
+  }
+  set pieces {}
+  foreach interval [free_intervals $span_low $span_high $taken] {
+    lassign $interval low high
+    lappend pieces {*}[split_pieces $low $high [lsort -integer -index 0 -unique $narrow]]
+  }
+  if {![llength $pieces]} {
+    utl::error FLW 62 "[$inst getName]: every strap piece to the ring is blocked"
   }
 
   set swire [odb::dbSWire_create $net ROUTED]
-  set pieces 0
   set vias 0
   set feed {}
   set widest 0
-  foreach piece [free_intervals $span_low $span_high $taken] {
+  foreach piece $pieces {
     lassign $piece low high
-    if {$high - $low < 10 * $dbu} {
-      continue
+    foreach segment $segments {
+      lassign $segment layer seg_r0 seg_r1
+      odb::dbSBox_create $swire $layer {*}[from_frame $side $edge $low $high $seg_r0 $seg_r1] STRIPE
     }
-    if {$vertical_side} {
-      set x0 [expr {$side eq "west" ? $edge - 3 * $dbu : $edge - $leg_far}]
-      set x1 [expr {$side eq "west" ? $edge + $leg_far : $edge + 3 * $dbu}]
-      odb::dbSBox_create $swire $layer $x0 $low $x1 $high STRIPE
-      set via_x0 [expr {$side eq "west" ? $edge + $leg_near : $edge - $leg_far}]
-      set via_x1 [expr {$side eq "west" ? $edge + $leg_far : $edge - $leg_near}]
-      set via_y0 $low
-      set via_y1 $high
-    } else {
-      set y0 [expr {$side eq "south" ? $edge - 3 * $dbu : $edge - $leg_far}]
-      set y1 [expr {$side eq "south" ? $edge + $leg_far : $edge + 3 * $dbu}]
-      odb::dbSBox_create $swire $layer $low $y0 $high $y1 STRIPE
-      set via_x0 $low
-      set via_x1 $high
-      set via_y0 [expr {$side eq "south" ? $edge + $leg_near : $edge - $leg_far}]
-      set via_y1 [expr {$side eq "south" ? $edge + $leg_far : $edge - $leg_near}]
-    }
-    incr pieces
-
-    # Feed point for IR analysis: the middle of the widest piece, 1.5 um in
-    # from the pad's edge
-    if {$high - $low > $widest} {
-      set widest [expr {$high - $low}]
-      set middle [expr {($low + $high) / 2.0 / $dbu}]
-      set inward [expr {($side in {west south} ? $edge - 1.5 * $dbu : $edge + 1.5 * $dbu) / double($dbu)}]
-      if {$vertical_side} {
-        set feed [list $inward $middle]
-      } else {
-        set feed [list $middle $inward]
-      }
-    }
-
-    # Vias tile the crossing with 2 um between arrays
-    if {$layer eq $cross_layer} {
-      if {$vertical_side} {
-        set via [tech_via_fit [expr {$via_x1 - $via_x0}] [expr {4 * $dbu}]]
-      } else {
-        set via [tech_via_fit [expr {4 * $dbu}] [expr {$via_y1 - $via_y0}]]
-      }
+    foreach zone $zones {
+      lassign $zone z0 z1
+      lassign [from_frame $side $edge $low $high $z0 $z1] x0 y0 x1 y1
+      set via [tv2_array [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
       if {$via eq "NULL"} {
         utl::error FLW 61 "[$inst getName]: no TopVia2 array fits the crossing"
       }
-      set box [$via getBBox]
-      set dx [expr {[$box xMax] - [$box xMin]}]
-      set dy [expr {[$box yMax] - [$box yMin]}]
-      set step [expr {2 * $dbu}]
-      for {set x $via_x0} {$x + $dx <= $via_x1} {incr x [expr {$vertical_side ? $dx : $dx + $step}]} {
-        for {set y $via_y0} {$y + $dy <= $via_y1} {incr y [expr {$vertical_side ? $dy + $step : $dy}]} {
-          odb::dbSBox_create $swire $via [expr {$x - [$box xMin]}] [expr {$y - [$box yMin]}] STRIPE
-          incr vias
-        }
-        if {!$vertical_side} {
-          continue
-        }
-      }
+      odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+      incr vias
+    }
+    # Feed point for IR analysis: on the widest piece, over the pad's own
+    # pin
+    if {$high - $low > $widest} {
+      set widest [expr {$high - $low}]
+      lassign [from_frame $side $edge [expr {($low + $high) / 2}] [expr {($low + $high) / 2}] $feed_r $feed_r] fx fy
+      set feed [list [expr {$fx / double($dbu)}] [expr {$fy / double($dbu)}]]
     }
   }
-  if {!$pieces} {
-    utl::error FLW 62 "[$inst getName]: every strap piece to the ring is blocked"
-  }
-  puts $pad_report [format "%-12s %-4s %-6s %-10s pieces %d vias %3d  feed %.2f %.2f" [$inst getName] \
-    [$net getName] $side [$layer getName] $pieces $vias {*}$feed]
+  lappend pad_straps [list $inst $swire]
+  puts $pad_report [format "%-12s %-4s %-6s %-6s pieces %d arrays %2d  feed %-9s %.2f %.2f" [$inst getName] \
+    $own_name $side [expr {$behind ? "behind" : "front"}] [llength $pieces] $vias [$feed_layer getName] {*}$feed]
 }
 close $pad_report
 puts [exec cat $build_dir/reports/pad_connections.rpt]
@@ -351,6 +534,19 @@ puts [exec cat $build_dir/reports/pad_connections.rpt]
 # ------------------------------------------------------------------------------
 
 check_supplies
+
+# Each supply pad joined to its own net's strap and to no other net's, then
+# each core net's grid in one piece: the build stops on either fault.
+set ::pad_straps_library 1
+source $flow_dir/../scripts/check_pad_straps.tcl
+set faults [pad_strap_faults]
+foreach fault $faults {
+  puts "  $fault"
+}
+if {[llength $faults]} {
+  utl::error FLW 65 "[llength $faults] faults at the supply pads' straps"
+}
+puts "pad straps: $::pad_straps_checked supply pads, each joined to its own net only"
 
 check_core_grid -floorplanning
 

@@ -84,12 +84,15 @@ CI. Open items stand in `signoff/pending`.
 | `check-tm2`               | 5 um between wide TopMetal2 lines side by side over 50 um     | `scripts/check_tm2_spacing.py`  |
 | `check-utilization`       | cells within 52% of the free area                             | `scripts/check_utilization.tcl` |
 | `check-signal-layers`     | every routed signal and clock wire on Metal1 to Metal5        | `scripts/check_signal_layers.py`|
+| `check-pad-straps`        | each supply pad's strap on its own net's pins only            | `scripts/check_pad_straps.tcl`  |
 
 Each check fails on a bad input in `gate-sims-selftest` and
 `layout-checks-selftest`. `check-signal-layers` stands in for the routing
 check's top-layer rule, which counts the signal ports on the bond pads'
 TopMetal2 and so cannot pass on a chip with a pad ring (a `tool:` row in
-`signoff/pending`). `make virus-activity` keeps the power check's switching
+`signoff/pending`). `check-pad-straps` covers the pad end of each supply
+path, which the grid check does not join to the straps; the power grid
+stage runs it too and stops on a fault. `make virus-activity` keeps the power check's switching
 activity as a hand-off view. The constraints set no clock-path slew limit, so
 no own clock-slew check is needed. The bench passes all nine runs, the
 mutation check catches 29 of 30 mutants over all modules and 17 of 20 in
