@@ -14,6 +14,7 @@ all: place
 include flow/flow.mk
 include scripts/gate_sims.mk
 include scripts/layout_checks.mk
+include scripts/pinout.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -74,7 +75,7 @@ docs:
 # verdict, so that one pass lists every miss. Either failing fails the target.
 OWN_CHECKS = scan-flush reset-x reset-x-rtl gate-sims-selftest \
              check-clock-tree check-clock-ir check-tm2 check-utilization check-signal-layers \
-             check-pad-straps layout-checks-selftest
+             check-pad-straps layout-checks-selftest pinout pinout-bad
 
 signoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 	status=0; \

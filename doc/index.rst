@@ -26,6 +26,8 @@ Document                                Content
 `Brambling design review`_              failing cases of the architecture, their fixes, runs and status
 `Brambling integration notes`_          pinout, supplies, start-up, host programming, counters, test and hand-off
 `Brambling power`_                      power virus, its window and counts, SRAM access power, power and IR results
+`Brambling pinout`_                     pad names, nets, sides, order and bond-pad centres, from the routed database
+`Brambling test notes`_                 scan chains, test modes, lockup latches, reset and test status
 ======================================  ==========================================================================
 
 .. _Brambling specification: specification.html
@@ -34,3 +36,5 @@ Document                                Content
 .. _Brambling design review: design_review.html
 .. _Brambling integration notes: integration.html
 .. _Brambling power: power.html
+.. _Brambling pinout: pinout.html
+.. _Brambling test notes: test.html

@@ -232,8 +232,10 @@ by the writes of the scheduler.
 
 With ``test_mode`` high, ``clk`` clocks all flip-flops, the unit resets follow
 ``rst_n`` directly, and ``CTRL.RX_RESET`` and ``CTRL.CORE_RESET`` have no
-effect. With ``scan_en`` high as well, all clock gates are open, the SRAMs are
-disabled and the eight scan chains shift. With ``scan_en`` low the flip-flops
+effect, and the 45 clock gates of the register file and the SPI slave are
+open. With ``scan_en`` high as well, the 12 clock gates of the SRAM read-data
+registers are open too, the SRAMs are disabled and the eight scan chains
+shift (Brambling test notes, section 5). With ``scan_en`` low the flip-flops
 capture their functional inputs. The pin roles are given in the table below.
 
 =======================  ===========================================================
@@ -278,7 +280,8 @@ Liberty          timing model at the slow and fast corners, one session each    
 netlist          Verilog gate-level netlist with pad cells                       built, run m2-07
 SPEF             parasitics extracted from the routed layout, slow and fast      built, run m2-07
 SDC              constraints of the modes ``func`` and ``shift``                 built, run m2-07
-pinout           pad names, order and coordinates                                section 1
+pinout           pad names, nets, sides, order and bond-pad centres              built from the routed
+                 (``make pinout``, Brambling pinout)                             database
 virus activity   switching activity of every pin over the window of the          built, run m2-07
                  ``workload`` run, as the power check read it (toggle rate and   (``make
                  duty, OpenSTA form), with the added SRAM access power stated    virus-activity``)

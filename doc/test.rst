@@ -1,0 +1,222 @@
+.. ==========================================================================
+.. test.rst -- scan chains, test modes and test status of brambling
+.. ==========================================================================
+
+====================
+Brambling test notes
+====================
+
+Brambling is built for full-scan test. All 9,174 flip-flops of the design
+are scan flip-flops (``sg13g2_sdfrbpq``), and 9,173 of them are stitched into
+eight chains that shift from ``beam_data[7:0]`` to ``drv_data[7:0]`` on the
+tester clock ``clk``. The twelve SRAMs are outside the chains. Test mode and
+shift are selected at the pins ``test_mode`` and ``scan_en``, which are tied
+low in the application (Brambling integration notes, section 5).
+
+1. Scan chains
+==============
+
+The chains of the placed design are listed in the table below. A lockup latch
+adds no shift cycle, so the length of a chain in flip-flops is also its
+length in shift cycles.
+
+=====  ==================  ==================  ==========  ==============
+Chain  Scan in             Scan out            Flip-flops  Lockup latches
+=====  ==================  ==================  ==========  ==============
+0      ``beam_data[0]``    ``drv_data[0]``     1,147       1
+1      ``beam_data[1]``    ``drv_data[1]``     1,147       1
+2      ``beam_data[2]``    ``drv_data[2]``     1,147       0
+3      ``beam_data[3]``    ``drv_data[3]``     1,147       0
+4      ``beam_data[4]``    ``drv_data[4]``     1,147       0
+5      ``beam_data[5]``    ``drv_data[5]``     1,146       0
+6      ``beam_data[6]``    ``drv_data[6]``     1,146       0
+7      ``beam_data[7]``    ``drv_data[7]``     1,146       0
+total                                          9,173       2
+=====  ==================  ==================  ==========  ==============
+
+The flip-flops belong to the clocks given in the table below. Chain 0 starts
+with the ``beam_clk`` flip-flops and chain 1 with the ``spi_sclk`` ones, and
+both continue on ``clk`` flip-flops. Each chain ends on the output register
+of its ``drv_data`` bit. Within these limits the chains were stitched after
+global placement in the order of a curve over the die, so that neighbours in
+a chain are neighbours on the die.
+
+==========================  ==========  ==================================
+Clock and edge              Flip-flops  Chains
+==========================  ==========  ==================================
+``clk``, rising             8,248       0 to 7
+``beam_clk``, rising        683         head of chain 0
+``spi_sclk``, rising        242         head of chain 1
+``spi_sclk``, falling       1           none, scan enable and input tied low
+==========================  ==========  ==================================
+
+The falling-edge flip-flop is the ``spi_miso`` output register. It is kept
+off the chains because its scan enable would have to settle at the falling
+``clk`` edge, inside the window in which the tester drives ``scan_en``.
+
+2. Test modes
+=============
+
+The pins select the modes listed in the table below.
+
+=========  =============  ===========  =========  ==============================================
+Mode       ``test_mode``  ``scan_en``  ``rst_n``  Operation
+=========  =============  ===========  =========  ==============================================
+func       0              0            as used    application, three source clocks
+shift      1              1            high       chains shift one bit a ``clk`` cycle
+capture    1              0            high       flip-flops take their functional inputs
+=========  =============  ===========  =========  ==============================================
+
+In both test modes the clock multiplexers ``u_beam_clock_mux`` and
+``u_spi_clock_mux`` of the chip top (``sg13g2_mux2_2``) pass ``clk`` to the
+``beam_clk`` and ``spi_sclk`` domains, so all flip-flops run from the ``clk``
+pad. The ``beam_clk`` and ``spi_sclk`` pins are then unused and are held at a
+known level by the tester, like the other inputs that carry no scan data.
+
+3. Scan clock and shift timing
+==============================
+
+``clk`` is the scan clock for shift and capture. Sign-off times the chip in
+mode ``shift`` with the constraints of ``flow/brambling_shift.sdc``, whose
+values are given in the table below.
+
+=======================================  ==================================================
+Constraint                               Value
+=======================================  ==================================================
+``clk`` period                           40 ns (25 MHz)
+``clk`` uncertainty, setup and hold      0.3 ns and 0.05 ns
+input delay from the rising ``clk``      5 ns to 20 ns, ``scan_en``, ``beam_data`` and the
+                                         other beam and SPI inputs
+output delay to the rising ``clk``       0 ns to 10 ns, ``drv_data``, ``drv_sync``,
+                                         ``drv_latch``
+output delay to the falling ``clk``      0 ns to 10 ns, ``spi_miso``
+case analysis                            ``test_mode`` = 1, ``rst_n`` = 1
+input driver and output load             ``sg13g2_buf_4``, 10 pF
+derates, early and late                  0.95 and 1.05, cells and nets
+=======================================  ==================================================
+
+``scan_en`` is left free, so the same constraints time the shift paths and
+the capture paths between the domains. A load or unload of the longest chain
+takes 1,147 cycles, which is 45.9 us at 25 MHz.
+
+Hold in mode ``shift`` is not yet met. Run m2-07 ends at -0.23 ns on 82
+endpoints, on scan paths into the SRAM read-data registers and the activity
+counters from registers on other branches of the ``clk`` tree.
+
+4. Lockup latches
+=================
+
+A lockup latch (``sg13g2_dllrq_1``) is inserted where a chain passes from the
+``beam_clk`` or ``spi_sclk`` tree to the ``clk`` tree. Its ``GATE_N`` input is
+on the clock net of the flip-flop before it, so the latch is open while that
+clock is low and passes a new bit only after the falling edge. The ``clk``
+flip-flop behind it therefore keeps half a cycle of hold margin against the
+skew between the two trees. The latch reset is tied high through an
+``sg13g2_tiehi`` cell. The two latches of the routed design are listed in the
+table below.
+
+===================  =====  ==========================================  ======================
+Instance             Chain  Follows the last flip-flop of               Lower-left corner (um)
+===================  =====  ==========================================  ======================
+``scan_lockup_0_0``  0      ``beam_clk``, write side of the beam FIFO   479.52, 1912.68
+``scan_lockup_1_0``  1      ``spi_sclk``, SPI read-data register        2017.44, 483.84
+===================  =====  ==========================================  ======================
+
+Within the ``clk`` domain the chains also pass between branches of the tree,
+gated ones included, without a lockup latch. These steps depend on hold
+repair (section 3).
+
+5. Clock gates, resets and SRAMs in test mode
+=============================================
+
+All 57 clock gates are ``sg13g2_slgcp_1`` cells with a test enable. The 45
+gates of the register file and the SPI slave take ``test_mode`` as test
+enable. The 12 gates of the SRAM wrappers clock the read-data registers and
+take the shift condition (``test_mode`` and ``scan_en``), because the
+wrappers have no ``test_mode`` pin. The same condition holds the SRAM enables
+low. The state of each element in the test modes is given in the table below.
+
+==========================================  =====  =============================  =============================
+Element                                     Count  Capture                        Shift
+==========================================  =====  =============================  =============================
+register-file clock gates                   43     open                           open
+SPI slave clock gates                       2      open                           open
+SRAM read-register clock gates              12     loads in the cycle after a     open
+                                                   read
+SRAMs                                       12     enabled                        disabled
+reset synchronizers                         2      bypassed                       bypassed
+``CTRL.RX_RESET`` and ``CTRL.CORE_RESET``   2      no effect                      no effect
+``spi_cs_n`` clear of the SPI shift state   1      blocked                        blocked
+==========================================  =====  =============================  =============================
+
+With the synchronizers bypassed, ``rst_n`` clears and releases the unit
+resets directly. The SRAM BIST ports are tied off. The SRAMs can be tested
+through SPI and through the function (Brambling integration notes, section
+5).
+
+6. Reset
+========
+
+The chip is powered up and reset as in Brambling integration notes, section
+3, with ``test_mode`` and ``scan_en`` low. The minimum figures of that
+sequence are listed in the table below with the section that defines each.
+
+==================================================  ==============================  =================================
+Requirement                                         Minimum                         Defined in
+==================================================  ==============================  =================================
+``rst_n`` low                                       100 ns                          Brambling interface, section 10.1
+``rst_n`` release after stable supplies and clocks  100 ns                          Brambling integration notes,
+                                                                                    section 3
+``spi_sclk`` low before and after ``rst_n`` rises   10 ns each side                 Brambling interface, section 10.3
+``spi_cs_n`` high                                   100 ns                          Brambling interface, section 10.1
+``CTRL.RX_RESET`` or ``CTRL.CORE_RESET`` set        4 ``beam_clk`` and 4 ``clk``    Brambling interface, section 10.1
+                                                    cycles
+==================================================  ==============================  =================================
+
+In the application the core leaves reset on the second rising ``clk`` edge
+after ``rst_n`` rises (Brambling interface, section 7.2). In test mode the
+release is direct. The tester holds ``rst_n`` high through shift and capture
+and pulses it low only to reset the chip between patterns. The shift
+constraints hold ``rst_n`` at 1 and do not time its release against ``clk``,
+so the tester releases ``rst_n`` with ``clk`` stopped.
+
+7. Test status
+==============
+
+7.1 Scan flush
+--------------
+
+The scan flush (``make scan-flush``, ``tb/scan_flush_tb.sv``) shifts a
+pattern through the eight chains of the routed gate netlist, with
+``test_mode``, ``scan_en`` and ``rst_n`` held high and ``clk`` at 25 MHz. For
+each chain the pattern is a walking 1 and a walking 0 in runs of 16 bits, a
+pseudo-random sequence longer than the chain with a seed of its own, and
+zeros while the chains empty. With the longest chain at 1,147 flip-flops the
+pattern is 1,277 bits. The testbench finds the delay from scan in to scan out
+with the fewest mismatches, and a chain passes only if that delay equals the
+length in the chain report and no bit differs.
+
+The kit cell models have no delay, so the check runs on a copy of the netlist
+in which the output of each flip-flop and latch is 0.1 ns late. The flush
+checks the connection, order and length of the chains, not their timing. The
+testbench drives the scan inputs 10 ns before each rising edge and not in the
+tester's window.
+
+In run m2-07 all eight chains were seen at the lengths of section 1, with no
+mismatch in 1,277 bits. The check fails as intended on a netlist in which two
+neighbours of a chain trade scan inputs and on a truncated chain report
+(``make gate-sims-selftest``).
+
+7.2 Not run
+-----------
+
+The tests in the table below have not been run for this design.
+
+==================================  ==============================================
+Test                                Status
+==================================  ==============================================
+ATPG                                no pattern set and no fault coverage figure
+IDDQ                                not run
+at-speed capture                    no patterns, test mode is timed at 25 MHz only
+boundary scan                       not in the design
+==================================  ==============================================
