@@ -5,6 +5,8 @@
 # klayout -n sg13g2 -zz -rd input=MERGED -rd output=FINAL -r gds_finish.py, with
 # PDK and KLAYOUT_PATH set so that the kit's PCell library is loaded.
 
+import json
+import os
 import re
 import sys
 import time
@@ -128,19 +130,34 @@ def fill_cell(name, boxes):
 
 
 def fill(region, cell_index, width, height, space_x, space_y, margin):
-    """One pass of units; returns the region left, margin away from them."""
+    """One pass of units on the die grid; returns the region left, margin away from them."""
     footprint = pya.Box(0, 0, dbu_of(width), dbu_of(height))
     row_step = pya.Vector(dbu_of(width + space_x), 0)
     column_step = pya.Vector(0, dbu_of(height + space_y))
     remaining = pya.Region()
     unfilled = pya.Region()
     before = top.child_instances()
-    top.fill_region(region, cell_index, footprint, row_step, column_step, None,
+    # Without an origin KLayout gives every piece of the region, down to the
+    # parts split off at a neck, a grid of its own, and units on two such grids
+    # can end up closer than the step. All units of a pass are therefore placed
+    # on one grid from the die corner.
+    top.fill_region(region, cell_index, footprint, row_step, column_step, die.p1,
                     remaining, pya.Vector(dbu_of(margin), dbu_of(margin)), unfilled)
     return (remaining + unfilled).merged(), top.child_instances() - before
 
 
-FILL_LAYERS = (1, 5, 8, 10, 30, 50, 67, 126, 134)
+# Fill layers, with the kit's rule for the space between their fillers
+FILL_LAYERS = {
+    1:   "AFil_b",
+    5:   "GFil_c",
+    8:   "MFil_b",
+    10:  "MFil_b",
+    30:  "MFil_b",
+    50:  "MFil_b",
+    67:  "MFil_b",
+    126: "TM1Fil_b",
+    134: "TM2Fil_b",
+}
 
 # Fill from the router's DEF would clash with this fill.
 for number in FILL_LAYERS:
@@ -217,13 +234,32 @@ for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
 # Output
 # ------------------------------------------------------------------------------
 
+# Kit rule values
+#
+# The values in sg13g2_tech_default.json are at or above those of the maximal
+# deck, which asks 0.42 um between fillers on Activ and Metal1 to Metal5.
+rule_file = None
+for folder in os.environ.get("KLAYOUT_PATH", "").split(os.pathsep):
+    path = os.path.join(folder, "tech", "drc", "rule_decks", "sg13g2_tech_default.json")
+    if os.path.isfile(path):
+        rule_file = path
+        break
+if rule_file is None:
+    fail("sg13g2_tech_default.json not found under KLAYOUT_PATH")
+with open(rule_file) as handle:
+    rules = json.load(handle)["drc_rules"]
+
 # Fill per layer
-for number in FILL_LAYERS:
+for number, rule in FILL_LAYERS.items():
     index = layout.find_layer(number, 22)
     shapes = pya.Region(top.begin_shapes_rec(index)) if index is not None else pya.Region()
     if shapes.is_empty():
         fail(f"no fill on layer {number}/22")
     log(f"fill {number:3d}/22: {area_mm2(shapes):7.3f} mm2, {100 * shapes.area() / die.area():5.2f} % of the die")
+    close = shapes.space_check(dbu_of(rules[rule]))
+    if not close.is_empty():
+        where = next(iter(close)).bbox().center().to_dtype(dbu)
+        fail(f"{close.count()} fill spaces on {number}/22 under {rule} = {rules[rule]} um, first at {where}")
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
