@@ -17,7 +17,7 @@ estimate_parasitics -placement
 
 # Both corners are loaded, so hold is repaired at the slow and the fast
 # corner at once. The shift paths get their hold buffers in the next stage.
-repair_design -slew_margin 20 -max_wire_length 500
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 500
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 

@@ -131,12 +131,38 @@ proc check_constraints {report} {
 # Stage input and output
 # ------------------------------------------------------------------------------
 
+# Wire RC fitted to the sign-off extraction over the 35,262 routed nets of
+# 20 um or more in run m2-07 (R squared 0.967 for capacitance). The
+# platform's values gave Metal5 0.086 fF/um against 0.199, so the global-route
+# estimate met setup by 0.06 ns where sign-off missed it by 3.58 ns. The
+# extraction scales capacitance by 1.12 at the slow corner and 0.88 at the
+# fast one, and sign-off gives Via1 to Via4 20 ohm a cut.
+set layer_capacitance {Metal2 1.80E-04 Metal3 1.99E-04 Metal4 1.78E-04 Metal5 1.99E-04}
+set corner_scale      {slow 1.12 fast 0.88}
+
+proc set_extraction_rc {} {
+  global corners layer_capacitance corner_scale
+  foreach corner $corners {
+    set scale [dict get $corner_scale $corner]
+    dict for {layer capacitance} $layer_capacitance {
+      set_layer_rc -corner $corner -layer $layer -resistance 4.4E-04 -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+      set_layer_rc -corner $corner -via $via -resistance 2.0E-02
+    }
+    set_layer_rc -corner $corner -via TopVia1 -resistance 4.0E-03
+    set_layer_rc -corner $corner -via TopVia2 -resistance 2.2E-03
+    set_wire_rc -corner $corner -signal -layers {Metal2 Metal3 Metal4 Metal5}
+    set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}
+  }
+}
+
 # Repair keeps away from pads, clock gates and the platform's exclusions.
 proc read_stage {stage} {
   global build_dir platform_dir
   read_db $build_dir/$stage.odb
   source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layers {Metal4 Metal5}
+  set_extraction_rc
   set_dont_use [get_lib_cells {*/sg13g2_IOPad* */sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 }
 
