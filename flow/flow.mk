@@ -94,14 +94,24 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/shift_hold.odb $(FLOW_SOURCE)/scripts/grt.t
                        $(FLOW_COMMON)
 	$(call flow_stage,grt)
 
-$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_SOURCE)/scripts/drt.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/grt_shift.odb: $(FLOW_BUILD)/grt.odb $(FLOW_SOURCE)/scripts/grt_shift.tcl $(FLOW_COMMON) \
+                             $(FLOW_SOURCE)/brambling_shift.sdc
+	$(call flow_stage,grt_shift)
+
+$(FLOW_BUILD)/grt_func.odb: $(FLOW_BUILD)/grt_shift.odb $(FLOW_SOURCE)/scripts/grt_func.tcl $(FLOW_COMMON)
+	$(call flow_stage,grt_func)
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt_func.odb $(FLOW_SOURCE)/scripts/drt.tcl $(FLOW_COMMON)
 	$(call flow_stage,drt)
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_SOURCE)/scripts/eco.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_SOURCE)/scripts/eco.tcl $(FLOW_SOURCE)/scripts/extract.tcl \
+                       $(FLOW_COMMON)
 	$(call flow_stage,eco)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/eco.odb \
-                                                                  $(FLOW_SOURCE)/scripts/final.tcl $(FLOW_COMMON)
+                                                                  $(FLOW_SOURCE)/scripts/final.tcl \
+                                                                  $(FLOW_SOURCE)/scripts/extract.tcl \
+                                                                  $(FLOW_SOURCE)/scripts/pad_vias.tcl $(FLOW_COMMON)
 	$(call flow_stage,final)
 
 # ------------------------------------------------------------------------------

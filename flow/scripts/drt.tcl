@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/scripts/setup.tcl
 # Routing results repeat at a fixed thread count.
 set_thread_count 8
 
-read_stage grt
+read_stage grt_func
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 

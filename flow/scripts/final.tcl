@@ -13,6 +13,9 @@ set block [ord::get_db_block]
 global_connect
 check_supplies
 
+source $flow_dir/scripts/pad_vias.tcl
+split_pad_vias
+
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
@@ -26,7 +29,8 @@ write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 bondpa
 # Timing on extracted parasitics
 # ------------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source $flow_dir/scripts/extract.tcl
+extract final
 set reports $build_dir/reports
 report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {fanout capacitance slew} -format full_clock_expanded > $reports/final_setup_slow.rpt

@@ -1,5 +1,5 @@
 # ==============================================================================
-# grt.tcl -- global route, antennas and filler cells
+# grt.tcl -- global route and repair in the functional mode
 # ==============================================================================
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
@@ -130,7 +130,7 @@ global_route -start_incremental
 # over the capacitance limit and one path 4 ns short at sign-off (run
 # m2-05). Those nets are repaired on the routes, scan enable included.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
@@ -153,13 +153,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_incremental.rpt
 
 # ------------------------------------------------------------------------------
-# Antennas
-# ------------------------------------------------------------------------------
-
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-check_antennas -report_file $build_dir/reports/grt_antennas.rpt
-
-# ------------------------------------------------------------------------------
 # Timing on the global routes
 # ------------------------------------------------------------------------------
 
@@ -172,13 +165,5 @@ report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_c
 report_tns
 report_worst_slack -max
 report_worst_slack -min
-
-# ------------------------------------------------------------------------------
-# Filler cells
-# ------------------------------------------------------------------------------
-
-# No decap cells
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-check_placement
 
 write_stage grt
