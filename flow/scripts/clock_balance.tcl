@@ -78,4 +78,34 @@ proc balance {net target added} {
     }
     balance $output $target [expr {$added + $count * $step_ns}]
   }
+
+  # Registers hung on a net that also feeds tree buffers arrive a few levels
+  # early (2.82 ns against 3.05 ns for the first percentile in run m2-07), so
+  # they get their own buffers, grouped by count.
+  if {![llength [clock_children $net]]} {
+    return
+  }
+  set groups {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    set count [expr {max(0, int(($target - $arrival - $added) / $step_ns))}]
+    if {$count > 0} {
+      dict lappend groups $count "[$inst getName]/CLK"
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {count pins} $groups {
+    set first [[ord::get_db_block] findInst [lindex [split [lindex $pins 0] /] 0]]
+    lassign [$first getLocation] x y
+    set load_pins [get_pins $pins]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $delay_master -load_pins $load_pins \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name ${balance_prefix}_[incr inserted]
+    }
+  }
 }

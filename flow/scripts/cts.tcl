@@ -90,6 +90,54 @@ detailed_placement
 puts "tree buffers moved to their loads: $moved_buffers"
 
 # ------------------------------------------------------------------------------
+# Buffer pairs
+# ------------------------------------------------------------------------------
+
+# The tree builder leaves buffers that drive a single tree buffer beside
+# them: the register root behind the clock pad and some level-1 buffers
+# drove 16 fF each and cost 0.21 to 0.23 ns at the slow corner, on the way to
+# every sink (run m2-07). Such a buffer is taken out and its load joins the
+# buffer's input net.
+set collapsed 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set load [[lindex $loads 0] getInst]
+  if {![string match clkbuf_* [$load getName]] || ![string match sg13g2_buf_* [[$load getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [$load getLocation] load_x load_y
+  if {abs($load_x - $x) + abs($load_y - $y) > 150 * $dbu} {
+    continue
+  }
+  set pin [lindex $loads 0]
+  $pin disconnect
+  [$inst findITerm A] disconnect
+  [$inst findITerm X] disconnect
+  $pin connect $input
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr collapsed
+}
+puts "tree buffers driving one adjacent tree buffer, removed: $collapsed"
+
+# ------------------------------------------------------------------------------
 # Clock gates and the forwarded clock
 # ------------------------------------------------------------------------------
 
@@ -262,29 +310,64 @@ close $taps
 # ------------------------------------------------------------------------------
 
 # The tree builder gave the root buffers of the beam tree and of six SRAM
-# read-data branches 16 loads, against the library's limit of 8 (run m2-05).
-# The loads of such a net are split by position into groups of at most 8,
-# each behind a buffer of its own.
+# read-data branches 16 loads, against the library's limit of 8 (run m2-05),
+# and one leaf of the SPI read-data branch registers 440 um apart, with 180 ps
+# of clock slew at the typical corner (run m2-07). The loads of such a net are
+# split by position into groups of at most 8, each behind a buffer of its
+# own.
 set split_buffers 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     continue
   }
   set loads {}
+  set leaf 1
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
       lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] || \
+          [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+      }
     }
   }
-  if {[llength $loads] <= 8} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 0]
+    lappend ys [lindex $load 1]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$height > $width ? 1 : 0}]
+  set loads  [lsort -integer -index $axis $loads]
+  if {[llength $loads] <= 8 && (!$leaf || max($width, $height) <= 200 * $dbu)} {
     continue
   }
-  set groups [expr {([llength $loads] + 7) / 8}]
-  set size   [expr {([llength $loads] + $groups - 1) / $groups}]
-  set loads  [lsort -integer -index 0 $loads]
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
+  if {[llength $loads] <= 8} {
+    # A leaf whose registers lie in two places gets a buffer in each: the
+    # loads are cut at the widest gap along the longer side.
+    set cut 1
+    set widest 0
+    for {set i 1} {$i < [llength $loads]} {incr i} {
+      set gap [expr {[lindex $loads $i $axis] - [lindex $loads [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+    set size $cut
+    set parts [list [lrange $loads 0 [expr {$cut - 1}]] [lrange $loads $cut end]]
+  } else {
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+    set parts  {}
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      lappend parts [lrange $loads $first [expr {$first + $size - 1}]]
+    }
+  }
+  foreach group $parts {
     set sum_x 0
     set sum_y 0
     set pins {}
