@@ -99,6 +99,8 @@ ir-maps:
 	  $(PYTHON) scripts/ir_map.py $(IR_DIR)/$$net.voltage.csv $$net 1.2 $(FLOW_BUILD)/final.def build/checks/ir_$$net.ppm && \
 	  convert build/checks/ir_$$net.ppm build/checks/ir_$$net.png || exit 1; \
 	done
+	$(PYTHON) scripts/ir_map.py $(LAYOUT_CHECKS_DIR)/clock_ir.csv CLOCK 1.2 $(FLOW_BUILD)/final.def build/checks/ir_clock.ppm
+	convert build/checks/ir_clock.ppm build/checks/ir_clock.png
 
 clean:
 	rm -rf build/flow build/signoff build/doc

@@ -204,6 +204,25 @@ if {[llength $missing]} {
   fail "[llength $missing] clock-tree cells have no voltage, first [lindex $missing 0]"
 }
 
+# Drop at each cell, for the map
+set csv_path [setting CLOCK_IR_CSV ""]
+if {$csv_path ne ""} {
+  set block   [ord::get_db_block]
+  set dbu     [$block getDbUnitsPerMicron]
+  set channel [open $csv_path w]
+  puts $channel "Instance,X location,Y location,Drop"
+  foreach entry $drops {
+    lassign $entry drop inst
+    set found [$block findInst $inst]
+    if {$found eq "NULL"} {
+      fail "clock-tree cell $inst is not in $odb"
+    }
+    lassign [$found getLocation] x y
+    puts $channel [format "%s,%.3f,%.3f,%.6f" $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $drop]
+  }
+  close $channel
+}
+
 # Worst ten
 set drops [lsort -real -decreasing -index 0 $drops]
 set over  0

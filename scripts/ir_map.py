@@ -3,14 +3,18 @@
 # ir_map.py -- static IR drop map of one rail as a picture
 # ==============================================================================
 """Bins the voltages of one rail over the die and writes a PPM picture, red at
-the largest drop and blue at none. Usage: ir_map.py CSV NET NOMINAL_V DEF OUT.ppm
-The die size is read from the DEF's DIEAREA."""
+the largest drop and blue at none, with the colour scale in a bar on the
+right from none at the bottom to the largest drop at the top.
+Usage: ir_map.py CSV NET NOMINAL_V DEF OUT.ppm
+The die size is read from the DEF's DIEAREA. NET CLOCK takes a CSV of the
+drop at each clock-tree cell (check_clock_ir with CLOCK_IR_CSV)."""
 
 import csv
 import sys
 
 WIDTH = 311
 HEIGHT = 391
+BAR = 16
 
 
 def die_size(path):
@@ -51,6 +55,7 @@ def main():
     path, net, nominal, out = sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[5]
     die_um = die_size(sys.argv[4])
     ground = net.upper().startswith("VSS")
+    direct = net.upper() == "CLOCK"
 
     drop = [[None] * WIDTH for _ in range(HEIGHT)]
     points = 0
@@ -61,10 +66,10 @@ def main():
             sys.exit(f"FAIL ir_map: {path} is empty")
         x_col = column(header, "x")
         y_col = column(header, "y")
-        v_col = column(header, "volt")
+        v_col = column(header, "drop" if direct else "volt")
         for row in rows:
             x, y, volts = float(row[x_col]), float(row[y_col]), float(row[v_col])
-            value = volts if ground else nominal - volts
+            value = volts if ground or direct else nominal - volts
             i = min(WIDTH - 1, max(0, int(x / die_um[0] * WIDTH)))
             j = min(HEIGHT - 1, max(0, int((die_um[1] - y) / die_um[1] * HEIGHT)))
             if drop[j][i] is None or value > drop[j][i]:
@@ -76,10 +81,11 @@ def main():
     worst = max(value for line in drop for value in line if value is not None)
     scale = worst if worst > 0 else 1.0
     with open(out, "wb") as picture:
-        picture.write(f"P6 {WIDTH} {HEIGHT} 255\n".encode())
-        for line in drop:
+        picture.write(f"P6 {WIDTH + 2 * BAR} {HEIGHT} 255\n".encode())
+        for row, line in enumerate(drop):
             for value in line:
                 picture.write(b"\x18\x18\x18" if value is None else colour(value / scale))
+            picture.write(b"\xff\xff\xff" * BAR + colour(1.0 - row / (HEIGHT - 1)) * BAR)
     print(f"{net}: {points} points, worst drop {worst * 1000:.2f} mV ({worst / nominal * 100:.3f}%), map {out}")
 
 

@@ -47,7 +47,8 @@ check-clock-tree:
 
 check-clock-ir:
 	$(call layout_check,check_clock_ir,\
-	  $(LAYOUT_ENV) CLOCK_IR_DIR=$(LAYOUT_SIGNOFF)/ir $(LAYOUT_OPENROAD) scripts/check_clock_ir.tcl)
+	  $(LAYOUT_ENV) CLOCK_IR_DIR=$(LAYOUT_SIGNOFF)/ir CLOCK_IR_CSV=$(LAYOUT_CHECKS_DIR)/clock_ir.csv \
+	  $(LAYOUT_OPENROAD) scripts/check_clock_ir.tcl)
 
 check-tm2:
 	$(call layout_check,check_tm2_spacing,\
