@@ -383,8 +383,49 @@ TopMetal1, 2   5 x 10 um                                        3.1 um    3.1 um
 On the placed design with filler cells, the fill brings Activ to 42.9%,
 GatPoly to 22.0%, Metal1 to Metal5 to 41.7% to 50.1% and TopMetal1 and
 TopMetal2 to 47.8% and 39.5%, and the kit's density rules pass. The routed
-figures come from the sign-off DRC run (run m2-04).
+figures come from the sign-off DRC run (run m2-04). All units of one pass
+lie on one grid from the die corner: with a grid for each piece of the fill
+region, units of neighbouring pieces came closer than the fill spacing
+rules allow (42 markers of M2Fil.b to M5Fil.b and GFil.c in run m2-05), and
+the fill stage checks the spacing of each layer's fill against the kit's
+rule values before it writes the stream.
 
 Each bond pad opening lies 8.14 um from the Activ of its own I/O cell, below
 the 11.2 um of the kit's recommended rule Pad.d1R. Moving the bond pads out
 by about 3.1 um would clear it.
+
+10. Clock tree
+==============
+
+The ``clk`` tree is built by the flow's tree builder as an H-tree of
+``sg13g2_buf_16`` with leaf clusters of at most 8 registers, then corrected
+by the flow in the steps listed below, each for the reason given.
+
+====  ==========================================  =================================================
+Step  Action                                      Reason
+====  ==========================================  =================================================
+1     SRAM clock pins and the forwarded clock     the builder would give the SRAMs a macro tree
+      pad taken off before the tree               whose arrival nothing balances
+2     tree buffers moved to the centre of their   the builder places branch points over the SRAMs,
+      loads, clock gates beside their branch      and legalization moved them up to 1 mm away
+      root
+3     buffers that drive one adjacent tree        each cost 0.21 to 0.23 ns at the slow corner on
+      buffer removed                              the way to every sink
+4     ``drv_clk`` from the trunk behind the       the forwarded clock must leave ahead of the data
+      first buffer, through its own buffer        that it strobes
+5     SRAM clock pins on their own taps, three    the SRAMs are clocked early on purpose, for hold
+      levels above their registers' leaf          at their inputs and time for the read
+6     nets over 8 loads, and leaves with          the library's fanout limit of 8, and clock-pin
+      registers over 200 um apart, split          slew at the typical corner
+7     ``sg13g2_buf_4`` stages at the inputs of    the builder balances gated branches apart from
+      early subtrees and ahead of early           the trunk, and by levels rather than delay
+      registers, after the tree and on the
+      global routes
+8     ``sg13g2_buf_16`` at the core edge in       the pad cannot drive the trunk wire to the
+      front of the clock pad, on the routed       root itself (1.39 ns of slew at the slow corner)
+      database
+====  ==========================================  =================================================
+
+The wire estimate of the tree uses the layer capacitance fitted to the
+sign-off extraction, so that the balancing sees the delays that sign-off
+reads.

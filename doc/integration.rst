@@ -289,3 +289,14 @@ virus activity   switching activity of every pin over the window of the         
 
 Figures in the hand-off that rest on estimates, such as the SRAM access power
 added for missed cycles, are stated as such in the view that carries them.
+
+The virus activity (``brambling_virus_activity.tcl.gz``) is the switching
+activity that the power check of ``signoff run`` read, kept as written. It
+is a Tcl file with one line for every net and pin of the routed netlist,
+each giving a toggle rate in toggles a second and a duty between 0 and 1. It
+comes from the gate-level run ``workload`` with ``clk`` at 10 ns, over the
+window of walk 5, 1,728 cycles or 17.28 us (Brambling power, section 1.2). It
+covers the standard cells and the pad cells. The SRAMs' access power is not
+in it: the power check adds it from the typical-corner access energies, and
+the power of the access cycles that the run misses is added per SRAM type
+as Brambling power, section 3.2, states.

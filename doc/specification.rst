@@ -254,10 +254,14 @@ builder with leaf clusters of at most 8 sinks (the library's fanout limit)
 and ``sg13g2_buf_16`` on the trunk, routed on Metal4 and Metal5 only. The
 builder places some branch points over the SRAMs, so after the tree every
 tree buffer is moved to the centre of its loads, each clock gate beside the
-root buffer of its branch, and every clock net with more than 8 loads is
-split. The builder balances the gated branches apart from the trunk, so a
-balancing step then inserts ``sg13g2_buf_4`` stages at the inputs of early
-subtrees, once after the tree and once on the global routes.
+root buffer of its branch, every buffer that drives only an adjacent tree
+buffer is removed, and every clock net with more than 8 loads or with
+registers over 200 um apart is split. The builder balances the gated
+branches apart from the trunk, so a balancing step then inserts
+``sg13g2_buf_4`` stages at the inputs of early subtrees and ahead of
+registers hung on trunk nets, once after the tree and once on the global
+routes. A ``sg13g2_buf_16`` at the core edge in front of the clock pad
+drives the trunk (Brambling floorplan, section 10).
 
 Each SRAM clock pin is driven by its own buffer on a trunk net three levels
 above the leaf buffer nearest to the macro, so the SRAMs are clocked ahead of
