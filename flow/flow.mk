@@ -105,12 +105,13 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt_func.odb $(FLOW_SOURCE)/scripts/drt.t
 	$(call flow_stage,drt)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_SOURCE)/scripts/eco.tcl $(FLOW_SOURCE)/scripts/extract.tcl \
-                       $(FLOW_COMMON)
+                       $(FLOW_SOURCE)/scripts/extract_spef.tcl $(FLOW_COMMON)
 	$(call flow_stage,eco)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/eco.odb \
                                                                   $(FLOW_SOURCE)/scripts/final.tcl \
                                                                   $(FLOW_SOURCE)/scripts/extract.tcl \
+                                                                  $(FLOW_SOURCE)/scripts/extract_spef.tcl \
                                                                   $(FLOW_SOURCE)/scripts/pad_vias.tcl $(FLOW_COMMON)
 	$(call flow_stage,final)
 

@@ -3,18 +3,18 @@
 # ==============================================================================
 
 # The kit's extraction rules, with the cut resistances that sign-off gives
-# them. The SPEF is read back, since the timer does not take the extracted
-# parasitics from the database.
-set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set cut_ohms  {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-
+# them. The extraction runs in a session of its own on a copy of the
+# database: it rewrites the routed wires for its own use, and the router then
+# stopped on non-orthogonal wires (DRT-1010) in the same session.
 proc extract {name} {
-  global rcx_rules cut_ohms build_dir
-  dict for {layer ohms} $cut_ohms {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  global build_dir flow_dir
+  set copy $build_dir/${name}_extraction.odb
+  write_db $copy
+  if {[catch {exec env EXTRACT_ODB=$copy EXTRACT_SPEF=$build_dir/$name.spef \
+                openroad -no_init -no_splash -exit -threads 4 $flow_dir/scripts/extract_spef.tcl \
+                >& $build_dir/logs/extract_$name.log} message]} {
+    utl::error FLW 70 "extraction $name failed, see $build_dir/logs/extract_$name.log: $message"
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $build_dir/$name.spef
+  file delete $copy
   read_spef $build_dir/$name.spef
 }
