@@ -26,7 +26,7 @@ synth:     $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place:     $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/reports/shift_timing.rpt
 route:     $(FLOW_BUILD)/route.odb
-eco:       $(FLOW_BUILD)/eco.odb
+eco:       $(FLOW_BUILD)/eco_shift.odb
 final:     $(FLOW_BUILD)/final.odb
 
 ci-flow: $(FLOW_BUILD)/stitch.odb
@@ -108,7 +108,12 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_SOURCE)/scripts/eco.tcl $(
                        $(FLOW_SOURCE)/scripts/extract_spef.tcl $(FLOW_COMMON)
 	$(call flow_stage,eco)
 
-$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/eco.odb \
+$(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/eco.odb $(FLOW_SOURCE)/scripts/eco_shift.tcl \
+                             $(FLOW_SOURCE)/scripts/extract.tcl $(FLOW_SOURCE)/scripts/extract_spef.tcl \
+                             $(FLOW_SOURCE)/brambling_shift.sdc $(FLOW_COMMON)
+	$(call flow_stage,eco_shift)
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/eco_shift.odb \
                                                                   $(FLOW_SOURCE)/scripts/final.tcl \
                                                                   $(FLOW_SOURCE)/scripts/extract.tcl \
                                                                   $(FLOW_SOURCE)/scripts/extract_spef.tcl \
