@@ -198,7 +198,7 @@ foreach inst [array names tree] {
     continue
   }
   set drop [expr {($supply - $vdd($key)) + $vss($key)}]
-  lappend drops [list $drop $key $tree($inst) [expr {$supply - $vdd($key)}] $vss($key)]
+  lappend drops [list $drop $key $tree($inst) [expr {$supply - $vdd($key)}] $vss($key) $inst]
 }
 if {[llength $missing]} {
   fail "[llength $missing] clock-tree cells have no voltage, first [lindex $missing 0]"
@@ -212,8 +212,8 @@ if {$csv_path ne ""} {
   set channel [open $csv_path w]
   puts $channel "Instance,X location,Y location,Drop"
   foreach entry $drops {
-    lassign $entry drop inst
-    set found [$block findInst $inst]
+    lassign $entry drop inst - - - db_name
+    set found [$block findInst $db_name]
     if {$found eq "NULL"} {
       fail "clock-tree cell $inst is not in $odb"
     }
