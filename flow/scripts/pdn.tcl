@@ -139,8 +139,10 @@ foreach obstruction $notch_obstructions {
 # - Each strap crosses its net's ring leg on the other top layer, with
 #   TopVia2 arrays drawn to the kit's rules (cut 0.9 um, spacing 1.06 um,
 #   enclosure 0.5 um) where the two layers overlap.
-# - A strap is cut into pieces of at most 24 um across, 3 um apart, since
-#   top metal wider than 30 um needs slits.
+# - A strap is cut into pieces of at most 24 um across, 5 um apart, since
+#   top metal wider than 30 um needs slits, and TopMetal2 lines wider than
+#   5 um keep 5 um apart where they run side by side over 50 um (3 um gave
+#   six such places in run m3-01).
 # - Pieces keep 5 um from every other shape on their layer but the leg.
 #
 # The grid checker joins no shapes that merely overlap on one layer, so the
@@ -150,7 +152,7 @@ set top2 [$tech findLayer TopMetal2]
 set cut2 [$tech findLayer TopVia2]
 set gap  [expr {5 * $dbu}]
 set piece_max [expr {24 * $dbu}]
-set piece_gap [expr {3 * $dbu}]
+set piece_gap [expr {5 * $dbu}]
 # TopVia2 rules from the kit: TV2.a, TV2.b, TV2.c and TV2.d
 set tv2_cut   [expr {round(0.90 * $dbu)}]
 set tv2_space [expr {round(1.06 * $dbu)}]
@@ -254,8 +256,8 @@ proc from_frame {side edge a0 a1 r0 r1} {
 }
 
 # Pieces of at most piece_max across (piece_max + 3 um where that takes in
-# a narrow strap of their own net), 3 um apart, none under 10 um, over
-# [low, high]; each narrow strap wholly inside a piece or 3 um clear of it
+# a narrow strap of their own net), 5 um apart, none under 10 um, over
+# [low, high]; each narrow strap wholly inside a piece or 5 um clear of it
 proc split_pieces {low high narrow} {
   global dbu piece_max piece_gap
   set stretch [expr {$piece_max + 3 * $dbu}]
@@ -456,9 +458,9 @@ foreach inst [$block getInsts] {
     set feed_r [expr {($pin_r0 + $pin_r1) / 2}]
   }
 
-  # Pieces keep 5 um from the other net's shapes and 3 um from their own
-  # net's wide shapes on each segment's layer. Their own net's narrow straps
-  # (2.2 um) lie either wholly inside a piece or 3 um clear of it.
+  # Pieces keep 5 um from every shape on each segment's layer but the leg.
+  # Their own net's narrow straps (2.2 um) lie either wholly inside a piece
+  # or 5 um clear of it.
   set taken {}
   set narrow {}
   foreach segment $segments {
