@@ -22,8 +22,8 @@ failed, not yet run or open.
 ========
 
 The cases are listed in the table below. Rows DR1 to DR9 were found on the
-first architecture, rows C1 to C7 on the revised design, and rows C8 to C11
-in its layout.
+first architecture, rows C1 to C7 on the revised design, rows C8 to C13 in
+its layout, and rows C14 to C17 in the closure runs.
 
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | ID   | Failing case                         | Severity | Fix                                  | Covered by               | Status                 |
@@ -178,12 +178,46 @@ in its layout.
 |      | written to read zero, so spi and     |          | their words.                         |                          |                        |
 |      | resets failed on both netlists.      |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| C13  | The tree builder put branch points   | medium   | The tree stage moves each tree       | Clocks check at sign-off | failed (run m2-07: 180 |
-|      | of the SRAM read-data branches over  |          | buffer to the centre of its loads    |                          | ps at 2 pins)          |
+| C13  | The tree builder put branch points   | medium   | The tree stage moves each tree       | Clocks check at sign-off | failed (run m3-01: 207 |
+|      | of the SRAM read-data branches over  |          | buffer to the centre of its loads    |                          | ps at 1 pin)           |
 |      | the SRAMs, and legalization moved    |          | and each clock gate beside its       |                          |                        |
 |      | them up to 1 mm from their loads     |          | branch root (run m2-06).             |                          |                        |
 |      | (clock-pin slew 303 ps at the        |          |                                      |                          |                        |
 |      | typical corner against 150 ps).      |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| C14  | The VDD pad straps began 3 um inside | high     | Straps drawn from each pad master's  | Grid, routing shorts and | grid passed (run       |
+|      | their pads on the pad cells' vss     |          | own pins in the pad's orientation,   | LVS at sign-off;         | m3-01: VDD and VSS     |
+|      | rail, so VDD was cut in two pieces   |          | VDD crossing the vss rail on         | check_pad_straps         | each in one piece, VDD |
+|      | and shorted to VSS at one pad (run   |          | TopMetal2; check_pad_straps in the   |                          | drop 1.28%);           |
+|      | m2-07); the grid check does not join |          | grid stage stops on a strap over     |                          | check_pad_straps       |
+|      | pad pins to straps and passed the    |          | another net's pin (Brambling         |                          | passed at 10 pads      |
+|      | grid.                                |          | floorplan, section 6.1).             |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| C15  | Shift-mode hold was repaired before  | high     | Hold repaired on the global routes   | Slack check, shift and   | failed (run m3-01:     |
+|      | the balancing on the global routes,  |          | after the balancing, in shift and    | func, all corners        | -0.111 ns slow, -0.088 |
+|      | which then delayed early subtrees:   |          | then in the functional mode, each in |                          | ns fast, 3 to 16       |
+|      | -0.23 ns at 82 endpoints at sign-off |          | a stage of its own.                  |                          | endpoints into SRAM    |
+|      | (run m2-07).                         |          |                                      |                          | read-data registers;   |
+|      |                                      |          |                                      |                          | eco_shift stage        |
+|      |                                      |          |                                      |                          | written, not yet run   |
+|      |                                      |          |                                      |                          | in a sign-off)         |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| C16  | The flow's wire capacitance was the  | high     | Layer capacitance fitted to the      | Slack and electrical     | setup passed (run      |
+|      | platform's, 0.086 fF/um on Metal5    |          | sign-off extraction in every stage,  | checks                   | m3-01: +0.206 ns); 1   |
+|      | against 0.199 in the sign-off        |          | margins of 20% in repair, and repair |                          | slew and 1 capacitance |
+|      | extraction, so repair saw long       |          | on extracted parasitics in the eco   |                          | pin over, by 8 ps and  |
+|      | accumulator wires as short: setup    |          | stage.                               |                          | 2.6 fF                 |
+|      | -3.58 ns and 187 slew pins at sign-  |          |                                      |                          |                        |
+|      | off (run m2-07).                     |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| C17  | Registers on trunk nets arrived up   | medium   | Entry buffer in front of the pad,    | check_clock_tree; clocks | skew passed (run       |
+|      | to 0.2 ns early and buffers drove a  |          | buffer pairs removed, early          | check                    | m3-01: 0.576 ns);      |
+|      | single adjacent buffer (run m2-07:   |          | registers balanced, far leaves split |                          | insertion failed       |
+|      | insertion 3.529 ns, skew 0.704 ns),  |          | (Brambling floorplan, section 10).   |                          | (3.528 ns)             |
+|      | and the clock pad drove the trunk    |          |                                      |                          |                        |
+|      | wire itself once placement left no   |          |                                      |                          |                        |
+|      | buffer behind it (1.39 ns of slew on |          |                                      |                          |                        |
+|      | the global routes of run m3-01).     |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 
 2. Status
@@ -215,4 +249,5 @@ The full sign-off run was first made on the routes of run m2-04 (run m2-05),
 and every check but the kit's DRC deck and the RTL-only checks was run on the
 routed design of the 52% outline (run m2-07). The own scan flush and reset
 checks passed on the final netlist of both. The statuses in the table are
-those of run m2-07 where it ran the check, and of run m2-05 otherwise.
+those of run m2-07 where it ran the check, and of run m2-05 otherwise, except
+rows C13 to C17, which give run m3-01.
