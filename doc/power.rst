@@ -239,26 +239,29 @@ pads' in TopMetal1.
 
 The power and IR figures that are handed off carry the addition of
 section 3.2, 91.83 mW in all, and are stated with it. The figures below are
-those of the sign-off command on the routed design of run m2-07, at the
-typical corner over the virus window (17,280 ns).
+those of the sign-off command on the routed design of run m3-01, at the
+typical corner over the virus window (17,280 ns). The power figures are
+summed from the power check's table of instances, with the addition.
 
 ========================================  ===================================
 Figure                                    Value
 ========================================  ===================================
-total power                               494.76 mW
-internal power                            196.99 mW
-switching power                           205.91 mW
-leakage power                             0.02 mW
-clock network power                       39.89 mW
+total power                               495.07 mW
+internal power                            197.34 mW
+switching power                           205.88 mW
+leakage power                             0.03 mW
 macro power, addition included            139.65 mW
-pad power                                 269.11 mW
-core power, pads left out                 225.65 mW
+pad power                                 269.24 mW
+core power, pads left out                 225.84 mW
 addition included                         91.83 mW
-IR drop, ``VDD``                          not analysed, VDD not in one piece
-IR drop, ``VSS``                          14.9 mV, 1.24%
-IR drop at the clock buffers              not analysed, VDD not in one piece
+IR drop, ``VDD``                          15.4 mV, 1.28%
+IR rise, ``VSS``                          16.4 mV, 1.37%
+drop at the clock cells, both rails       31.8 mV, 2.65% (own check, limit 1.2%)
 ========================================  ===================================
 
-VDD is not analysed. In run m2-07 the VDD straps of the supply pads
-(Brambling floorplan, section 6.1) land on the pads' ``vss`` rail, so the core
-grid is apart from the pad ring's VDD.
+Both rails are analysed from the five supply pads of each net, on the straps
+over the pads' own pins (Brambling floorplan, section 6.1). The drop at the
+clock cells adds the VDD drop and the VSS rise at each cell, so it reaches
+about twice each rail's figure, and 2,798 of the 2,867 clock-tree cells are
+over 1.2%. The maps of both rails and of the clock cells are in the record of
+run m3-01.

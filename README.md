@@ -9,20 +9,23 @@ emitter states to the LED driver ICs at 32 bits a cycle. The core runs at
 100 MHz with twelve single-port SRAMs inside a ring of 73 pads. Tables and
 registers load over SPI.
 
-![Routed layout, run m2-07](runs/m2/m2-07.png)
+![Routed layout, run m3-01](runs/m3/m3-01.png)
 
 The design is not signed off. The picture shows the routed layout of run
-m2-07 on the outline that the 52% rule gives at RTL freeze: a core bounding
-box of 2350.08 x 3144.96 um and a die of 3110.40 x 3908.52 um (Brambling
-specification, section 3.3). Detailed routing ends with no router marker and
-no antenna violation. The first full sign-off run (run m2-05, on the
-earlier outline) and the run of every layout and timing check on run m2-07
-list the misses that remain, each in `signoff/pending`: the VDD straps of
-the supply pads land on the pads' `vss` rail, a few weak cells in the lane
-accumulators drive long wires (setup -3.58 ns), shift-mode hold, the clock
-insertion (3.529 ns against 3.5 ns) and skew (0.704 ns against 0.6 ns), and
-the kit deck's findings on fill, pad-strap slits and TopVia2 arrays. The
-kit's DRC deck was not run on run m2-07.
+m3-01 (flow of commit 7c48855) on the outline that the 52% rule gives at RTL
+freeze: a core bounding box of 2350.08 x 3144.96 um and a die of 3110.40 x
+3908.52 um (Brambling specification, section 3.3). The supply pads now join
+their own rails, so VDD and VSS are each in one piece, setup is met at the
+slow corner on the sign-off extraction, and functional hold is met at every
+corner. Sign-off of every check but the kit's DRC deck and LVS (run m3-01)
+leaves shift-mode hold (-0.111 ns at 3 to 16 endpoints), one slew and one
+capacitance pin just over their limits, one clock pin's slew and the clock
+port skew in shift; the own checks leave the clock insertion (3.528 ns
+against 3.5 ns), the drop at the clock cells, the TopMetal2 spacing of six
+pad strap pieces and the utilization (52.50% against 52%). The kit's deck
+found no marker outside the black boxes on this run's GDS, but the run that
+ran it ended without a verdict, and LVS had not finished when this was
+written. Every open item stands in `signoff/pending` with its figure.
 
 RTL freeze: the RTL is frozen at commit 77091d0, the last one to change
 `rtl/`. The runs of this stage called for no RTL change. The clock muxes are
@@ -37,20 +40,21 @@ figure and the run that gave it. Run records are in [runs/](runs/).
 | Target                        | Specification                       | Measured                                      | Run    |
 |-------------------------------|-------------------------------------|-----------------------------------------------|--------|
 | Emitters                      | 1,536 to 2,048                      | 1,536 (`EMITTERS`)                            | m1-02  |
-| Instances                     | about 32,000 (estimate)             | 42,867 logic cells, 62,090 placed cells       | m2-07  |
-| Core clock, slow corner, OCV  | 10 ns                               | WNS -3.58 ns, TNS -27.28 ns (23 endpoints)    | m2-07  |
-| Hold                          | 50 ps at slow and fast              | -0.009 ns in `func`, -0.23 ns in `shift`      | m2-07  |
-| Core clock insertion          | at most 3.5 ns from the pad         | 3.529 ns (sign-off extraction, slow)          | m2-07  |
-| Core clock skew               | at most 0.6 ns                      | 0.704 ns between registers                    | m2-07  |
+| Instances                     | about 32,000 (estimate)             | 42,867 logic cells, 62,721 placed cells       | m3-01  |
+| Core clock, slow corner, OCV  | 10 ns                               | WNS +0.206 ns (sign-off extraction)           | m3-01  |
+| Hold                          | 50 ps at every corner               | met in `func`; -0.111 ns in `shift` (3 to 16 endpoints) | m3-01 |
+| Core clock insertion          | at most 3.5 ns from the pad         | 3.528 ns (sign-off extraction, slow)          | m3-01  |
+| Core clock skew               | at most 0.6 ns                      | 0.576 ns between registers                    | m3-01  |
 | Frame latency                 | at most 4,096 cycles                | 1,672 cycles (virus workload)                 | bench  |
-| Utilization (52% rule)        | 52% of the free area                | 51.71%                                        | m2-07  |
-| Core bounding box, die        | fixed at RTL freeze by the 52% rule | 2350.08 x 3144.96 um, die 3110.40 x 3908.52 um | m2-07 |
-| Global route                  | no overflow                         | no overflow                                   | m2-07  |
-| Power, virus workload         | (reported)                          | 494.8 mW, 225.6 mW without the pads           | m2-07  |
-| Static IR drop                | 1.6% at the virus power             | VSS 1.24%; VDD not analysed, not in one piece | m2-07  |
-| Router markers, antenna       | none                                | none after the `eco` stage                    | m2-07  |
-| DRC (kit deck)                | clean                               | 211 markers; not run on m2-07                 | m2-05  |
-| LVS                           | clean                               | VDD in two pieces, one VDD-to-VSS short       | m2-07  |
+| Utilization (52% rule)        | 52% of the free area                | 52.50%                                        | m3-01  |
+| Core bounding box, die        | fixed at RTL freeze by the 52% rule | 2350.08 x 3144.96 um, die 3110.40 x 3908.52 um | m3-01 |
+| Global route                  | no overflow                         | no overflow                                   | m3-01  |
+| Power, virus workload         | (reported)                          | 495.1 mW, 225.8 mW without the pads           | m3-01  |
+| Static IR drop                | 1.6% at the virus power             | VDD 1.28%, VSS 1.37%                          | m3-01  |
+| IR drop at clock cells        | 1.2% (own check)                    | 2.65% worst (VDD and VSS together)            | m3-01  |
+| Router markers, antenna       | none                                | none after the `eco` stage                    | m3-01  |
+| DRC (kit deck)                | clean                               | no marker outside the black boxes (deck run by sign-off; no verdict, see above) | m3-01 |
+| LVS                           | clean                               | not finished in run m3-01; VDD in two pieces in m2-07 | m2-07 |
 
 ## Checks
 
@@ -98,8 +102,9 @@ no own clock-slew check is needed. The bench passes all nine runs, the
 mutation check catches 29 of 30 mutants over all modules and 17 of 20 in
 control logic (run m1-05), and coverage reaches 100% of lines and branches.
 
-Other targets: `make place`, `make route`, `make eco` (antenna repair on the
-routes), `make final`, `make gds`,
+Other targets: `make place`, `make route`, `make eco` (repair on the
+extracted parasitics in both modes, and antennas, on the routes), `make
+final`, `make gds`, `make pinout` (pad table from the database),
 `make handoff` (abstract, netlist, constraints, and a timing model and
 parasitics per corner), `make cases`, `make docs`, `make coverage`.
 
