@@ -135,16 +135,16 @@ RM_IHPSG13_1P_512x64_c2_bm_bist  = 0.773
 [power.sources]
 VDD = [
   ["TopMetal2",  289.00,  824.50],    # pad_vdd_0, west
-  ["TopMetal2",  289.00, 1880.56],    # pad_vdd_1, west
+  ["TopMetal2",  289.00, 1882.56],    # pad_vdd_1, west
   ["TopMetal2", 2421.50, 3619.00],    # pad_vdd_2, north
   ["TopMetal2",  533.50,  289.00],    # pad_vdd_3, south
   ["TopMetal2", 2821.00, 1840.50],    # pad_vdd_4, east
 ]
 VSS = [
-  ["TopMetal2",  309.00,  391.78],    # pad_vss_0, west
+  ["TopMetal2",  309.00,  393.78],    # pad_vss_0, west
   ["TopMetal2",  309.00, 1428.96],    # pad_vss_1, west
   ["TopMetal1", 2658.10, 3599.00],    # pad_vss_2, north
-  ["TopMetal1",  998.00,  309.00],    # pad_vss_3, south
+  ["TopMetal1", 1028.15,  309.00],    # pad_vss_3, south
   ["TopMetal2", 2801.00, 1926.48],    # pad_vss_4, east
 ]
 
