@@ -185,12 +185,12 @@ its layout, and rows C14 to C17 in the closure runs.
 |      | (clock-pin slew 303 ps at the        |          |                                      |                          |                        |
 |      | typical corner against 150 ps).      |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| C14  | The VDD pad straps began 3 um inside | high     | Straps drawn from each pad master's  | Grid, routing shorts and | grid passed (run       |
-|      | their pads on the pad cells' vss     |          | own pins in the pad's orientation,   | LVS at sign-off;         | m3-01: VDD and VSS     |
-|      | rail, so VDD was cut in two pieces   |          | VDD crossing the vss rail on         | check_pad_straps         | each in one piece, VDD |
-|      | and shorted to VSS at one pad (run   |          | TopMetal2; check_pad_straps in the   |                          | drop 1.28%);           |
+| C14  | The VDD pad straps began 3 um inside | high     | Straps drawn from each pad master's  | Grid, routing shorts and | passed (run m3-01:     |
+|      | their pads on the pad cells' vss     |          | own pins in the pad's orientation,   | LVS at sign-off;         | grid, routing shorts   |
+|      | rail, so VDD was cut in two pieces   |          | VDD crossing the vss rail on         | check_pad_straps         | and LVS pass, VDD drop |
+|      | and shorted to VSS at one pad (run   |          | TopMetal2; check_pad_straps in the   |                          | 1.28%;                 |
 |      | m2-07); the grid check does not join |          | grid stage stops on a strap over     |                          | check_pad_straps       |
-|      | pad pins to straps and passed the    |          | another net's pin (Brambling         |                          | passed at 10 pads      |
+|      | pad pins to straps and passed the    |          | another net's pin (Brambling         |                          | passed at 10 pads)     |
 |      | grid.                                |          | floorplan, section 6.1).             |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | C15  | Shift-mode hold was repaired before  | high     | Hold repaired on the global routes   | Slack check, shift and   | failed (run m3-01:     |

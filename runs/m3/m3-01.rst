@@ -163,7 +163,9 @@ line and ended without a report just after the kit's deck had finished on
 the run's GDS, with exit status 0; the cause was not found. Every other check was then run again with ``signoff run
 signoff/brambling.toml --record`` and ``--only`` all groups but ``drc``,
 ``bench``, ``coverage`` and ``mutants`` (the RTL-only checks, which CI
-runs). The deck's own results from the first run are given for DRC. The
+runs); it wrote the 13 figures of ``runs/signoff.csv`` and ended ``SIGNOFF
+FAIL`` on the stale pending rows of run m2-07 (grid, routing shorts, IR,
+LVS, func slack, record), which are removed. The deck's own results from the first run are given for DRC. The
 results are listed below.
 
 ==============  ======  ==================================================================
@@ -194,8 +196,7 @@ rtl             pass
 gatesim         pass    18 of 18 runs
 power           pass    495.1 mW with the SRAM addition, 225.8 mW without the pads
 ir              pass    VDD 1.28%, VSS 1.37% against 1.6%; the old VDD row to remove
-lvs             open    not finished: the extraction was still running when this record
-                        was written
+lvs             pass    every item passes; the two old rows to remove
 drc             open    no verdict: the deck finished on this GDS in the full run with no
                         marker outside the black boxes, and that run wrote no report
 ==============  ======  ==================================================================

@@ -17,15 +17,15 @@ freeze: a core bounding box of 2350.08 x 3144.96 um and a die of 3110.40 x
 3908.52 um (Brambling specification, section 3.3). The supply pads now join
 their own rails, so VDD and VSS are each in one piece, setup is met at the
 slow corner on the sign-off extraction, and functional hold is met at every
-corner. Sign-off of every check but the kit's DRC deck and LVS (run m3-01)
+corner. Sign-off of every check but the kit's DRC deck (run m3-01, LVS clean)
 leaves shift-mode hold (-0.111 ns at 3 to 16 endpoints), one slew and one
 capacitance pin just over their limits, one clock pin's slew and the clock
 port skew in shift; the own checks leave the clock insertion (3.528 ns
 against 3.5 ns), the drop at the clock cells, the TopMetal2 spacing of six
 pad strap pieces and the utilization (52.50% against 52%). The kit's deck
 found no marker outside the black boxes on this run's GDS, but the run that
-ran it ended without a verdict, and LVS had not finished when this was
-written. Every open item stands in `signoff/pending` with its figure.
+ran it ended without a verdict. Every open item stands in `signoff/pending`
+with its figure.
 
 RTL freeze: the RTL is frozen at commit 77091d0, the last one to change
 `rtl/`. The runs of this stage called for no RTL change. The clock muxes are
@@ -54,7 +54,7 @@ figure and the run that gave it. Run records are in [runs/](runs/).
 | IR drop at clock cells        | 1.2% (own check)                    | 2.65% worst (VDD and VSS together)            | m3-01  |
 | Router markers, antenna       | none                                | none after the `eco` stage                    | m3-01  |
 | DRC (kit deck)                | clean                               | no marker outside the black boxes (deck run by sign-off; no verdict, see above) | m3-01 |
-| LVS                           | clean                               | not finished in run m3-01; VDD in two pieces in m2-07 | m2-07 |
+| LVS                           | clean                               | clean (every item of the check passes)        | m3-01  |
 
 ## Checks
 
