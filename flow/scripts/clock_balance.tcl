@@ -5,6 +5,21 @@
 set step_ns    0.13
 set delay_master sg13g2_buf_4
 
+# STA pins of a list of pin names. get_pins reads a Tcl list of names with
+# its braces, so a name with escaped brackets (a bus register) in a list of
+# several matched nothing: 42 of the split leaves of run m3-01 kept
+# registers up to 530 um apart (STA-0363, RSZ-3015).
+proc pin_objects {names} {
+  set pins {}
+  foreach name $names {
+    lappend pins {*}[get_pins $name]
+  }
+  if {[llength $pins] != [llength $names]} {
+    utl::error FLW 41 "[llength $names] pin names matched [llength $pins] pins"
+  }
+  return $pins
+}
+
 proc clock_children {net} {
   set children {}
   foreach iterm [$net getITerms] {
@@ -101,7 +116,7 @@ proc balance {net target added} {
   dict for {count pins} $groups {
     set first [[ord::get_db_block] findInst [lindex [split [lindex $pins 0] /] 0]]
     lassign [$first getLocation] x y
-    set load_pins [get_pins $pins]
+    set load_pins [pin_objects $pins]
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $delay_master -load_pins $load_pins \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \

@@ -9,6 +9,7 @@ read_constraints $flow_dir/brambling_func.sdc
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+source $flow_dir/scripts/clock_balance.tcl
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins
@@ -43,6 +44,36 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 400 -repair_clock_nets
+
+# ------------------------------------------------------------------------------
+# Clock mux outputs
+# ------------------------------------------------------------------------------
+
+# The SPI clock mux (a mux2_2) drove the 400 um to the register tree's root
+# itself: 0.73 ns and 560 ps of slew at the slow corner, which put the SPI
+# registers 1.3 ns after the mean of the clk registers in shift mode (run
+# m3-01). A buffer beside each clock mux now drives its tree roots.
+set mux_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_mux2* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [pin_objects $loads] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clkbuf_mux_[incr mux_buffers]
+}
+puts "buffers behind clock muxes: $mux_buffers"
 
 # ------------------------------------------------------------------------------
 # Tree buffers over the SRAMs
@@ -377,12 +408,50 @@ foreach inst [$block getInsts] {
       incr sum_y $y
       lappend pins $pin
     }
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] \
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [pin_objects $pins] \
       -location [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]] \
       -buffer_name clkbuf_split_[incr split_buffers]
   }
 }
 puts "buffers added for the clock fanout limit: $split_buffers"
+
+# ------------------------------------------------------------------------------
+# Leaf buffers
+# ------------------------------------------------------------------------------
+
+# The tree builder made every leaf a buf_16: 1,027 leaves of at most eight
+# registers took 46,600 um2, and with the long-wire and hold buffers the
+# cells reached 52.5% of the free area against 52% (run m3-01). A buffer
+# that drives only register clock pins, at most eight of them within 200 um,
+# needs no more than a buf_8 (23.6 um2).
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set resized_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || [llength [$output getBTerms]]} {
+    continue
+  }
+  set registers 0
+  set others 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    } else {
+      incr others
+    }
+  }
+  if {$others == 0 && $registers > 0 && $registers <= 8} {
+    $inst swapMaster $leaf_master
+    incr resized_leaves
+  }
+}
+puts "leaf buffers resized to sg13g2_buf_8: $resized_leaves"
 
 global_connect
 detailed_placement
@@ -397,6 +466,133 @@ read_constraints $flow_dir/brambling_func.sdc
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Branch starts
+# ------------------------------------------------------------------------------
+
+# The tree builder hangs a clock gate or the SPI clock mux on the tree like
+# a register, so the registers behind it arrive one gate or mux and up to
+# three buffers late: the SRAM read-data registers set the clk insertion at
+# 3.528 ns against a register mean of 3.24 ns, and the SPI registers the
+# port skew in shift mode (run m3-01). Each branch start is moved up its
+# path to the first tree net that arrives no later than the mean register
+# arrival less the branch's own delay, with room under the fanout limit;
+# the balancing below then adds what is missing. The mux's branch delay is
+# timed from its SPI clock input, which this mode selects.
+proc plain_arrivals {net} {
+  set arrivals [sink_arrivals $net]
+  foreach child [clock_children $net] {
+    lassign $child input output
+    if {[string match sg13g2_buf_* [[[$input getInst] getMaster] getName]]} {
+      lappend arrivals {*}[plain_arrivals $output]
+    }
+  }
+  return $arrivals
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc tree_root {net} {
+  while {[net_driver $net] ne "NULL" && [is_tree_buffer [[net_driver $net] getInst]]} {
+    set net [[[[net_driver $net] getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+set clk_root [[[$block findInst pad_clk] findITerm p2c] getNet]
+set register_arrivals [lsort -real [plain_arrivals $clk_root]]
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+puts [format "clk registers outside gated branches: %d, mean arrival %.3f ns" \
+  [llength $register_arrivals] $register_mean]
+
+set starts {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_slgcp* $master]} {
+    set clock_pin [$inst findITerm CLK]
+    set output    [[$inst findITerm GCLK] getNet]
+    set timed_pin $clock_pin
+  } elseif {[string match sg13g2_mux2* $master] && [[[$inst findITerm X] getNet] getSigType] eq "CLOCK"} {
+    set clock_pin NULL
+    set timed_pin NULL
+    foreach name {A0 A1} {
+      set iterm [$inst findITerm $name]
+      set net   [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[[tree_root $net] getName] eq [$clk_root getName]} {
+        set clock_pin $iterm
+      } else {
+        set timed_pin $iterm
+      }
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$clock_pin eq "NULL" || $timed_pin eq "NULL"} {
+      continue
+    }
+  } else {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[[tree_root $net] getName] ne [$clk_root getName]} {
+    continue
+  }
+  set branch_latest [latest_below $output]
+  if {$branch_latest < 0} {
+    continue
+  }
+  set branch_delay [expr {$branch_latest - [pin_arrival $timed_pin]}]
+  lappend starts [list $inst $clock_pin $branch_delay]
+}
+
+set moved_starts 0
+foreach start $starts {
+  lassign $start inst clock_pin branch_delay
+  set wanted [expr {$register_mean - $branch_delay}]
+  set chosen NULL
+  set net [$clock_pin getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+      break
+    }
+    if {$net eq [$clock_pin getNet] || [llength [$net getITerms]] <= 8} {
+      set chosen $net
+      if {[pin_arrival $driver] <= $wanted} {
+        break
+      }
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$chosen eq "NULL" || $chosen eq [$clock_pin getNet]} {
+    continue
+  }
+  set net    $chosen
+  set driver [net_driver $net]
+  puts [format "  %-44s branch %.3f ns, from %.3f to %.3f ns (%s)" [$inst getName] $branch_delay \
+    [pin_arrival $clock_pin] [pin_arrival $driver] [$net getName]]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  incr moved_starts
+}
+puts "branch starts moved up the clk tree: $moved_starts"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Latency balancing
 # ------------------------------------------------------------------------------
 
@@ -405,7 +601,6 @@ estimate_parasitics -placement
 # Each node of the clk tree whose latest sink is early gets buffers at its
 # input, from the top down, until every subtree ends near the latest sink.
 # The SRAM taps are left early on purpose.
-source $flow_dir/scripts/clock_balance.tcl
 
 # The target stays at the first round's latest sink, and each round adds
 # whole buffers only below it, so that no round moves the target.
