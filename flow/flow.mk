@@ -59,7 +59,8 @@ $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.odb $(FLOW_SOURCE)/scripts/floo
 $(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_SOURCE)/scripts/scan.tcl $(FLOW_COMMON)
 	$(call flow_stage,scan)
 
-$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/scan.odb $(FLOW_SOURCE)/scripts/pdn.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/scan.odb $(FLOW_SOURCE)/scripts/pdn.tcl $(FLOW_SOURCE)/scripts/strap_widen.tcl \
+                        $(FLOW_COMMON)
 	$(call flow_stage,pdn)
 
 $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_SOURCE)/scripts/global_place.tcl $(FLOW_COMMON)
