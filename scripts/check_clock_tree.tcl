@@ -157,6 +157,34 @@ foreach pin $sinks {
 # an inverted branch is counted from the falling edge at the pad.
 sta::find_timing_cmd 1
 
+# Insertion counts from the pad, the pad cell included: the arrival at the
+# pad cell's input, which the SDC's driving cell for the board's clock
+# source sets (0.28 to 0.30 ns at the slow corner), is taken off. Run m3-01
+# was judged with it counted in.
+array set pad_arrival {}
+foreach clock {clk beam_clk spi_sclk} {
+  set pad_pin [get_pins -quiet pad_${clock}/pad]
+  if {$pad_pin eq ""} {
+    fail "clock $clock has no pad pin pad_${clock}/pad"
+  }
+  foreach {direction mark} {rise ^ fall v} {
+    set paths [[lindex [$pad_pin vertices] 0] path_iterator $direction max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] -> scene path_clock path_mark]} {
+        continue
+      }
+      if {$path_clock ne $clock || $path_mark ne $mark} {
+        continue
+      }
+      set waveform [[sta::find_clock $clock] waveform]
+      set edge     [lindex $waveform [expr {$mark eq "^" ? 0 : 1}]]
+      set pad_arrival([list $clock $scene $mark]) [sta::time_sta_ui [expr {[$path arrival] - $edge}]]
+    }
+    $paths finish
+  }
+}
+
 set unclocked 0
 set ideal     0
 array set latency {}
@@ -176,6 +204,11 @@ foreach pin $sinks {
     set waveform [[sta::find_clock $clock] waveform]
     set edge     [lindex $waveform [expr {$mark eq "^" ? 0 : 1}]]
     set value    [sta::time_sta_ui [expr {[$path arrival] - $edge}]]
+    if {[info exists pad_arrival([list $clock $scene $mark])]} {
+      set value [expr {$value - $pad_arrival([list $clock $scene $mark])}]
+    } elseif {$clock in {clk beam_clk spi_sclk}} {
+      fail "no arrival at the pad of $clock ($scene, $mark)"
+    }
     set key      [list $clock $scene [get_full_name $pin]]
     if {![info exists latency($key)] || $value > $latency($key)} {
       set latency($key) $value
@@ -199,6 +232,9 @@ if {$ideal} {
 puts "database     $odb"
 puts "parasitics   $source"
 puts "sinks        [llength $sinks] clock pins of flops, latches, clock gates and SRAMs, $unclocked reached by no clock"
+foreach key [lsort [array names pad_arrival]] {
+  puts [format "pad input    %-8s %-4s %s %.3f ns, taken off the insertion" {*}$key $pad_arrival($key)]
+}
 
 proc figures {clock scene} {
   global latency
