@@ -226,8 +226,10 @@ Layer        Direction   Width     Use
 ===========  ==========  ========  ============================================
 TopMetal1    vertical    10 um     core ring, 5 um spacing, 5 um off the core
 TopMetal2    horizontal  10 um     core ring, 5 um spacing, 5 um off the core
-TopMetal1    vertical    2.2 um    straps, pairs 12.2 um apart
-TopMetal2    horizontal  2.2 um    straps, pairs 12.2 um apart
+TopMetal1    vertical    2.2 um    straps, pairs 12.2 um apart, each widened
+                                   over the core to at most 28 um (6.1.1)
+TopMetal2    horizontal  2.2 um    straps, pairs 12.2 um apart, each widened
+                                   over the core to at most 28 um (6.1.1)
 Metal5       horizontal  2.0 um    straps inside rows, pairs 11.34 um apart
 Metal1       horizontal  0.44 um   follow-pins on every row
 ===========  ==========  ========  ============================================
@@ -257,10 +259,12 @@ VDD         south, north  TopMetal2 from over the ``vdd`` pin to 12 um
                           5 to 12 um outside it, TopMetal1 on to the leg
 ==========  ============  ===================================================
 
-A strap is cut into pieces of at most 24 um across, 3 um apart, because top
-metal wider than 30 um needs slits. Pieces keep 5 um from the other net's
-shapes, 3 um from their own net's wide shapes, and either take in a 2.2 um
-strap of their own net or keep 3 um from it. The TopVia2 arrays use the
+A strap is cut into pieces of at most 24 um across, 5 um apart, because top
+metal wider than 30 um needs slits and TopMetal2 lines wider than 5 um keep
+5 um apart where they run side by side over 50 um (six pieces 3 um apart
+failed ``check_tm2_spacing`` in run m3-01). Pieces keep 5 um from every
+other shape on their layer but their leg, and either take in a 2.2 um strap
+of their own net or keep 5 um from it. The TopVia2 arrays use the
 kit's cut of 0.9 um, spacing of 1.06 um and enclosure of 0.5 um. The grid
 check does not join a pad pin to a strap, so ``check_pad_straps`` lays every
 strap and via over the pad pins and stops the grid stage on a strap over
@@ -279,6 +283,30 @@ legs took 40% of the spine's Metal2 and Metal4 tracks (run m1-06).
 ``playback`` gets a second set of TopMetal1 pairs over the last 300 um of the
 core's width and a second set of TopMetal2 pairs over the first 300 um of its
 height, which halves the strap pitch there.
+
+6.1.1 Widened top straps
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+With 2.2 um straps the grid of run m3-01 dropped 15.4 mV on VDD and rose
+16.4 mV on VSS at the virus power, and 31.8 mV (2.65%) with both rails at the
+worst clock cell, against 1.2%. The drop spread over the whole core from the
+five pads of each net, so the straps' own resistance, not a local spot, set
+it: the same database with every 2.2 um strap made 10 um wide read 1.57% at
+the clock cells, 20 um 1.27% and 30 um 1.09%.
+
+Once the pad straps are drawn, the grid stage widens each 2.2 um strap over
+the core, away from its pair (VSS towards lower and VDD towards higher
+coordinates), to at most 28 um and by as much as keeps 5 um from every other
+shape on its layer. Two straps of the two nets that grow towards each other
+share the room between them, and no strap comes within 5 um of a wide shape
+of its own net, so that no merged line reaches 30 um. Where a widened
+TopMetal1 strap meets a widened TopMetal2 strap of its net, a TopVia2 array
+to the kit's rules joins them 0.5 um clear of the crossing's own cut. The
+via stacks down to the rows stay under the 2.2 um straps, where pdngen put
+them, so the signal layers see no new blockage. Neither top layer carries a
+signal. On run m3-01's placed database with its instance powers this grid
+reads 7.58 mV on VDD, 7.00 mV on VSS and 14.47 mV (1.21%) at the worst
+clock cell, with 167 straps widened and 2,781 arrays added.
 
 6.2 SRAM grid
 -------------
@@ -406,6 +434,10 @@ Step  Action                                      Reason
 ====  ==========================================  =================================================
 1     SRAM clock pins and the forwarded clock     the builder would give the SRAMs a macro tree
       pad taken off before the tree               whose arrival nothing balances
+1a    a ``sg13g2_buf_16`` beside each clock mux   the SPI clock mux (``mux2_2``) drove 400 um
+      drives its tree roots                       itself: 0.73 ns and 560 ps of slew, which put
+                                                  the SPI registers 1.3 ns after the clk mean in
+                                                  shift mode (run m3-01)
 2     tree buffers moved to the centre of their   the builder places branch points over the SRAMs,
       loads, clock gates beside their branch      and legalization moved them up to 1 mm away
       root
@@ -416,7 +448,19 @@ Step  Action                                      Reason
 5     SRAM clock pins on their own taps, three    the SRAMs are clocked early on purpose, for hold
       levels above their registers' leaf          at their inputs and time for the read
 6     nets over 8 loads, and leaves with          the library's fanout limit of 8, and clock-pin
-      registers over 200 um apart, split          slew at the typical corner
+      registers over 200 um apart, split          slew at the typical corner; until run m3-02 a
+                                                  list of pin names with bus indices matched
+                                                  nothing, and 42 leaves of run m3-01 kept
+                                                  registers up to 530 um apart
+6a    leaves that drive only registers made       a leaf of at most 8 registers within 200 um
+      ``sg13g2_buf_8``                            needs no ``buf_16``: 1,210 leaves, about
+                                                  26,000 um2 less (utilization 52.50% in run m3-01)
+6b    each clock gate and clock mux moved up its  the builder hangs them on the tree like a
+      path to the first tree net that arrives by  register, so the registers behind them arrived
+      the register mean less the branch's own     one gate and up to three buffers late: the
+      delay, with room under the fanout limit     gated SRAM read-data registers set the insertion
+                                                  and the SPI registers the port skew in shift
+                                                  mode (run m3-01); 10 moved
 7     ``sg13g2_buf_4`` stages at the inputs of    the builder balances gated branches apart from
       early subtrees and ahead of early           the trunk, and by levels rather than delay
       registers, after the tree and on the

@@ -211,28 +211,28 @@ added macro power          11.092 mW each 1024x64, 0.773 mW each 512x64
 =========================  ============================================================
 
 The core nets ``VDD`` and ``VSS`` have no block pins. The IR check therefore
-feeds each of them at one source for each of its five pads, on the strap from
-the pad's core-side pin to the ring, 1.5 um inside the pad. The points are
-those of the power-grid stage's report of the pad straps on the 52% outline,
-as listed below.
+feeds each of them at one source for each of its five pads, on the pad's
+strap over the pad's own pin: TopMetal2 over the ``vdd`` pin of a VDD pad,
+and over the ``vss`` rail of a VSS pad on the west and east sides,
+TopMetal1 over it on the south and north. The points are those of the
+power-grid stage's report of the pad straps (``pad_connections.rpt``), as
+listed below; the straps widened over the core (Brambling floorplan,
+section 6.1.1) leave the pad straps as they were.
 
 ======  ============  ===========  ==================
 Net     Pad           Layer        Point (um)
 ======  ============  ===========  ==================
-VDD     ``vdd_0``     TopMetal2    318.50, 845.00
-VDD     ``vdd_1``     TopMetal2    318.50, 1896.00
-VDD     ``vdd_2``     TopMetal1    2442.00, 3589.50
-VDD     ``vdd_3``     TopMetal1    554.00, 318.50
-VDD     ``vdd_4``     TopMetal2    2791.50, 1861.00
-VSS     ``vss_0``     TopMetal2    318.50, 389.89
-VSS     ``vss_1``     TopMetal2    318.50, 1440.48
-VSS     ``vss_2``     TopMetal1    2658.90, 3589.50
-VSS     ``vss_3``     TopMetal1    1016.15, 318.50
-VSS     ``vss_4``     TopMetal2    2791.50, 1957.71
+VDD     ``vdd_0``     TopMetal2    289.00, 824.50
+VDD     ``vdd_1``     TopMetal2    289.00, 1882.56
+VDD     ``vdd_2``     TopMetal2    2421.50, 3619.00
+VDD     ``vdd_3``     TopMetal2    533.50, 289.00
+VDD     ``vdd_4``     TopMetal2    2821.00, 1840.50
+VSS     ``vss_0``     TopMetal2    309.00, 393.78
+VSS     ``vss_1``     TopMetal2    309.00, 1428.96
+VSS     ``vss_2``     TopMetal1    2658.10, 3599.00
+VSS     ``vss_3``     TopMetal1    1028.15, 309.00
+VSS     ``vss_4``     TopMetal2    2801.00, 1926.48
 ======  ============  ===========  ==================
-
-The west and east pads' straps are drawn in TopMetal2, and the north and south
-pads' in TopMetal1.
 
 5. Results
 ==========
