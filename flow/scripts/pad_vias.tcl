@@ -32,6 +32,7 @@ proc split_pad_vias {} {
   set dbu   [$block getDbUnitsPerMicron]
   set cut_layer [$tech findLayer TopVia2]
   set space [expr {round(1.06 * $dbu)}]
+  set core  [$block getCoreArea]
 
   # Every TopVia2 cut of the core nets, with the via box that holds it
   set owners {}
@@ -60,10 +61,23 @@ proc split_pad_vias {} {
         if {![$box isVia] || [$box getBlockVia] eq "NULL" || ![string match pad_tv2_* [[$box getBlockVia] getName]]} {
           continue
         }
+        # The pad straps end on the ring, outside the core; the arrays of
+        # the same kind inside it join widened core straps (strap_widen.tcl)
+        # and keep their own spacing.
+        lassign [$box getViaXY] via_x via_y
+        if {$via_x > [$core xMin] && $via_x < [$core xMax] && $via_y > [$core yMin] && $via_y < [$core yMax]} {
+          continue
+        }
         set own [tv2_cuts $box $cut_layer]
+        set bound_x0 [tcl::mathfunc::min {*}[lmap cut $own {lindex $cut 0}]]
+        set bound_y0 [tcl::mathfunc::min {*}[lmap cut $own {lindex $cut 1}]]
+        set bound_x1 [tcl::mathfunc::max {*}[lmap cut $own {lindex $cut 2}]]
+        set bound_y1 [tcl::mathfunc::max {*}[lmap cut $own {lindex $cut 3}]]
         set others {}
         foreach cut $all_cuts owner $owners {
-          if {$owner ne $box} {
+          lassign $cut a0 b0 a1 b1
+          if {$owner ne $box && $a0 < $bound_x1 + $space && $a1 > $bound_x0 - $space && \
+              $b0 < $bound_y1 + $space && $b1 > $bound_y0 - $space} {
             lappend others $cut
           }
         }
