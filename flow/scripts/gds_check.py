@@ -18,6 +18,7 @@ FILL_LAYERS = {
     "Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30,
     "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134,
 }
+TOP_DENSITY = {"TopMetal1": 126, "TopMetal2": 134}
 ROUTING_LAYERS = {
     "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
     "TopMetal1": 126, "TopMetal2": 134,
@@ -208,9 +209,22 @@ def main():
         index = layout.find_layer(number, 22)
         area = db.Region(top.begin_shapes_rec(index)).area() * dbu * dbu if index is not None else 0.0
         areas.append(f"{name} {100 * area / die.area():.1f}%")
-        if area == 0:
+        if area == 0 and name not in TOP_DENSITY:
             empty_fill.append(name)
     result("fill", not empty_fill, "fill of the die: " + ", ".join(areas) + (f"; none on {empty_fill}" if empty_fill else ""))
+
+    # Top metal: gds_finish.py fills a top layer only while its drawn shapes
+    # cover under 35% of the die. Drawn and fill together stay within the
+    # kit's global density (TM1.c/TM1.d and TM2.c/TM2.d: 25% to 70%).
+    for name, number in TOP_DENSITY.items():
+        total = db.Region()
+        for datatype in (0, 22):
+            index = layout.find_layer(number, datatype)
+            if index is not None:
+                total += db.Region(top.begin_shapes_rec(index))
+        density = total.merged().area() * dbu * dbu / die.area()
+        result(f"{name} dens", 0.25 <= density <= 0.70,
+               f"{100 * density:.1f}% of the die, drawn and fill, within 25% to 70%")
 
     finish()
 

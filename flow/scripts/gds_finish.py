@@ -223,7 +223,21 @@ for name, number, keep_out, large, large_space, small, small_space in metals:
 #
 # The kit's 5 x 10 um boxes. Spaces are 3.1 um where TM1Fil.b and TM1Fil.c
 # ask 3 um, since the kit's own filler found stray markers at exactly 3 um.
+#
+# The widened core straps (strap_widen.tcl) draw about half of the die on
+# each top layer. Fill in every free place would take that towards the kit's
+# global maximum (TM1.d, TM2.d), so a layer already drawn over 35% of the die,
+# well above the minimum (TM1.c, TM2.c), gets no fill.
+TOP_FILL_BELOW = 0.35
+unfilled = set()
 for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
+    index = layout.find_layer(number, 0)
+    drawn_all = pya.Region(top.begin_shapes_rec(index)).merged() if index is not None else pya.Region()
+    density = drawn_all.area() / die.area()
+    if density >= TOP_FILL_BELOW:
+        log(f"{name}: drawn over {100 * density:.1f}% of the die, no fill (above {100 * TOP_FILL_BELOW:.0f}%)")
+        unfilled.add(number)
+        continue
     cell = fill_cell(f"brambling_fill_{name}", [((number, 22), (0, 0, 5.0, 10.0))])
     blocked = io_outline + drawn(number, skip=io_cells)
     region = inside - blocked.sized(dbu_of(3.1)) - hbt_marks.sized(dbu_of(4.9))
@@ -253,6 +267,10 @@ with open(rule_file) as handle:
 for number, rule in FILL_LAYERS.items():
     index = layout.find_layer(number, 22)
     shapes = pya.Region(top.begin_shapes_rec(index)) if index is not None else pya.Region()
+    if number in unfilled:
+        if not shapes.is_empty():
+            fail(f"fill on layer {number}/22, which was to get none")
+        continue
     if shapes.is_empty():
         fail(f"no fill on layer {number}/22")
     log(f"fill {number:3d}/22: {area_mm2(shapes):7.3f} mm2, {100 * shapes.area() / die.area():5.2f} % of the die")
