@@ -450,8 +450,9 @@ Step  Action                                      Reason
 6     nets over 8 loads, and leaves with          the library's fanout limit of 8, and clock-pin
       registers over 200 um apart, split          slew at the typical corner; until run m3-02 a
                                                   list of pin names with bus indices matched
-                                                  nothing, and 42 leaves of run m3-01 kept
-                                                  registers up to 530 um apart
+                                                  nothing (102 buffers without loads in the tree
+                                                  stage of run m3-01), and 50 leaves of that run
+                                                  kept registers over 200 um apart
 6a    leaves that drive only registers made       a leaf of at most 8 registers within 200 um
       ``sg13g2_buf_8``                            needs no ``buf_16``: 1,210 leaves, about
                                                   26,000 um2 less (utilization 52.50% in run m3-01)
