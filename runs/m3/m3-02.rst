@@ -2,9 +2,9 @@
 .. m3-02.rst -- clock tree fixes judged at global route
 .. ==========================================================================
 
-==================================================
+===================================================
 Run m3-02: clock tree fixes, judged at global route
-==================================================
+===================================================
 
 The flow was run from the clock tree stage on the placed database of the
 power grid with 5 um between pad strap pieces (grid, placement and scan of
