@@ -37,7 +37,7 @@ GDS_CHECK       = $(GDS_PYTHON) $(FLOW_SOURCE)/scripts/gds_check.py --allow-empt
 gds_step = $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1 || \
            { tail -n 30 $(FLOW_BUILD)/logs/$(1).log; rm -f $@; exit 1; }
 
-.PHONY: gds gds-density gds-check-cases
+.PHONY: gds gds-density gds-check-cases gds-check-density-case
 
 gds: $(FLOW_BUILD)/final.gds
 
@@ -86,10 +86,11 @@ gds-density: $(FLOW_BUILD)/final.gds
 # Check cases
 # ------------------------------------------------------------------------------
 
-# gds_check must fail on the stream before seal ring and fill, and on a stream
-# whose bond pads have no layout. The merge log must name missing macros when
-# the DEF is read from another folder.
-gds-check-cases: $(FLOW_BUILD)/final.gds
+# gds_check must fail on the stream before seal ring and fill, on a stream
+# whose bond pads have no layout, and on top metal outside the kit's global
+# density. The merge log must name missing macros when the DEF is read from
+# another folder.
+gds-check-cases: $(FLOW_BUILD)/final.gds gds-check-density-case
 	! $(GDS_CHECK) --def $(FLOW_BUILD)/final.def --gds $(GDS_BUILD)/merged.gds > $(GDS_BUILD)/case_unfinished.rpt
 	grep '^FAIL seal_ring' $(GDS_BUILD)/case_unfinished.rpt
 	! $(GDS_MERGE) -rd in_def=$(realpath $(FLOW_BUILD)/final.def) -rd in_files="$(filter-out %/bondpad_70x70.gds,$(GDS_CELLS))" \
@@ -102,3 +103,12 @@ gds-check-cases: $(FLOW_BUILD)/final.gds
 	  -rd out_file=$(GDS_BUILD)/case_elsewhere.gds -r $(FLOW_HOME)/util/def2stream.py > $(GDS_BUILD)/case_elsewhere.log 2>&1
 	grep -m 3 'not found in LEF' $(GDS_BUILD)/case_elsewhere.log
 	rm -rf $(GDS_BUILD)/elsewhere $(GDS_BUILD)/case_*.gds
+
+gds-check-density-case:
+	mkdir -p $(GDS_BUILD)
+	$(GDS_PYTHON) tests/cases/gds_check/make_density_case.py $(GDS_BUILD)/case_density.gds $(GDS_BUILD)/case_density.def
+	! $(GDS_PYTHON) $(FLOW_SOURCE)/scripts/gds_check.py --allow-empty 'none' --def $(GDS_BUILD)/case_density.def \
+	  --gds $(GDS_BUILD)/case_density.gds > $(GDS_BUILD)/case_density.rpt
+	grep '^FAIL TopMetal1 dens 81.0%' $(GDS_BUILD)/case_density.rpt
+	grep '^FAIL TopMetal2 dens 0.0%' $(GDS_BUILD)/case_density.rpt
+	rm -f $(GDS_BUILD)/case_density.gds $(GDS_BUILD)/case_density.def
