@@ -219,6 +219,54 @@ its layout, and rows C14 to C17 in the closure runs.
 |      | buffer behind it (1.39 ns of slew on |          |                                      |                          |                        |
 |      | the global routes of run m3-01).     |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| C18  | The tree stage looked up the load    | medium   | Pins looked up one name at a time,   | Clocks check at sign-off | passed (run m3-03:     |
+|      | pins of a split leaf, and the        |          | and the stage stops when a name      | (clock-pin slew)         | worst clock-pin slew   |
+|      | balancing the registers of a trunk   |          | matches no pin (Brambling floorplan, |                          | 71 ps at the typical   |
+|      | net, with get_pins on a Tcl list of  |          | section 10, step 6).                 |                          | corner; every split    |
+|      | names; names with bus indices        |          |                                      |                          | leaf buffered)         |
+|      | matched nothing there (STA-0363,     |          |                                      |                          |                        |
+|      | RSZ-3015), so 102 of the tree        |          |                                      |                          |                        |
+|      | stage's buffer insertions found no   |          |                                      |                          |                        |
+|      | load and 50 leaves kept registers    |          |                                      |                          |                        |
+|      | over 200 um apart, up to 530 um and  |          |                                      |                          |                        |
+|      | those registers went unbalanced:     |          |                                      |                          |                        |
+|      | clock-pin slew 206.8 ps at           |          |                                      |                          |                        |
+|      | u_regs.spi_rdata[32] at the typical  |          |                                      |                          |                        |
+|      | corner (run m3-01).                  |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| C19  | The tree builder hung the clock      | medium   | A buffer beside each clock mux       | Clocks check at sign-off | port skew passed (run  |
+|      | gates and the SPI clock mux on the   |          | drives its roots; each gate and mux  | (port skew, shift);      | m3-03: 1.194 ns in     |
+|      | tree like registers, and the mux (a  |          | moves up its path to the tree net    | check_clock_tree         | shift against 1.2 ns); |
+|      | mux2_2) drove 400 um to its tree     |          | that arrives by the register mean    |                          | insertion failed       |
+|      | roots itself: the SPI registers      |          | less its branch's delay (Brambling   |                          | (3.568 ns: a moved     |
+|      | arrived 1.3 ns after the clk         |          | floorplan, section 10, steps 1a and  |                          | gate on a long wire,   |
+|      | register mean in shift mode (port    |          | 6b).                                 |                          | see check_clock_tree)  |
+|      | skew 1.32 ns against 1.2 ns) and the |          |                                      |                          |                        |
+|      | gated SRAM read-data registers last  |          |                                      |                          |                        |
+|      | (run m3-01).                         |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| C20  | The 2.2 um top straps set the drop   | high     | Every TopMetal1 and TopMetal2 strap  | check_clock_ir; IR, DRC  | passed (run m3-03:     |
+|      | over the whole core: 31.8 mV (2.65%) |          | widened over the core to at most 28  | and LVS at sign-off      | 14.36 mV, 1.20% at the |
+|      | at the worst clock cell with both    |          | um, 5 um from every other shape on   |                          | worst clock cell; VDD  |
+|      | rails, against 1.2% (run m3-01).     |          | its layer, with TopVia2 arrays where |                          | 0.64%, VSS 0.56%; LVS  |
+|      |                                      |          | widened straps of a net meet         |                          | clean; DRC: see the    |
+|      |                                      |          | (Brambling floorplan, section        |                          | run record)            |
+|      |                                      |          | 6.1.1).                              |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| C21  | check_clock_tree counted the board   | low      | The arrival at the pad cell's input  | check_clock_tree on run  | passed on run m3-01    |
+|      | driver's delay into the pad (the     |          | is taken off and printed.            | m3-01's database: 3.245  | (3.245 ns); failed on  |
+|      | SDC's driving cell, 0.28 to 0.30 ns  |          |                                      | ns                       | run m3-03 (3.568 ns)   |
+|      | at the slow corner) as insertion,    |          |                                      |                          |                        |
+|      | which the requirement counts from    |          |                                      |                          |                        |
+|      | the pad, the pad included (run       |          |                                      |                          |                        |
+|      | m3-01: 3.528 ns).                    |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| C22  | The tree builder made every leaf a   | medium   | Leaves that drive only registers are | check_utilization        | passed (run m3-03:     |
+|      | buf_16, and with the long-wire and   |          | buf_8 (Brambling floorplan, section  |                          | 51.85%)                |
+|      | hold buffers the cells reached       |          | 10, step 6a).                        |                          |                        |
+|      | 52.50% of the free area against 52%  |          |                                      |                          |                        |
+|      | (run m3-01).                         |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 
 2. Status
 =========
@@ -250,4 +298,5 @@ and every check but the kit's DRC deck and the RTL-only checks was run on the
 routed design of the 52% outline (run m2-07). The own scan flush and reset
 checks passed on the final netlist of both. The statuses in the table are
 those of run m2-07 where it ran the check, and of run m2-05 otherwise, except
-rows C13 to C17, which give run m3-01.
+rows C13 to C17, which give run m3-01, and rows C18 to C22, which give run
+m3-03.

@@ -9,23 +9,24 @@ emitter states to the LED driver ICs at 32 bits a cycle. The core runs at
 100 MHz with twelve single-port SRAMs inside a ring of 73 pads. Tables and
 registers load over SPI.
 
-![Routed layout, run m3-01](runs/m3/m3-01.png)
+![Routed layout, run m3-03](runs/m3/m3-03.png)
 
 The design is not signed off. The picture shows the routed layout of run
-m3-01 (flow of commit 7c48855) on the outline that the 52% rule gives at RTL
-freeze: a core bounding box of 2350.08 x 3144.96 um and a die of 3110.40 x
-3908.52 um (Brambling specification, section 3.3). The supply pads now join
-their own rails, so VDD and VSS are each in one piece, setup is met at the
-slow corner on the sign-off extraction, and functional hold is met at every
-corner. Sign-off of every check but the kit's DRC deck (run m3-01, LVS clean)
-leaves shift-mode hold (-0.111 ns at 3 to 16 endpoints), one slew and one
-capacitance pin just over their limits, one clock pin's slew and the clock
-port skew in shift; the own checks leave the clock insertion (3.528 ns
-against 3.5 ns), the drop at the clock cells, the TopMetal2 spacing of six
-pad strap pieces and the utilization (52.50% against 52%). The kit's deck
-found no marker outside the black boxes on this run's GDS, but the run that
-ran it ended without a verdict. Every open item stands in `signoff/pending`
-with its figure.
+m3-03 (flow of commit c027a75, sign-off from commit 7b5bafa) on the outline
+that the 52% rule gives at RTL freeze: a core bounding box of 2350.08 x
+3144.96 um and a die of 3110.40 x 3908.52 um (Brambling specification,
+section 3.3). The TopMetal1 and TopMetal2 straps are widened over the core,
+which brought the drop at the worst clock cell from 2.65% to 1.20% with
+both rails, and the clock tree's gates, muxes and leaves were reworked. On
+the sign-off extraction setup (+0.074 ns) and hold in both modes (+0.075
+ns) are met at every corner, the clock-pin slew and the port skew in shift
+pass, and LVS is clean. Open: two SRAM input pins 0.03 to 0.04 ns over
+their slew limit, the clock insertion (3.568 ns from the pad against
+3.5 ns), and the routing check's top-layer rule on the 53 signal bond pads,
+which a chip with a pad ring cannot pass (a `tool:` row). The kit's DRC deck on this run's GDS was still running when this was
+written; on run m3-01's routed layout with the same grid and fill it found
+no marker outside the black boxes.
+Every open item stands in `signoff/pending` with its figure.
 
 RTL freeze: the RTL is frozen at commit 77091d0, the last one to change
 `rtl/`. The runs of this stage called for no RTL change. The clock muxes are
@@ -40,21 +41,21 @@ figure and the run that gave it. Run records are in [runs/](runs/).
 | Target                        | Specification                       | Measured                                      | Run    |
 |-------------------------------|-------------------------------------|-----------------------------------------------|--------|
 | Emitters                      | 1,536 to 2,048                      | 1,536 (`EMITTERS`)                            | m1-02  |
-| Instances                     | about 32,000 (estimate)             | 42,867 logic cells, 62,721 placed cells       | m3-01  |
-| Core clock, slow corner, OCV  | 10 ns                               | WNS +0.206 ns (sign-off extraction)           | m3-01  |
-| Hold                          | 50 ps at every corner               | met in `func`; -0.111 ns in `shift` (3 to 16 endpoints) | m3-01 |
-| Core clock insertion          | at most 3.5 ns from the pad         | 3.528 ns (sign-off extraction, slow)          | m3-01  |
-| Core clock skew               | at most 0.6 ns                      | 0.576 ns between registers                    | m3-01  |
+| Instances                     | about 32,000 (estimate)             | 42,867 logic cells, 63,424 placed cells       | m3-03  |
+| Core clock, slow corner, OCV  | 10 ns                               | WNS +0.074 ns (sign-off extraction)           | m3-03  |
+| Hold                          | 50 ps at every corner               | met in `func` (+0.075 ns) and `shift` (+0.082 ns) | m3-03 |
+| Core clock insertion          | at most 3.5 ns from the pad         | 3.568 ns from the pad cell's input (slow)     | m3-03  |
+| Core clock skew               | at most 0.6 ns                      | 0.568 ns between registers                    | m3-03  |
 | Frame latency                 | at most 4,096 cycles                | 1,672 cycles (virus workload)                 | bench  |
-| Utilization (52% rule)        | 52% of the free area                | 52.50%                                        | m3-01  |
-| Core bounding box, die        | fixed at RTL freeze by the 52% rule | 2350.08 x 3144.96 um, die 3110.40 x 3908.52 um | m3-01 |
-| Global route                  | no overflow                         | no overflow                                   | m3-01  |
-| Power, virus workload         | (reported)                          | 495.1 mW, 225.8 mW without the pads           | m3-01  |
-| Static IR drop                | 1.6% at the virus power             | VDD 1.28%, VSS 1.37%                          | m3-01  |
-| IR drop at clock cells        | 1.2% (own check)                    | 2.65% worst (VDD and VSS together)            | m3-01  |
-| Router markers, antenna       | none                                | none after the `eco` stage                    | m3-01  |
-| DRC (kit deck)                | clean                               | no marker outside the black boxes (deck run by sign-off; no verdict, see above) | m3-01 |
-| LVS                           | clean                               | clean (every item of the check passes)        | m3-01  |
+| Utilization (52% rule)        | 52% of the free area                | 51.85%                                        | m3-03  |
+| Core bounding box, die        | fixed at RTL freeze by the 52% rule | 2350.08 x 3144.96 um, die 3110.40 x 3908.52 um | m3-03 |
+| Global route                  | no overflow                         | no overflow                                   | m3-03  |
+| Power, virus workload         | (reported)                          | 489.2 mW, 220.0 mW without the pads           | m3-03  |
+| Static IR drop                | 1.6% at the virus power             | VDD 0.64%, VSS 0.56%                          | m3-03  |
+| IR drop at clock cells        | 1.2% (own check)                    | 1.20% worst (14.36 mV, VDD and VSS together)  | m3-03  |
+| Router markers, antenna       | none                                | none after the `eco` stage                    | m3-03  |
+| DRC (kit deck)                | clean                               | not judged on this GDS yet; none outside the black boxes on run m3-01's routes with this grid | m3-03 |
+| LVS                           | clean                               | clean (26 of 26 items of the check pass)      | m3-03  |
 
 ## Checks
 
@@ -83,7 +84,7 @@ CI. Open items stand in `signoff/pending`.
 |---------------------------|---------------------------------------------------------------|---------------------------------|
 | `scan-flush`              | a pattern through each of the eight chains, gate netlist      | `tb/scan_flush_tb.sv`           |
 | `reset-x`, `reset-x-rtl`  | no unknown control output after reset, Icarus, four-state     | `tb/reset_x_tb.sv`              |
-| `check-clock-tree`        | clk insertion 3.5 ns from the pad, skew 0.6 ns                | `scripts/check_clock_tree.tcl`  |
+| `check-clock-tree`        | clk insertion 3.5 ns from the pad cell's input, skew 0.6 ns   | `scripts/check_clock_tree.tcl`  |
 | `check-clock-ir`          | drop at every clock cell within 1.2% at the virus power       | `scripts/check_clock_ir.tcl`    |
 | `check-tm2`               | 5 um between wide TopMetal2 lines side by side over 50 um     | `scripts/check_tm2_spacing.py`  |
 | `check-utilization`       | cells within 52% of the free area                             | `scripts/check_utilization.tcl` |
@@ -96,7 +97,8 @@ check's top-layer rule, which counts the signal ports on the bond pads'
 TopMetal2 and so cannot pass on a chip with a pad ring (a `tool:` row in
 `signoff/pending`). `check-pad-straps` covers the pad end of each supply
 path, which the grid check does not join to the straps; the power grid
-stage runs it too and stops on a fault. `make virus-activity` keeps the power check's switching
+stage runs it too and stops on a fault. `gds-check-density-case` shows `gds_check` failing on top metal outside the
+kit's global density. `make virus-activity` keeps the power check's switching
 activity as a hand-off view. The constraints set no clock-path slew limit, so
 no own clock-slew check is needed. The bench passes all nine runs, the
 mutation check catches 29 of 30 mutants over all modules and 17 of 20 in
