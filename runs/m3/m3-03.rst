@@ -205,6 +205,20 @@ bond pads in TopMetal2 (``beam_clk``, ``beam_sync``, ``beam_data[0]`` to
 ``drv_sync``, ``drv_latch`` and ``drv_data[0]`` to ``drv_data[31]``), and
 no routed wire is on TopMetal1 or TopMetal2; the ``tool:`` row stays.
 
+The worst setup path at the slow corner (``func``, sign-off extraction),
+shortened:
+
+.. code-block:: text
+
+   Startpoint: u_core.u_pixel.u_lanes.u_queue.read_ptr[0]$_DFF_PN0_
+   Endpoint: u_core.u_pixel.u_gain.take_temperature[0]$_DFF_PN0_
+      3.8263 ^ u_core.u_pixel.u_lanes.u_queue.read_ptr[0]$_DFF_PN0_/CLK (launch)
+      4.4058 v u_core.u_pixel.u_lanes.u_queue.read_ptr[0]$_DFF_PN0_/Q
+     12.8577 v u_core.u_pixel.u_gain.take_temperature[0]$_DFF_PN0_/D
+     13.3740 ^ u_core.u_pixel.u_gain.take_temperature[0]$_DFF_PN0_/CLK (capture)
+     12.9312   data required time
+      0.0736   slack (MET)
+
 3.3 Clock insertion
 -------------------
 
