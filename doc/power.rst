@@ -239,29 +239,35 @@ VSS     ``vss_4``     TopMetal2    2801.00, 1926.48
 
 The power and IR figures that are handed off carry the addition of
 section 3.2, 91.83 mW in all, and are stated with it. The figures below are
-those of the sign-off command on the routed design of run m3-01, at the
-typical corner over the virus window (17,280 ns). The power figures are
-summed from the power check's table of instances, with the addition.
+those of the sign-off command on the routed design of run m3-03, at the
+typical corner over the virus window (17,280 ns), with the figures of run
+m3-01 (2.2 um top straps, ``buf_16`` clock leaves) beside them. The power
+figures are summed from the power check's table of instances, with the
+addition.
 
-========================================  ===================================
-Figure                                    Value
-========================================  ===================================
-total power                               495.07 mW
-internal power                            197.34 mW
-switching power                           205.88 mW
-leakage power                             0.03 mW
-macro power, addition included            139.65 mW
-pad power                                 269.24 mW
-core power, pads left out                 225.84 mW
-addition included                         91.83 mW
-IR drop, ``VDD``                          15.4 mV, 1.28%
-IR rise, ``VSS``                          16.4 mV, 1.37%
-drop at the clock cells, both rails       31.8 mV, 2.65% (own check, limit 1.2%)
-========================================  ===================================
+========================================  ==================  ==================
+Figure                                    Run m3-01           Run m3-03
+========================================  ==================  ==================
+total power                               495.07 mW           489.24 mW
+internal power                            197.34 mW           192.23 mW
+switching power                           205.88 mW           205.16 mW
+leakage power                             0.03 mW             0.02 mW
+macro power, addition included            139.65 mW           139.65 mW
+pad power                                 269.24 mW           269.24 mW
+core power, pads left out                 225.84 mW           220.01 mW
+clock power                               (not recorded)      33.97 mW
+addition included                         91.83 mW            91.83 mW
+IR drop, ``VDD``                          15.4 mV, 1.28%      7.70 mV, 0.64%
+IR rise, ``VSS``                          16.4 mV, 1.37%      6.67 mV, 0.56%
+drop at the clock cells, both rails       31.8 mV, 2.65%      14.36 mV, 1.20%
+========================================  ==================  ==================
 
 Both rails are analysed from the five supply pads of each net, on the straps
 over the pads' own pins (Brambling floorplan, section 6.1). The drop at the
 clock cells adds the VDD drop and the VSS rise at each cell, so it reaches
-about twice each rail's figure, and 2,798 of the 2,867 clock-tree cells are
-over 1.2%. The maps of both rails and of the clock cells are in the record of
-run m3-01.
+about twice each rail's figure; the own check's limit is 1.2% (14.4 mV).
+In run m3-03 no clock-tree cell of the 3,227 is over it, with 0.04 mV to
+spare at ``clkbuf_2_3_0_pad_clk_in``, in the middle of the L. The widened
+top straps (Brambling floorplan, section 6.1.1) halved the drop. The maps
+of both rails and of the clock cells are in the records of runs m3-01 and
+m3-03.
