@@ -273,7 +273,7 @@ the open items of that run (``signoff/pending``), and are not signed off.
 ===============  ==============================================================  ======================
 View             Content                                                         Status
 ===============  ==============================================================  ======================
-GDS              layout with seal ring and fill (``make gds``)                   built, run m3-01
+GDS              layout with seal ring and fill (``make gds``)                   built, run m3-03
 LEF              outline, pins and obstructions (``make handoff``)               built, run m2-07
 Liberty          timing model at the slow and fast corners, one session each     built, run m2-07;
                                                                                  typical not built
@@ -282,7 +282,7 @@ SPEF             parasitics extracted from the routed layout, slow and fast     
 SDC              constraints of the modes ``func`` and ``shift``                 built, run m2-07
 pinout           pad names, nets, sides, order and bond-pad centres              built from the routed
                  (``make pinout``, Brambling pinout)                             database
-virus activity   switching activity of every pin over the window of the          built, run m3-01
+virus activity   switching activity of every pin over the window of the          built, run m3-03
                  ``workload`` run, as the power check read it (toggle rate and   (``make
                  duty, OpenSTA form), with the added SRAM access power stated    virus-activity``)
 ===============  ==============================================================  ======================
