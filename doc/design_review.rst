@@ -249,9 +249,9 @@ its layout, and rows C14 to C17 in the closure runs.
 |      | over the whole core: 31.8 mV (2.65%) |          | widened over the core to at most 28  | and LVS at sign-off      | 14.36 mV, 1.20% at the |
 |      | at the worst clock cell with both    |          | um, 5 um from every other shape on   |                          | worst clock cell; VDD  |
 |      | rails, against 1.2% (run m3-01).     |          | its layer, with TopVia2 arrays where |                          | 0.64%, VSS 0.56%; LVS  |
-|      |                                      |          | widened straps of a net meet         |                          | clean; DRC: see the    |
-|      |                                      |          | (Brambling floorplan, section        |                          | run record)            |
-|      |                                      |          | 6.1.1).                              |                          |                        |
+|      |                                      |          | widened straps of a net meet         |                          | clean; DRC: no marker  |
+|      |                                      |          | (Brambling floorplan, section        |                          | outside the black      |
+|      |                                      |          | 6.1.1).                              |                          | boxes)                 |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | C21  | check_clock_tree counted the board   | low      | The arrival at the pad cell's input  | check_clock_tree on run  | passed on run m3-01    |
 |      | driver's delay into the pad (the     |          | is taken off and printed.            | m3-01's database: 3.245  | (3.245 ns); failed on  |

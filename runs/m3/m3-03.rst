@@ -170,14 +170,15 @@ power           pass    489.2 mW with the SRAM addition, 220.0 mW without the pa
 ir              pass    VDD 7.70 mV (0.64%), VSS 6.67 mV (0.56%) against 1.6%
 lvs             pass    26 of 26 items
 goals           error   frame latency not measured without the bench; die area passes
-drc             open    the deck's run on this GDS had not finished when this record was
-                        written
+drc             pass    no marker outside the black boxes (run of its own, 7,750 s);
+                        1,047 Pad.fR markers inside them, not counted
 ==============  ======  ==================================================================
 
-The ``--only drc`` run on run m3-01's routed layout with this run's grid and
-fill (section 1.3) found no marker outside the black boxes; its 1,047
-Pad.fR markers lie inside them, where a bond pad meets its I/O cell, and
-are not counted.
+The ``--only drc`` run on this run's GDS ended ``SIGNOFF PARTIAL`` with the
+drc group passed: no marker outside the black boxes; its 1,047 Pad.fR
+markers lie inside them, where a bond pad meets its I/O cell, and are not
+counted. The same deck on run m3-01's routed layout with this grid and fill
+(section 1.3) had found the same.
 
 The own checks ran on the same database and sign-off outputs.
 

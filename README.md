@@ -23,9 +23,8 @@ ns) are met at every corner, the clock-pin slew and the port skew in shift
 pass, and LVS is clean. Open: two SRAM input pins 0.03 to 0.04 ns over
 their slew limit, the clock insertion (3.568 ns from the pad against
 3.5 ns), and the routing check's top-layer rule on the 53 signal bond pads,
-which a chip with a pad ring cannot pass (a `tool:` row). The kit's DRC deck on this run's GDS was still running when this was
-written; on run m3-01's routed layout with the same grid and fill it found
-no marker outside the black boxes.
+which a chip with a pad ring cannot pass (a `tool:` row). The kit's DRC deck, run by sign-off on this run's GDS, passes: no marker
+outside the black boxes.
 Every open item stands in `signoff/pending` with its figure.
 
 RTL freeze: the RTL is frozen at commit 77091d0, the last one to change
@@ -54,7 +53,7 @@ figure and the run that gave it. Run records are in [runs/](runs/).
 | Static IR drop                | 1.6% at the virus power             | VDD 0.64%, VSS 0.56%                          | m3-03  |
 | IR drop at clock cells        | 1.2% (own check)                    | 1.20% worst (14.36 mV, VDD and VSS together)  | m3-03  |
 | Router markers, antenna       | none                                | none after the `eco` stage                    | m3-03  |
-| DRC (kit deck)                | clean                               | not judged on this GDS yet; none outside the black boxes on run m3-01's routes with this grid | m3-03 |
+| DRC (kit deck)                | clean                               | pass: no marker outside the black boxes (1,047 Pad.fR inside them, not counted) | m3-03 |
 | LVS                           | clean                               | clean (26 of 26 items of the check pass)      | m3-03  |
 
 ## Checks
