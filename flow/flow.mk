@@ -109,8 +109,14 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_SOURCE)/scripts/eco.tcl $(
                        $(FLOW_SOURCE)/scripts/extract_spef.tcl $(FLOW_COMMON)
 	$(call flow_stage,eco)
 
-$(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/eco.odb $(FLOW_SOURCE)/scripts/eco_shift.tcl \
-                             $(FLOW_SOURCE)/scripts/extract.tcl $(FLOW_SOURCE)/scripts/extract_spef.tcl \
+ECO_COMMON = $(FLOW_SOURCE)/scripts/eco_common.tcl $(FLOW_SOURCE)/scripts/clock_balance.tcl \
+             $(FLOW_SOURCE)/scripts/extract.tcl $(FLOW_SOURCE)/scripts/extract_spef.tcl
+
+$(FLOW_BUILD)/eco_clock.odb: $(FLOW_BUILD)/eco.odb $(FLOW_SOURCE)/scripts/eco_clock.tcl \
+                             $(FLOW_SOURCE)/scripts/clock_trim.tcl $(ECO_COMMON) $(FLOW_COMMON)
+	$(call flow_stage,eco_clock)
+
+$(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/eco_clock.odb $(FLOW_SOURCE)/scripts/eco_shift.tcl $(ECO_COMMON) \
                              $(FLOW_SOURCE)/brambling_shift.sdc $(FLOW_COMMON)
 	$(call flow_stage,eco_shift)
 

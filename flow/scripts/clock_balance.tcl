@@ -7,8 +7,9 @@ set delay_master sg13g2_buf_4
 
 # STA pins of a list of pin names. get_pins reads a Tcl list of names with
 # its braces, so a name with escaped brackets (a bus register) in a list of
-# several matched nothing: 42 of the split leaves of run m3-01 kept
-# registers up to 530 um apart (STA-0363, RSZ-3015).
+# several matched nothing: 102 split and balance insertions of run m3-01
+# found no loads (STA-0363, RSZ-3015), and 50 wide leaves kept registers up
+# to 530 um apart.
 proc pin_objects {names} {
   set pins {}
   foreach name $names {
