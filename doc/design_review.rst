@@ -23,7 +23,7 @@ failed, not yet run or open.
 
 The cases are listed in the table below. Rows DR1 to DR9 were found on the
 first architecture, rows C1 to C7 on the revised design, rows C8 to C13 in
-its layout, and rows C14 to C17 in the closure runs.
+its layout, and rows C14 to C24 in the closure runs.
 
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | ID   | Failing case                         | Severity | Fix                                  | Covered by               | Status                 |
@@ -234,13 +234,13 @@ its layout, and rows C14 to C17 in the closure runs.
 |      | u_regs.spi_rdata[32] at the typical  |          |                                      |                          |                        |
 |      | corner (run m3-01).                  |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| C19  | The tree builder hung the clock      | medium   | A buffer beside each clock mux       | Clocks check at sign-off | port skew passed (run  |
-|      | gates and the SPI clock mux on the   |          | drives its roots; each gate and mux  | (port skew, shift);      | m3-03: 1.194 ns in     |
-|      | tree like registers, and the mux (a  |          | moves up its path to the tree net    | check_clock_tree         | shift against 1.2 ns); |
-|      | mux2_2) drove 400 um to its tree     |          | that arrives by the register mean    |                          | insertion failed       |
-|      | roots itself: the SPI registers      |          | less its branch's delay (Brambling   |                          | (3.568 ns: a moved     |
-|      | arrived 1.3 ns after the clk         |          | floorplan, section 10, steps 1a and  |                          | gate on a long wire,   |
-|      | register mean in shift mode (port    |          | 6b).                                 |                          | see check_clock_tree)  |
+| C19  | The tree builder hung the clock      | medium   | A buffer beside each clock mux       | Clocks check at sign-off | passed (run m3-04:     |
+|      | gates and the SPI clock mux on the   |          | drives its roots; each gate and mux  | (port skew, shift);      | port skew 1.134 ns in  |
+|      | tree like registers, and the mux (a  |          | moves up its path to the tree net    | check_clock_tree         | shift against 1.2 ns;  |
+|      | mux2_2) drove 400 um to its tree     |          | that arrives by the register mean    |                          | clk insertion 3.453 ns |
+|      | roots itself: the SPI registers      |          | less its branch's delay (Brambling   |                          | from the pad, after    |
+|      | arrived 1.3 ns after the clk         |          | floorplan, section 10, steps 1a and  |                          | the trim of row C24)   |
+|      | register mean in shift mode (port    |          | 6b).                                 |                          |                        |
 |      | skew 1.32 ns against 1.2 ns) and the |          |                                      |                          |                        |
 |      | gated SRAM read-data registers last  |          |                                      |                          |                        |
 |      | (run m3-01).                         |          |                                      |                          |                        |
@@ -266,6 +266,35 @@ its layout, and rows C14 to C17 in the closure runs.
 |      | hold buffers the cells reached       |          | 10, step 6a).                        |                          |                        |
 |      | 52.50% of the free area against 52%  |          |                                      |                          |                        |
 |      | (run m3-01).                         |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| C23  | The flow's extraction was read at    | medium   | The eco_clock and eco_shift stages   | Electrical check at      | passed (run m3-04:     |
+|      | the nominal capacitance at both      |          | read their extraction with           | sign-off (slew)          | electrical check 19 of |
+|      | corners, while sign-off scales it by |          | sign-off's scale at each corner, and |                          | 19 items, no pin over  |
+|      | 1.12 at the slow corner and 0.88 at  |          | split every SRAM input over 80% of   |                          | its slew or            |
+|      | the fast one (the C_UNIT of its SPEF |          | its slew limit at either corner with |                          | capacitance limit; 16  |
+|      | of each corner). The repair on the   |          | a buf_8 half way from its driver     |                          | SRAM inputs split in   |
+|      | extraction read two SRAM inputs      |          | (Brambling floorplan, section 10,    |                          | eco_clock, 1 in        |
+|      | under their limit that sign-off read |          | step 9).                             |                          | eco_shift)             |
+|      | over it: 0.635 and 0.622 ns against  |          |                                      |                          |                        |
+|      | 0.5952 ns at the slow corner, and    |          |                                      |                          |                        |
+|      | 0.43 ns against 0.38 ns at the fast  |          |                                      |                          |                        |
+|      | one (run m3-03).                     |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| C24  | The grt stage balanced the tree on   | high     | On the routed database, balance      | check_clock_tree         | passed (run m3-04:     |
+|      | the global-route estimate, and on    |          | buffers inside chains are taken off  |                          | 3.453 ns from the pad, |
+|      | the extraction the gated branches    |          | the late branches, measured on the   |                          | limit 3.5 ns; register |
+|      | that it had padded came last: clk    |          | extraction, as long as no register   |                          | skew 0.445 ns; 13      |
+|      | insertion 3.568 ns from the pad      |          | comes earlier than the earliest one; |                          | buffers taken off)     |
+|      | against 3.5 ns at u_fb0's read-data  |          | the nets routed again are the few    |                          |                        |
+|      | registers, behind three balance      |          | microns between two buffers of one   |                          |                        |
+|      | buffers (run m3-03). A first trim    |          | spot (Brambling floorplan, section   |                          |                        |
+|      | that also took off buffers hung on a |          | 10, step 9).                         |                          |                        |
+|      | branch root made the root's net be   |          |                                      |                          |                        |
+|      | routed again as a whole, with 0.226  |          |                                      |                          |                        |
+|      | pF more wire, and put the root's     |          |                                      |                          |                        |
+|      | other branches 0.15 to 0.42 ns later |          |                                      |                          |                        |
+|      | (3.785 ns, run m3-04, first          |          |                                      |                          |                        |
+|      | eco_clock).                          |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 
 2. Status
@@ -298,5 +327,5 @@ and every check but the kit's DRC deck and the RTL-only checks was run on the
 routed design of the 52% outline (run m2-07). The own scan flush and reset
 checks passed on the final netlist of both. The statuses in the table are
 those of run m2-07 where it ran the check, and of run m2-05 otherwise, except
-rows C13 to C17, which give run m3-01, and rows C18 to C22, which give run
-m3-03.
+rows C13 to C17, which give run m3-01, rows C18, C20 and C22, which give
+run m3-03, and rows C19, C23 and C24, which give run m3-04.

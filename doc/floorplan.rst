@@ -469,8 +469,16 @@ Step  Action                                      Reason
 8     ``sg13g2_buf_16`` at the core edge in       the pad cannot drive the trunk wire to the
       front of the clock pad, on the routed       root itself (1.39 ns of slew at the slow corner)
       database
+9     balance buffers inside chains taken off     step 7 balances on the global-route estimate,
+      the late branches on the routed database,   and on the extraction the gated branches that
+      measured on the extraction at sign-off's    it padded came last (3.568 ns from the pad in
+      slow-corner capacitance, while no register  run m3-03); a buffer hung on a branch root is
+      comes earlier than the earliest one         kept, since taking it off reroutes the root's
+                                                  whole net (3.785 ns in a first try, run m3-04)
 ====  ==========================================  =================================================
 
 The wire estimate of the tree uses the layer capacitance fitted to the
 sign-off extraction, so that the balancing sees the delays that sign-off
-reads.
+reads. The stages on the routed database read the extraction with the
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner,
+as sign-off's parasitics of each corner are.

@@ -239,28 +239,27 @@ VSS     ``vss_4``     TopMetal2    2801.00, 1926.48
 
 The power and IR figures that are handed off carry the addition of
 section 3.2, 91.83 mW in all, and are stated with it. The figures below are
-those of the sign-off command on the routed design of run m3-03, at the
-typical corner over the virus window (17,280 ns), with the figures of run
-m3-01 (2.2 um top straps, ``buf_16`` clock leaves) beside them. The power
+those of the sign-off command on the routed design of run m3-04, at the
+typical corner over the virus window (17,280 ns), with the figures of runs
+m3-01 (2.2 um top straps, ``buf_16`` clock leaves) and m3-03 (widened
+straps, before the clock trim of run m3-04) beside them. The grid is that
+of run m3-03 in both later runs. The power
 figures are summed from the power check's table of instances, with the
 addition.
 
-========================================  ==================  ==================
-Figure                                    Run m3-01           Run m3-03
-========================================  ==================  ==================
-total power                               495.07 mW           489.24 mW
-internal power                            197.34 mW           192.23 mW
-switching power                           205.88 mW           205.16 mW
-leakage power                             0.03 mW             0.02 mW
-macro power, addition included            139.65 mW           139.65 mW
-pad power                                 269.24 mW           269.24 mW
-core power, pads left out                 225.84 mW           220.01 mW
-clock power                               (not recorded)      33.97 mW
-addition included                         91.83 mW            91.83 mW
-IR drop, ``VDD``                          15.4 mV, 1.28%      7.70 mV, 0.64%
-IR rise, ``VSS``                          16.4 mV, 1.37%      6.67 mV, 0.56%
-drop at the clock cells, both rails       31.8 mV, 2.65%      14.36 mV, 1.20%
-========================================  ==================  ==================
+========================================  ==================  ==================  ==================
+Figure                                    Run m3-01           Run m3-03           Run m3-04
+========================================  ==================  ==================  ==================
+total power                               495.07 mW           489.24 mW           489.21 mW
+macro power, addition included            139.65 mW           139.65 mW           139.65 mW
+pad power                                 269.24 mW           269.24 mW           269.24 mW
+core power, pads left out                 225.84 mW           220.01 mW           219.97 mW
+clock power                               (not recorded)      33.97 mW            33.93 mW
+addition included                         91.83 mW            91.83 mW            91.83 mW
+IR drop, ``VDD``                          15.4 mV, 1.28%      7.70 mV, 0.64%      7.69 mV, 0.64%
+IR rise, ``VSS``                          16.4 mV, 1.37%      6.67 mV, 0.56%      6.66 mV, 0.56%
+drop at the clock cells, both rails       31.8 mV, 2.65%      14.36 mV, 1.20%     14.36 mV, 1.20%
+========================================  ==================  ==================  ==================
 
 Both rails are analysed from the five supply pads of each net, on the straps
 over the pads' own pins (Brambling floorplan, section 6.1). The drop at the

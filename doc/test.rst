@@ -99,11 +99,12 @@ derates, early and late                  0.95 and 1.05, cells and nets
 the capture paths between the domains. A load or unload of the longest chain
 takes 1,147 cycles, which is 45.9 us at 25 MHz.
 
-Hold in mode ``shift`` is met at every corner in run m3-03: +0.082 ns at
-the fast corner, +0.144 ns at the typical and +0.153 ns at the slow one, on
+Hold in mode ``shift`` is met at every corner in run m3-04: +0.095 ns at
+the fast corner, +0.158 ns at the typical and +0.123 ns at the slow one, on
 the sign-off extraction. Run m3-01 had ended at -0.111 ns on scan paths
 into the SRAM read-data registers, which the ``eco_shift`` stage now
-repairs on the extraction (292 hold buffers in run m3-03).
+repairs on the extraction, read with sign-off's capacitance at each corner
+(270 hold buffers in run m3-04, 292 in run m3-03).
 
 4. Lockup latches
 =================
@@ -204,7 +205,7 @@ checks the connection, order and length of the chains, not their timing. The
 testbench drives the scan inputs 10 ns before each rising edge and not in the
 tester's window.
 
-In runs m2-07, m3-01 and m3-03 all eight chains were seen at the lengths of
+In runs m2-07, m3-01, m3-03 and m3-04 all eight chains were seen at the lengths of
 section 1, with no mismatch. The check fails as intended on a netlist in which two
 neighbours of a chain trade scan inputs and on a truncated chain report
 (``make gate-sims-selftest``).
