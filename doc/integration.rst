@@ -273,22 +273,26 @@ the open items of that run (``signoff/pending``), and are not signed off.
 ===============  ==============================================================  ======================
 View             Content                                                         Status
 ===============  ==============================================================  ======================
-GDS              layout with seal ring and fill (``make gds``)                   built, run m3-03
-LEF              outline, pins and obstructions (``make handoff``)               built, run m2-07
-Liberty          timing model at the slow and fast corners, one session each     built, run m2-07;
+GDS              layout with seal ring and fill (``make gds``)                   built, run m3-04
+LEF              outline, pins and obstructions (``make handoff``)               built, run m3-04
+Liberty          timing model at the slow and fast corners, one session each     built, run m3-04;
                                                                                  typical not built
-netlist          Verilog gate-level netlist with pad cells                       built, run m2-07
-SPEF             parasitics extracted from the routed layout, slow and fast      built, run m2-07
-SDC              constraints of the modes ``func`` and ``shift``                 built, run m2-07
+netlist          Verilog gate-level netlist with pad cells                       built, run m3-04
+SPEF             parasitics extracted from the routed layout, slow and fast      built, run m3-04
+SDC              constraints of the modes ``func`` and ``shift``                 built, run m3-04
 pinout           pad names, nets, sides, order and bond-pad centres              built from the routed
                  (``make pinout``, Brambling pinout)                             database
-virus activity   switching activity of every pin over the window of the          built, run m3-03
+virus activity   switching activity of every pin over the window of the          built, run m3-04
                  ``workload`` run, as the power check read it (toggle rate and   (``make
                  duty, OpenSTA form), with the added SRAM access power stated    virus-activity``)
 ===============  ==============================================================  ======================
 
 Figures in the hand-off that rest on estimates, such as the SRAM access power
 added for missed cycles, are stated as such in the view that carries them.
+The SPEF of the slow and the fast corner is the same nominal extraction,
+written in each corner's session; the sign-off command scales its
+capacitance by 1.12 at the slow corner and 0.88 at the fast one, and a
+user of the views should do the same.
 
 The virus activity (``brambling_virus_activity.tcl.gz``) is the switching
 activity that the power check of ``signoff run`` read, kept as written. It

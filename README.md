@@ -9,23 +9,25 @@ emitter states to the LED driver ICs at 32 bits a cycle. The core runs at
 100 MHz with twelve single-port SRAMs inside a ring of 73 pads. Tables and
 registers load over SPI.
 
-![Routed layout, run m3-03](runs/m3/m3-03.png)
+![Routed layout, run m3-04](runs/m3/m3-04.png)
 
-The design is not signed off. The picture shows the routed layout of run
-m3-03 (flow of commit c027a75, sign-off from commit 7b5bafa) on the outline
-that the 52% rule gives at RTL freeze: a core bounding box of 2350.08 x
-3144.96 um and a die of 3110.40 x 3908.52 um (Brambling specification,
-section 3.3). The TopMetal1 and TopMetal2 straps are widened over the core,
-which brought the drop at the worst clock cell from 2.65% to 1.20% with
-both rails, and the clock tree's gates, muxes and leaves were reworked. On
-the sign-off extraction setup (+0.074 ns) and hold in both modes (+0.075
-ns) are met at every corner, the clock-pin slew and the port skew in shift
-pass, and LVS is clean. Open: two SRAM input pins 0.03 to 0.04 ns over
-their slew limit, the clock insertion (3.568 ns from the pad against
-3.5 ns), and the routing check's top-layer rule on the 53 signal bond pads,
-which a chip with a pad ring cannot pass (a `tool:` row). The kit's DRC deck, run by sign-off on this run's GDS, passes: no marker
-outside the black boxes.
-Every open item stands in `signoff/pending` with its figure.
+The design is not signed off: `make signoff` from a clean checkout of commit
+e4a283f gave `SIGNOFF OPEN brambling (not signed off): 28 passed; open:
+routing; not applicable: frozen, rebuilt, levels, faults, record`. Every check of the sign-off command passed
+but the routing check's top-layer rule, which counts the 53 signal ports on
+their TopMetal2 bond pads and which a chip with a pad ring cannot pass; that
+item stands in `signoff/pending` as a `tool:` row, with the own check
+`check-signal-layers` (no routed wire above Metal5) in its place. Every own
+check passed on the same run. The picture shows the routed layout of run
+m3-04 (flow of commit 11445ae) on the outline that the 52% rule gives at RTL
+freeze: a core bounding box of 2350.08 x 3144.96 um and a die of 3110.40 x
+3908.52 um (Brambling specification, section 3.3). On the sign-off
+extraction setup (+0.132 ns) and hold in both modes (+0.063 ns) are met at
+every corner, the clock insertion is 3.453 ns from the pad (3.5 ns), the
+static drop is 0.64% (VDD) and 0.56% (VSS) at the virus power, LVS is
+clean and the kit's DRC deck finds no marker outside the black boxes. The release run (`signoff run --release`) has not
+been made on this build; release 1.0 is described, with what was not run,
+in Brambling release 1.0 notes.
 
 RTL freeze: the RTL is frozen at commit 77091d0, the last one to change
 `rtl/`. The runs of this stage called for no RTL change. The clock muxes are
@@ -35,26 +37,28 @@ register is left off the scan chains by the flow.
 ## Targets and results
 
 The table lists each target of the specification against the latest measured
-figure and the run that gave it. Run records are in [runs/](runs/).
+figure and the run that gave it. The figures of run m3-04 are those of
+`make signoff` from a clean checkout of commit e4a283f. Run records are in
+[runs/](runs/).
 
 | Target                        | Specification                       | Measured                                      | Run    |
 |-------------------------------|-------------------------------------|-----------------------------------------------|--------|
 | Emitters                      | 1,536 to 2,048                      | 1,536 (`EMITTERS`)                            | m1-02  |
-| Instances                     | about 32,000 (estimate)             | 42,867 logic cells, 63,424 placed cells       | m3-03  |
-| Core clock, slow corner, OCV  | 10 ns                               | WNS +0.074 ns (sign-off extraction)           | m3-03  |
-| Hold                          | 50 ps at every corner               | met in `func` (+0.075 ns) and `shift` (+0.082 ns) | m3-03 |
-| Core clock insertion          | at most 3.5 ns from the pad         | 3.568 ns from the pad cell's input (slow)     | m3-03  |
-| Core clock skew               | at most 0.6 ns                      | 0.568 ns between registers                    | m3-03  |
-| Frame latency                 | at most 4,096 cycles                | 1,672 cycles (virus workload)                 | bench  |
-| Utilization (52% rule)        | 52% of the free area                | 51.85%                                        | m3-03  |
-| Core bounding box, die        | fixed at RTL freeze by the 52% rule | 2350.08 x 3144.96 um, die 3110.40 x 3908.52 um | m3-03 |
+| Instances                     | about 32,000 (estimate)             | 42,867 logic cells, 63,424 placed cells       | m3-04  |
+| Core clock, slow corner, OCV  | 10 ns                               | WNS +0.132 ns (sign-off extraction)           | m3-04  |
+| Hold                          | 50 ps at every corner               | met in `func` (+0.063 ns) and `shift` (+0.095 ns) | m3-04 |
+| Core clock insertion          | at most 3.5 ns from the pad         | 3.453 ns from the pad cell's input (slow)     | m3-04  |
+| Core clock skew               | at most 0.6 ns                      | 0.445 ns between registers                    | m3-04  |
+| Frame latency                 | at most 4,096 cycles                | 1,672 cycles (virus workload)                 | m3-04  |
+| Utilization (52% rule)        | 52% of the free area                | 51.85%                                        | m3-04  |
+| Core bounding box, die        | fixed at RTL freeze by the 52% rule | 2350.08 x 3144.96 um, die 3110.40 x 3908.52 um | m3-04 |
 | Global route                  | no overflow                         | no overflow                                   | m3-03  |
-| Power, virus workload         | (reported)                          | 489.2 mW, 220.0 mW without the pads           | m3-03  |
-| Static IR drop                | 1.6% at the virus power             | VDD 0.64%, VSS 0.56%                          | m3-03  |
-| IR drop at clock cells        | 1.2% (own check)                    | 1.20% worst (14.36 mV, VDD and VSS together)  | m3-03  |
-| Router markers, antenna       | none                                | none after the `eco` stage                    | m3-03  |
-| DRC (kit deck)                | clean                               | pass: no marker outside the black boxes (1,047 Pad.fR inside them, not counted) | m3-03 |
-| LVS                           | clean                               | clean (26 of 26 items of the check pass)      | m3-03  |
+| Power, virus workload         | (reported)                          | 489.2 mW, 220.0 mW without the pads           | m3-04  |
+| Static IR drop                | 1.6% at the virus power             | VDD 0.64%, VSS 0.56%                          | m3-04  |
+| IR drop at clock cells        | 1.2% (own check)                    | 1.20% worst (14.36 mV, VDD and VSS together)  | m3-04  |
+| Router markers, antenna       | none                                | none after the `eco_shift` stage              | m3-04  |
+| DRC (kit deck)                | clean                               | pass: no marker outside the black boxes (1,047 Pad.fR inside them, not counted) | m3-04 |
+| LVS                           | clean                               | clean (26 of 26 items of the check pass)      | m3-04  |
 
 ## Checks
 
@@ -99,13 +103,16 @@ path, which the grid check does not join to the straps; the power grid
 stage runs it too and stops on a fault. `gds-check-density-case` shows `gds_check` failing on top metal outside the
 kit's global density. `make virus-activity` keeps the power check's switching
 activity as a hand-off view. The constraints set no clock-path slew limit, so
-no own clock-slew check is needed. The bench passes all nine runs, the
-mutation check catches 29 of 30 mutants over all modules and 17 of 20 in
-control logic (run m1-05), and coverage reaches 100% of lines and branches.
+no own clock-slew check is needed. In run m3-04 the bench check passes 14
+of 14 items, the mutation check catches 29 of 30 mutants over all modules
+(one more is equivalent) and 17 of 20 in control logic, as in run m1-05,
+whose record gives the four survivors with their reasoning, and coverage
+passes 3 of 3 items.
 
 Other targets: `make place`, `make route`, `make eco` (repair on the
-extracted parasitics in both modes, and antennas, on the routes), `make
-final`, `make gds`, `make pinout` (pad table from the database),
+extracted parasitics in both modes, balance buffers off the late clock
+branches, SRAM input slew, and antennas, on the routes), `make final`,
+`make gds`, `make pinout` (pad table from the database),
 `make handoff` (abstract, netlist, constraints, and a timing model and
 parasitics per corner), `make cases`, `make docs`, `make coverage`.
 
