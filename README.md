@@ -13,21 +13,22 @@ registers load over SPI.
 
 The design is not signed off: `make signoff` from a clean checkout of commit
 e4a283f gave `SIGNOFF OPEN brambling (not signed off): 28 passed; open:
-routing; not applicable: frozen, rebuilt, levels, faults, record`. Every check of the sign-off command passed
-but the routing check's top-layer rule, which counts the 53 signal ports on
-their TopMetal2 bond pads and which a chip with a pad ring cannot pass; that
-item stands in `signoff/pending` as a `tool:` row, with the own check
-`check-signal-layers` (no routed wire above Metal5) in its place. Every own
-check passed on the same run. The picture shows the routed layout of run
-m3-04 (flow of commit 11445ae) on the outline that the 52% rule gives at RTL
-freeze: a core bounding box of 2350.08 x 3144.96 um and a die of 3110.40 x
-3908.52 um (Brambling specification, section 3.3). On the sign-off
-extraction setup (+0.132 ns) and hold in both modes (+0.063 ns) are met at
-every corner, the clock insertion is 3.453 ns from the pad (3.5 ns), the
-static drop is 0.64% (VDD) and 0.56% (VSS) at the virus power, LVS is
-clean and the kit's DRC deck finds no marker outside the black boxes. The release run (`signoff run --release`) has not
-been made on this build; release 1.0 is described, with what was not run,
-in Brambling release 1.0 notes.
+routing; not applicable: frozen, rebuilt, levels, faults, record`. Every
+check of the sign-off command passed but the routing check's top-layer
+rule, which counts the 53 signal ports on their TopMetal2 bond pads and
+which a chip with a pad ring cannot pass; that item stands in
+`signoff/pending` as a `tool:` row, with the own check `check-signal-layers`
+(no routed wire above Metal5) in its place. Every own check passed on the
+same run. The picture shows the routed layout of run m3-04 (flow of commit
+11445ae) on the outline that the 52% rule gives at RTL freeze: a core
+bounding box of 2350.08 x 3144.96 um and a die of 3110.40 x 3908.52 um
+(Brambling specification, section 3.3). On the sign-off extraction setup
+(+0.132 ns) and hold (+0.063 ns in `func`, +0.095 ns in `shift`) are met
+at every corner, the clock insertion is 3.453 ns from the pad (3.5 ns), the
+static drop is 0.64% (VDD) and 0.56% (VSS) at the virus power, LVS is clean
+and the kit's DRC deck finds no marker outside the black boxes. The release
+run (`signoff run --release`) has not been made on this build; release 1.0
+is described, with what was not run, in Brambling release 1.0 notes.
 
 RTL freeze: the RTL is frozen at commit 77091d0, the last one to change
 `rtl/`. The runs of this stage called for no RTL change. The clock muxes are
@@ -52,7 +53,7 @@ figure and the run that gave it. The figures of run m3-04 are those of
 | Frame latency                 | at most 4,096 cycles                | 1,672 cycles (virus workload)                 | m3-04  |
 | Utilization (52% rule)        | 52% of the free area                | 51.85%                                        | m3-04  |
 | Core bounding box, die        | fixed at RTL freeze by the 52% rule | 2350.08 x 3144.96 um, die 3110.40 x 3908.52 um | m3-04 |
-| Global route                  | no overflow                         | no overflow                                   | m3-03  |
+| Global route                  | no overflow                         | no overflow (route of run m3-03, kept)        | m3-03  |
 | Power, virus workload         | (reported)                          | 489.2 mW, 220.0 mW without the pads           | m3-04  |
 | Static IR drop                | 1.6% at the virus power             | VDD 0.64%, VSS 0.56%                          | m3-04  |
 | IR drop at clock cells        | 1.2% (own check)                    | 1.20% worst (14.36 mV, VDD and VSS together)  | m3-04  |
