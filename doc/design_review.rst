@@ -23,7 +23,8 @@ failed, not yet run or open.
 
 The cases are listed in the table below. Rows DR1 to DR9 were found on the
 first architecture, rows C1 to C7 on the revised design, rows C8 to C13 in
-its layout, and rows C14 to C24 in the closure runs.
+its layout, rows C14 to C24 in the closure runs, and row C25 in the
+hand-off views.
 
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | ID   | Failing case                         | Severity | Fix                                  | Covered by               | Status                 |
@@ -296,6 +297,18 @@ its layout, and rows C14 to C24 in the closure runs.
 |      | (3.785 ns, run m3-04, first          |          |                                      |                          |                        |
 |      | eco_clock).                          |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| C25  | The hand-off timing model of run     | medium   | make handoff extracts as sign-off    | make handoff; model      | passed (run m4-01:     |
+|      | m3-04 did not follow the extraction  |          | does, scales the capacitance of each | against OpenSTA on the   | 6.978 ns against       |
+|      | of its own session: 6.250 ns from    |          | corner in the C_UNIT line as         | same SPEF                | OpenSTA's 7.326 ns     |
+|      | clk to drv_latch at 2 pF at the slow |          | sign-off does, reads that SPEF and   |                          | with the 5% late       |
+|      | corner, where OpenSTA on the SPEF    |          | writes the model from it in a        |                          | derate, 6.977 ns       |
+|      | written in that session gives 6.88   |          | session of that corner alone, with a |                          | without)               |
+|      | ns without derates or driving cell.  |          | copy of the SDC without              |                          |                        |
+|      | It also counted the input driving    |          | set_driving_cell. The typical corner |                          |                        |
+|      | cell into every arc, and the         |          | is added.                            |                          |                        |
+|      | hand-off SPEF carried the nominal    |          |                                      |                          |                        |
+|      | capacitance at every corner.         |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 
 2. Status
 =========
@@ -328,4 +341,5 @@ routed design of the 52% outline (run m2-07). The own scan flush and reset
 checks passed on the final netlist of both. The statuses in the table are
 those of run m2-07 where it ran the check, and of run m2-05 otherwise, except
 rows C13 to C17, which give run m3-01, rows C18, C20 and C22, which give
-run m3-03, and rows C19, C23 and C24, which give run m3-04.
+run m3-03, rows C19, C23 and C24, which give run m3-04, and row C25, which gives
+run m4-01.

@@ -274,12 +274,13 @@ the open items of that run (``signoff/pending``), and are not signed off.
 View             Content                                                         Status
 ===============  ==============================================================  ======================
 GDS              layout with seal ring and fill (``make gds``)                   built, run m3-04
-LEF              outline, pins and obstructions (``make handoff``)               built, run m3-04
-Liberty          timing model at the slow and fast corners, one session each     built, run m3-04;
-                                                                                 typical not built
-netlist          Verilog gate-level netlist with pad cells                       built, run m3-04
-SPEF             parasitics extracted from the routed layout, slow and fast      built, run m3-04
-SDC              constraints of the modes ``func`` and ``shift``                 built, run m3-04
+LEF              outline, pins and obstructions (``make handoff``)               built, run m4-01
+Liberty          timing model at the slow, typical and fast corners, one         built, run m4-01
+                 session each (``make handoff``)
+netlist          Verilog gate-level netlist with pad cells                       built, run m4-01
+SPEF             parasitics extracted from the routed layout, one file a corner  built, run m4-01
+                 at sign-off's capacitance scale
+SDC              constraints of the modes ``func`` and ``shift``                 built, run m4-01
 pinout           pad names, nets, sides, order and bond-pad centres              built from the routed
                  (``make pinout``, Brambling pinout)                             database
 virus activity   switching activity of every pin over the window of the          built, run m3-04
@@ -289,10 +290,15 @@ virus activity   switching activity of every pin over the window of the         
 
 Figures in the hand-off that rest on estimates, such as the SRAM access power
 added for missed cycles, are stated as such in the view that carries them.
-The SPEF of the slow and the fast corner is the same nominal extraction,
-written in each corner's session; the sign-off command scales its
-capacitance by 1.12 at the slow corner and 0.88 at the fast one, and a
-user of the views should do the same.
+Each corner's SPEF is the extraction that the sign-off command reads, with
+its capacitance scaled in the ``*C_UNIT`` line as that command scales it:
+1.12 pF at the slow corner, 1 pF at the typical one and 0.88 pF at the fast
+one. The timing model of each corner is written from that corner's SPEF in
+a session with no other corner loaded. It carries no on-chip variation
+derate and no input driving cell, so the user's own derates and drivers
+apply on top. At the slow corner the model gives 6.978 ns from ``clk`` to
+``drv_latch`` rising at 2 pF, and OpenSTA gives 7.326 ns on the same SPEF
+with the 5% late derate, which is 6.977 ns without it (run m4-01).
 
 The virus activity (``brambling_virus_activity.tcl.gz``) is the switching
 activity that the power check of ``signoff run`` read, kept as written. It

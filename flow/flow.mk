@@ -133,9 +133,11 @@ $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_
 
 # Abstract, netlist, constraints, and a timing model and parasitics for each
 # corner, each corner in a session of its own.
-handoff: $(FLOW_BUILD)/handoff/brambling_slow.lib $(FLOW_BUILD)/handoff/brambling_fast.lib
+handoff: $(foreach corner,slow typ fast,$(FLOW_BUILD)/handoff/brambling_$(corner).lib)
 
-$(FLOW_BUILD)/handoff/brambling_%.lib: $(FLOW_BUILD)/final.odb $(FLOW_SOURCE)/scripts/handoff.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/handoff/brambling_%.lib: $(FLOW_BUILD)/final.odb $(FLOW_SOURCE)/scripts/handoff.tcl \
+                                       $(FLOW_SOURCE)/scripts/extract.tcl \
+                                       $(FLOW_SOURCE)/scripts/extract_spef.tcl $(FLOW_COMMON)
 	mkdir -p $(FLOW_BUILD)/logs
 	FLOW_CORNERS=$* HANDOFF_CORNER=$* $(FLOW_OPENROAD) $(FLOW_SOURCE)/scripts/handoff.tcl \
 	  > $(FLOW_BUILD)/logs/handoff_$*.log 2>&1 || { tail -n 40 $(FLOW_BUILD)/logs/handoff_$*.log; exit 1; }

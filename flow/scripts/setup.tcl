@@ -14,14 +14,16 @@ set platform_dir $::env(PLATFORM_DIR)
 
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 
-# Every stage loads both corners. A hand-off view loads only its own, since a
-# timing model written with both loaded takes the slow corner's delays.
+# Every stage loads the slow and fast corners. A hand-off view loads only its
+# own, since a timing model written with several loaded takes the slow
+# corner's delays. The typical corner serves only the hand-off views.
 set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {slow fast}}]
 define_corners {*}$corners
 
 set corner_views {
   slow {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C}
   fast {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C}
+  typ  {stdcell typ_1p20V_25C   io typ_1p2V_3p3V_25C    sram typ_1p20V_25C}
 }
 
 # The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a library whose
@@ -138,7 +140,7 @@ proc check_constraints {report} {
 # extraction scales capacitance by 1.12 at the slow corner and 0.88 at the
 # fast one, and sign-off gives Via1 to Via4 20 ohm a cut.
 set layer_capacitance {Metal2 1.80E-04 Metal3 1.99E-04 Metal4 1.78E-04 Metal5 1.99E-04}
-set corner_scale      {slow 1.12 fast 0.88}
+set corner_scale      {slow 1.12 fast 0.88 typ 1}
 
 proc set_extraction_rc {} {
   global corners layer_capacitance corner_scale
