@@ -50,6 +50,10 @@ module brambling_tb;
   localparam int     OVERRUN_GROUPS  = 32;
   localparam int     SYNC_TRAIN      = 16400;
   localparam int     TEST_MODE_PIXEL = 2000;
+  localparam int     SHIFT_CYCLES    = 1200;
+  localparam int     HELD_RESET_LEAD = 700;
+  localparam int     HELD_RESETS     = 4;
+  localparam int     SYNC_FILL       = 8;
   localparam longint DUTY_STEP       = 64'd1 << 26;
 
   localparam int  ERRORS_SHOWN    = 25;
@@ -109,6 +113,7 @@ module brambling_tb;
   int    errors;
   int    reset_epoch;
   bit    link_armed;
+  bit    link_paused;
 
   // Parallel branches end with join_none and these counters: Verilator loses
   // the sync object of fork-join when it splits a long initial block.
@@ -143,13 +148,17 @@ module brambling_tb;
   longint  cycle_count;
   longint  core_time;
   realtime clk_rise_time;
+  bit      clk_held;
 
+  // clk_held keeps clk low on its edge grid, so the clock resumes in phase
   initial begin
     clk = 1'b0;
     #1.3ns;
     forever begin
       #(clk_period_ns * 0.5ns);
-      clk = ~clk;
+      if (clk || !clk_held) begin
+        clk = ~clk;
+      end
     end
   end
 
@@ -1097,7 +1106,7 @@ module brambling_tb;
   endfunction
 
   always @(negedge clk) begin
-    if (link_armed && rst_n && core_time >= 0) begin
+    if (link_armed && !link_paused && rst_n && core_time >= 0) begin
       link_queue.push_back('{cycle: cycle_count, stamp: core_time, reset: 1'b0, first_walk: 0,
                              sync: drv_sync, latch: drv_latch, data: drv_data});
     end
@@ -2090,6 +2099,11 @@ module brambling_tb;
 
     number = walks.size() - 1;
     wait_resolved(number);
+
+    // a frame that never became ready has failed already and will not play
+    if (walks[number].ready_cycle == NEVER) begin
+      return;
+    end
     wait_playing(number);
     wait_playing_windows(2);
     note($sformatf("%s: walk %0d plays and matches", label, number));
@@ -2588,6 +2602,37 @@ module brambling_tb;
     beam_running = !on;
   endtask
 
+  // Shift scrambles every flop of a netlist and drives drv_data from the
+  // chains, so the link is not sampled until rst_n has acted.
+  task automatic scan_shift(int cycles);
+    spi_acquire();
+    set_test_mode(1);
+    beam_post(0, "scan data", cycles, 0, 0, 0, 1, 1);
+    link_paused = 1'b1;
+    scan_en     = 1'b1;
+    wait_cycles(cycles);
+    scan_en = 1'b0;
+    pulse_rst_n();
+    link_paused = 1'b0;
+
+    // The reset synchronizers take the unit resets back when test mode ends.
+    // Leaving it before they have filled would reset the core for another cycle.
+    wait_cycles(SYNC_FILL);
+    set_test_mode(0);
+    spi_release();
+  endtask
+
+  // rst_n pulse with clk held low from the falling edge after `cycle`
+  task automatic reset_clk_held(longint cycle);
+    wait_until_cycle(cycle);
+    @(negedge clk);
+    clk_held = 1'b1;
+    pulse_rst_n();
+    #(clk_period_ns * 1ns);
+    clk_held = 1'b0;
+    wait_cycles(SYNC_FILL);
+  endtask
+
   // The SPI slave runs on clk in test mode as in one transfer without end, so
   // no host access is made there. With spi_mosi low it writes only zeros,
   // which leave CAP and ZONE_TEMP at their reset values and clear CTRL.
@@ -2596,6 +2641,13 @@ module brambling_tb;
     bring_up("basic_half");
     image_random(images[0], 111, 0, 255);
     image_random(images[1], 112, 0, 255);
+    image_random(images[2], 113, 0, 255);
+
+    // tables kept through a scan shift
+    scan_shift(SHIFT_CYCLES);
+    reg_write(REG_CTRL, CTRL_RX_EN);
+    block_check(SPACE_LIST, table_words - 2, 3, "list after a scan shift");
+    block_check(SPACE_GAIN, GAIN_WORDS / 2 - 2, 2, "gain table after a scan shift");
 
     // frame finished in test mode
     beam_post(0, "finished in test mode");
@@ -2624,6 +2676,27 @@ module brambling_tb;
     spi_release();
     wait_cycles(LATENCY_LIMIT);
     check_status(5'b11111, 5'b00000, "after rst_n in test mode dropped a frame");
+
+    // In test mode rst_n drives the unit resets directly, and with clk held the
+    // pipeline sees no clock edge in reset. The basic_half walk closes one group
+    // every four cycles, so one of four successive offsets falls on a close.
+    for (int offset = 0; offset < HELD_RESETS; offset++) begin
+      int number;
+
+      number = walks.size();
+      reg_write(REG_CTRL, CTRL_RX_EN);
+      beam_post(offset % 2, "cut by rst_n with clk held");
+      wait_pixel_edge(TEST_MODE_PIXEL);
+      spi_acquire();
+      set_test_mode(1);
+      wait_walks(number + 1);
+      reset_clk_held(walks[number].last_pixel_cycle + HELD_RESET_LEAD + offset);
+      set_test_mode(0);
+      spi_release();
+      reg_write(REG_CTRL, CTRL_RX_EN);
+      frame_after_reset(2, $sformatf("after held-clock reset %0d", offset));
+      check_frame_plays($sformatf("rst_n with clk held %0d cycles into a walk", HELD_RESET_LEAD + offset));
+    end
 
     // test mode holds the register clock gates open, so the counters are
     // checked only after a reset outside it
