@@ -26,6 +26,8 @@ build                          ``make signoff`` from a clean clone of main at th
                                ``clock_balance.tcl``, and the ``eco_clock``, ``eco_shift``,
                                ``final`` and stream stages of run m3-04
 sign-off command               ``signoff`` 1.6d, ``signoff run signoff/brambling.toml --record``
+hand-off views                 ``make handoff`` at commit ``2546a48`` on the same build (run
+                               m4-01), whose flow stages are those of commit ``e4a283f``
 =============================  ==================================================================
 
 2. Verdicts
@@ -39,10 +41,23 @@ signoff/brambling.toml --record``, run m3-04):
 
    SIGNOFF OPEN brambling (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-The design is therefore not signed off: only ``SIGNOFF PASS`` is. The one
-open item is the ``tool:`` row of section 3. The project's own checks all
-passed on the same build (section 4). The release run (``--release``) has
-no verdict for this build (section 5).
+The release run, ``signoff run signoff/brambling.toml --release --out
+build/signoff/release -j 8``, was then made alone on the same build from
+the same clone (run m4-01). A release allows no open item, so the pending
+row fails it. It printed the item and verdict below.
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 2577 s
+           fail top_layer: 53 nets above Metal5: beam_clk on TopMetal2 at 105.000 1079.000 um, beam_data[0] on TopMetal2 at 105.000 495.000 um, beam_data[1] on TopMetal2 at 105.000 612.000 um, beam_data[2] on TopMetal2 at 105.000 729.000 um, beam_data[3] on TopMetal2 at 105.000 962.000 um and 48 more [open: tool: the top-layer rule counts each signal port, ...]
+   SIGNOFF FAIL brambling (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+Every other check of the release run passed, the ``record`` check among
+them (18 of 18 figures within their bounds of ``runs/signoff.csv``). Its
+DRC check ran the kit's main rules only, as the command does at a release
+of over 10,000 cells. The design is therefore not signed off: only
+``SIGNOFF PASS`` is. The one open item is the ``tool:`` row of section 3.
+The project's own checks all passed on the same build (section 4).
 
 3. Open items
 =============
@@ -72,8 +87,8 @@ Known weaknesses that no check fails on:
   as listed with their reasoning in run m1-05; none was proved equivalent.
   The check's bars pass.
 - A stricter copy of the kit's antenna deck, without the diode credit, marks
-  one net of two gates at a cumulative ratio of 200.0 against 200, on the GDS
-  of run m3-03; it was not run to the end on this release's GDS (section 5).
+  one net of two gates at a cumulative ratio of 200.007 against 200 on this
+  release's GDS, as on that of run m3-03 (run m4-01).
 - The clock-cell drop passes its 1.2% with little to spare (section 4).
 
 4. Figures
@@ -116,21 +131,17 @@ part, as stated.
 ===================================  ==============================================================
 Item                                 Status
 ===================================  ==============================================================
-``signoff run --release``            started on this build beside a first ``make signoff``, which
-                                     the out-of-memory killer stopped after 40 minutes (each
-                                     sign-off process held about 15 GB, beside both runs' DRC
-                                     decks, on 47 GB); the release run was stopped then too, so
-                                     that ``make signoff`` could run again alone, and was not made
-                                     again: its verdict is not known
+``signoff run --release``            run in part (run m4-01): its DRC check ran the kit's main
+                                     rules only, as at every release of this size; the extra
+                                     rules passed in ``make signoff`` (run m3-04)
 ATPG, IDDQ, at-speed capture         not run: no pattern set and no fault coverage figure; the
                                      eight chains are flushed on the routed netlist only
                                      (Brambling test notes, section 7)
 gate-level timing simulation         not run: the gate-level runs use the kit's models without
                                      delays (0.1 ns on flip-flop outputs for the flush)
 dynamic IR drop                      not run: the drop is static, at the virus power
-stricter antenna deck                run on run m3-03's GDS only; stopped with the first sign-off
-                                     run on this release's GDS
-typical-corner timing view           not built: the hand-off Liberty is slow and fast
+stricter antenna deck                run outside ``make signoff``, on this release's GDS (run
+                                     m4-01, section 3)
 silicon, package, board              none
 ===================================  ==============================================================
 
@@ -138,16 +149,18 @@ silicon, package, board              none
 =================
 
 The hand-off views are built by ``make`` from the final database of run
-m3-04 and are not committed; Brambling integration notes, section 6, lists
+m3-04 and are not committed. Brambling integration notes, section 6, lists
 each with the target that builds it. In the run of ``make signoff`` the
 GDS (``make gds``), the pinout (``make pinout``) and the virus activity
-(``make virus-activity``) were built. ``make handoff`` then built, on the same
-build, the LEF, the gate-level netlist, the SDC of both modes, and the
-timing model and SPEF of the slow and fast corners, each corner in a
-session of its own. No view of the typical corner is built.
+(``make virus-activity``) were built. ``make handoff`` at commit ``2546a48``
+then built, on the same build, the LEF, the gate-level netlist, the SDC of
+both modes, and the timing model and SPEF of the slow, typical and fast
+corners, each corner in a session of its own (run m4-01).
 
-The hand-off SPEF of each corner is the flow's nominal extraction, written
-in the session of that corner, while the sign-off command scales the
-capacitance of the same extraction by 1.12 at the slow corner and 0.88 at
-the fast one; a user of the views should apply the same scale. This is
-left open for the next release.
+Each corner's SPEF carries the capacitance scale that the sign-off command
+applies to the extraction (1.12 at the slow corner, 1 at the typical one and
+0.88 at the fast one) in its ``*C_UNIT`` line. The timing models are written
+from those SPEFs, with no on-chip variation derate and no input driving
+cell. The views built in run m3-04 had the nominal capacitance at every
+corner and a slow model 0.73 ns early from ``clk`` to ``drv_latch`` at
+2 pF, and are replaced (Brambling design review, row C25).

@@ -27,8 +27,11 @@ bounding box of 2350.08 x 3144.96 um and a die of 3110.40 x 3908.52 um
 at every corner, the clock insertion is 3.453 ns from the pad (3.5 ns), the
 static drop is 0.64% (VDD) and 0.56% (VSS) at the virus power, LVS is clean
 and the kit's DRC deck finds no marker outside the black boxes. The release
-run (`signoff run --release`) has not been made on this build; release 1.0
-is described, with what was not run, in Brambling release 1.0 notes.
+run (`signoff run --release`, run m4-01) on the same build gave `SIGNOFF
+FAIL brambling (not signed off): 29 passed; failed: routing; not
+applicable: frozen, rebuilt, levels, faults`, since a release allows no
+pending row and the top-layer item is the only failure. Release 1.0 is
+described, with what was not run, in Brambling release 1.0 notes.
 
 RTL freeze: the RTL is frozen at commit 77091d0, the last one to change
 `rtl/`. The runs of this stage called for no RTL change. The clock muxes are
