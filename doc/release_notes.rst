@@ -85,7 +85,9 @@ Known weaknesses that no check fails on:
   never reset, the ``walk_start`` condition in ``lanes_issue`` stuck at 0,
   ``group_close`` never reset, and ``~hold`` stuck at 1 in ``sram_512x64``),
   as listed with their reasoning in run m1-05; none was proved equivalent.
-  The check's bars pass.
+  The check's bars pass. The bench of commit ``13ca73c``, later than this
+  release's commit, catches the ``group_close`` mutant with resets at a
+  held ``clk`` in test mode (run m4-02).
 - A stricter copy of the kit's antenna deck, without the diode credit, marks
   one net of two gates at a cumulative ratio of 200.007 against 200 on this
   release's GDS, as on that of run m3-03 (run m4-01).

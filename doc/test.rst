@@ -174,6 +174,7 @@ Requirement                                         Minimum                     
 ``spi_cs_n`` high                                   100 ns                          Brambling interface, section 10.1
 ``CTRL.RX_RESET`` or ``CTRL.CORE_RESET`` set        4 ``beam_clk`` and 4 ``clk``    Brambling interface, section 10.1
                                                     cycles
+``test_mode`` high after ``rst_n`` rises            2 rising ``clk`` edges          this section
 ==================================================  ==============================  =================================
 
 In the application the core leaves reset on the second rising ``clk`` edge
@@ -181,7 +182,10 @@ after ``rst_n`` rises (Brambling interface, section 7.2). In test mode the
 release is direct. The tester holds ``rst_n`` high through shift and capture
 and pulses it low only to reset the chip between patterns. The shift
 constraints hold ``rst_n`` at 1 and do not time its release against ``clk``,
-so the tester releases ``rst_n`` with ``clk`` stopped.
+so the tester releases ``rst_n`` with ``clk`` stopped. When test mode ends,
+the reset synchronizers take the unit resets back. They fill on the first
+two rising ``clk`` edges after ``rst_n`` rises, so a ``test_mode`` that
+falls earlier holds the core in reset for up to two more cycles.
 
 7. Test status
 ==============
@@ -210,7 +214,29 @@ section 1, with no mismatch. The check fails as intended on a netlist in which t
 neighbours of a chain trade scan inputs and on a truncated chain report
 (``make gate-sims-selftest``).
 
-7.2 Not run
+7.2 Test mode in the bench
+--------------------------
+
+The bench run ``test_mode`` checks the reset and shift behaviour of this
+section on the RTL and, in the sign-off command's gate-level runs, on the
+synthesized and the routed netlist. It shifts for 1,200 cycles with
+``test_mode`` and ``scan_en`` high and changing data on ``beam_data``, which
+on the netlists is longer than every chain, then pulses ``rst_n`` and reads
+back words of the list and gain tables over SPI. The SRAMs are disabled in
+shift, so their contents must survive it. The run then resets the chip four
+times with ``clk`` held low through the ``rst_n`` pulse, as the tester
+does, 700 to 703 cycles after the last pixel of a frame finished in test
+mode. After each reset a new frame must become ready in time and play as
+the model gives it.
+
+The unit resets follow ``rst_n`` directly in test mode, so the held-clock
+resets reach every register that a reset with the clock running would
+leave to its next-state logic. The mutation check's mutant of the group
+close register without reset is caught this way (run m4-02). Test mode must
+not end less than two ``clk`` edges after ``rst_n`` rises (section 6). The
+run waits eight cycles.
+
+7.3 Not run
 -----------
 
 The tests in the table below have not been run for this design.

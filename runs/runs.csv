@@ -17,3 +17,4 @@ m3-02,1536,global route (stopped in detailed routing for run m3-03),0.060,0.000,
 m3-03,1536,sign-off of every check but the RTL-only ones (drc in a run of its own),0.074,0.000,0.075,0,0 router markers; kit deck none outside black boxes,2350.08 x 3144.96,1.191,51.85,runs/m3/m3-03.rst
 m3-04,1536,make signoff from a clean checkout (every check; --record),0.132,0.000,0.063,0,0 router markers; kit deck none outside black boxes,2350.08 x 3144.96,1.191,51.85,runs/m3/m3-04.rst
 m4-01,1536,release run (--release) on the build of run m3-04; hand-off views,0.132,0.000,0.063,0,0 router markers; kit deck main rules none outside black boxes,2350.08 x 3144.96,1.191,51.85,runs/m4/m4-01.rst
+m4-02,1536,function checks (bench; coverage; mutants; gatesim) with the test_mode bench steps on the build of run m3-04,not run,not run,not run,not run,not run,2350.08 x 3144.96,1.191,51.85,runs/m4/m4-02.rst

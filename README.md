@@ -107,11 +107,13 @@ path, which the grid check does not join to the straps; the power grid
 stage runs it too and stops on a fault. `gds-check-density-case` shows `gds_check` failing on top metal outside the
 kit's global density. `make virus-activity` keeps the power check's switching
 activity as a hand-off view. The constraints set no clock-path slew limit, so
-no own clock-slew check is needed. In run m3-04 the bench check passes 14
-of 14 items, the mutation check catches 29 of 30 mutants over all modules
-(one more is equivalent) and 17 of 20 in control logic, as in run m1-05,
-whose record gives the four survivors with their reasoning, and coverage
-passes 3 of 3 items.
+no own clock-slew check is needed. In run m4-02 (the bench of commit
+13ca73c, on the build of run m3-04) the bench check passes 14 of 14 items,
+the mutation check catches 29 of 30 mutants over all modules (one more is
+equivalent) and 18 of 20 in control logic, and coverage passes 3 of 3
+items. The `test_mode` run's resets with `clk` held catch the survivor of
+the group-close register, and the record of run m4-02 gives the reasoning
+for the three that remain.
 
 Other targets: `make place`, `make route`, `make eco` (repair on the
 extracted parasitics in both modes, balance buffers off the late clock
