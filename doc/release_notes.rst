@@ -42,8 +42,8 @@ signoff/brambling.toml --record``, run m3-04):
    SIGNOFF OPEN brambling (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
 The release run, ``signoff run signoff/brambling.toml --release --out
-build/signoff/release -j 8``, was then made alone on the same build from
-the same clone (run m4-01). A release allows no open item, so the pending
+build/signoff/release -j 8``, was then made on the same build from the
+same clone, with no other sign-off run beside it (run m4-01). A release allows no open item, so the pending
 row fails it. It printed the item and verdict below.
 
 .. code-block:: text

@@ -9,8 +9,8 @@ Run m4-01: release run and hand-off views of run m3-04
 This run judged the build of run m3-04 again, with no stage of the flow
 run again. The release run is ``signoff run signoff/brambling.toml
 --release --out build/signoff/release -j 8`` from the clean clone of
-commit e4a283f that ``make signoff`` of run m3-04 used, alone on the
-machine (02:44 to 04:08). The hand-off views were then built by ``make
+commit e4a283f that ``make signoff`` of run m3-04 used, with no other
+sign-off run beside it (02:44 to 04:08). The hand-off views were then built by ``make
 handoff`` from a clean clone of commit 2546a48 on the same build. The
 stricter antenna deck was run on the GDS of run m3-04 beside the release
 run.
