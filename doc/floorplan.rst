@@ -477,6 +477,15 @@ Step  Action                                      Reason
                                                   whole net (3.785 ns in a first try, run m3-04)
 ====  ==========================================  =================================================
 
+The insertion target of 3.5 ns is taken from the input of the clock pad cell,
+where the chip's own tree begins. The sign-off command measures the latency
+from the ``clk`` port, through the driving cell that the constraints place
+there (``sg13g2_buf_4``), which models the board's clock source and not the
+chip. In run m3-04 the command's ``clock_latency_ns`` reads 3.538 ns at the
+slow corner, and the own check ``check_clock_tree`` reads 3.453 ns from the
+pad cell's input. The difference is the driving cell into the pad's input
+capacitance.
+
 The wire estimate of the tree uses the layer capacitance fitted to the
 sign-off extraction, so that the balancing sees the delays that sign-off
 reads. The stages on the routed database read the extraction with the

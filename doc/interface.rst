@@ -64,6 +64,7 @@ starts a new one with the pixel sampled on the same edge. Each such restart
 increments ``SYNC_RESTARTS``. ``beam_sync`` is ignored while ``CTRL.RX_EN`` is
 0 (after its synchronizer), while the receiver is in reset, and from its
 reset until a first ``beam_sync`` has been seen with ``RX_EN`` set.
+A frame in progress when ``RX_EN`` is cleared continues to its last pixel.
 
 2.2 Frame buffer
 ----------------
@@ -82,6 +83,42 @@ receiver writes the next frame into the other half. A frame that is restarted
 is written again into the same half from word 0. Words that arrive before a
 first word are discarded, and a frame whose last word is not word 1,023 is
 not completed and not counted.
+
+2.3 Frame CRC
+-------------
+
+From release 1.1 the chip keeps a CRC of every beam frame, so that the lamp
+ECU can confirm that the image it sent is the image that the chip took. The
+CRC is the CRC-32 of IEEE 802.3, listed below with its check value.
+
+=====================  ==============================================
+Parameter              Value
+=====================  ==============================================
+polynomial             0x04C11DB7, taken reflected (0xEDB88320)
+initial value          0xFFFFFFFF
+input and output       reflected (least significant bit first)
+final XOR              0xFFFFFFFF
+check value            0xCBF43926 over the ASCII string "123456789"
+=====================  ==============================================
+
+The CRC runs over the 8,192 pixel bytes of a frame in link order, pixel 0
+first, as the receiver samples them on ``beam_clk``. It starts again at the
+pixel of every ``beam_sync`` that the receiver takes, so a frame that is
+restarted is summed from its restarting pixel. When pixel 8,191 is taken the
+receiver holds the result until the last pixel of the next frame, and
+``FRAME_CRC`` takes the held result in the ``clk`` cycle in which ``FRAMES``
+increments for that frame. The two registers therefore always change
+together, and ``FRAME_CRC`` holds the CRC of the frame whose completion last
+incremented ``FRAMES``. A frame that is not completed (restarted, cut by a
+reset, or short of a word after a full FIFO) never changes ``FRAME_CRC``.
+
+A read that the core performs in the cycle in which a completion changes the
+two registers returns the old value of either (section 9). Completions are
+at least 8,192 ``beam_clk`` periods (163.84 us) apart, so a host pairs the
+two registers by reading ``FRAMES``, ``FRAME_CRC`` and ``FRAMES`` again.
+When both ``FRAMES`` reads agree, the ``FRAME_CRC`` read belongs to the
+frame that they count. Three register reads take under 30 us at 10 MHz, so
+one repeat always suffices.
 
 3. Footprint lists
 ==================
@@ -243,7 +280,8 @@ which the state is sent as ``W`` words of 32 bits on ``drv_data``: word ``j``
 carries emitters ``32j`` to ``32j+31``, emitter ``32j+i`` on bit ``i``.
 ``drv_latch`` is high with word ``W-1`` of every slot and ``drv_sync`` is
 high with word 0 of slot 0. The words follow each other with no gap, so a
-period is ``1,024 W`` cycles (65,536). ``drv_data``, ``drv_sync`` and
+period is ``1,024 W`` cycles, 49,152 cycles (2.03 kHz) at 1,536 emitters
+and 65,536 cycles (1.53 kHz) at 2,048. ``drv_data``, ``drv_sync`` and
 ``drv_latch`` change after the rising edge of ``drv_clk`` and are taken by the
 drivers on its next rising edge.
 
@@ -381,6 +419,8 @@ Address  Name                 Type  Reset       Function
 0x09     ``TIME``             R     0           core cycle count, 32 bits
 0x0A     ``READY_TIME``       R     0           ``TIME`` at the last frame-ready, 32 bits
 0x0B     ``SWITCHES``         R     0           frame switches of playback
+0x0C     ``FRAME_CRC``        R     0           CRC-32 of the last completed beam frame,
+                                                32 bits (section 2.3, release 1.1)
 0x10+z   ``ZONE_TEMP[z]``     RW    0           signed zone temperature, 8 bits, z = 0..15
 0x20+m   ``ACCESS[m]``        R     0           accesses of memory m, 32 bits, m = 0..11
 0x2C     ``BUSY_LANES``       R     0           cycles with a walk in progress, 32 bits
@@ -403,6 +443,7 @@ counters wrap and serve throughput and power measurements. Counters take
 their events through one register stage, so a read trails them by one cycle.
 ``CAP`` takes bits 31:0 of the written word as its value before clamping.
 
+Release 1.0 has no ``FRAME_CRC``, and address 0x0C reads 0 there.
 Reads of addresses that hold no register return 0, and writes to them or
 to read-only registers are ignored. A register write and an internal update
 of the same register cannot meet, because the writable registers have no
@@ -471,6 +512,31 @@ ends. The receiver's reset is released through its synchronizer two to three
 edge after ``rst_n`` rises, or the first ``clk`` edge after a ``CTRL`` reset
 bit is cleared). The receiver accepts a ``beam_sync`` from the first
 ``beam_clk`` edge after that release.
+
+10.5 Frame CRC and the resets
+-----------------------------
+
+``FRAME_CRC`` is cleared by ``rst_n`` alone, and reads 0 from the reset until
+the first frame completes after it. The table below gives the outcome of each
+reset, and of clearing ``RX_EN``, during a frame.
+
+==========================  =================================================
+Event during a frame        Outcome
+==========================  =================================================
+``rst_n`` low               ``FRAMES`` and ``FRAME_CRC`` read 0 until the
+                            first completion after the reset
+``RX_RESET`` set            the frame is lost and its partial CRC discarded;
+                            ``FRAMES`` and ``FRAME_CRC`` keep their values,
+                            and the next frame taken after a ``beam_sync``
+                            gives its own CRC
+``CORE_RESET`` set          as ``RX_RESET``
+``RX_EN`` cleared           the frame completes and its CRC is taken as usual;
+                            no frame starts until ``RX_EN`` is set again
+==========================  =================================================
+
+The held result is not cleared by ``RX_RESET`` or ``CORE_RESET``. A ``CTRL``
+reset that starts after a frame's completion has been counted in ``clk``
+therefore cannot change the CRC that ``FRAME_CRC`` takes with that count.
 
 11. Test modes
 ==============

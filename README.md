@@ -51,7 +51,7 @@ figure and the run that gave it. The figures of run m3-04 are those of
 | Instances                     | about 32,000 (estimate)             | 42,867 logic cells, 63,424 placed cells       | m3-04  |
 | Core clock, slow corner, OCV  | 10 ns                               | WNS +0.132 ns (sign-off extraction)           | m3-04  |
 | Hold                          | 50 ps at every corner               | met in `func` (+0.063 ns) and `shift` (+0.095 ns) | m3-04 |
-| Core clock insertion          | at most 3.5 ns from the pad         | 3.453 ns from the pad cell's input (slow)     | m3-04  |
+| Core clock insertion          | at most 3.5 ns from the pad         | 3.453 ns from the pad cell's input (slow); 3.538 ns from the port through the SDC's driving cell | m3-04  |
 | Core clock skew               | at most 0.6 ns                      | 0.445 ns between registers                    | m3-04  |
 | Frame latency                 | at most 4,096 cycles                | 1,672 cycles (virus workload)                 | m3-04  |
 | Utilization (52% rule)        | 52% of the free area                | 51.85%                                        | m3-04  |
