@@ -483,8 +483,8 @@ from the ``clk`` port, through the driving cell that the constraints place
 there (``sg13g2_buf_4``), which models the board's clock source and not the
 chip. In run m3-04 the command's ``clock_latency_ns`` reads 3.538 ns at the
 slow corner, and the own check ``check_clock_tree`` reads 3.453 ns from the
-pad cell's input. The difference is the driving cell into the pad's input
-capacitance.
+pad cell's input. The difference is the driving cell's own delay and the
+slower edge that it gives the pad cell.
 
 The wire estimate of the tree uses the layer capacitance fitted to the
 sign-off extraction, so that the balancing sees the delays that sign-off
