@@ -792,3 +792,93 @@ No power figure has been measured yet. The power analysis needs the routed
 design, and the additions above are replaced by those from the access counts
 of the run. The power figures that are handed off include the addition and
 state it.
+
+4. Release 1.1: frame CRC
+=========================
+
+Release 1.1 adds the register ``FRAME_CRC`` (Brambling interface, sections 2.3
+and 10.5) as an ECO on the routed database of release 1.0. The RTL of release
+1.0 and the flow that built it stay as they are, and the change is a set of
+patches that the build applies to a copy of the RTL, the reference model and
+the bench.
+
+4.1 Logic
+---------
+
+The parts of the change are listed in the table below.
+
+======================  ==========  =====  ==========================================================
+Register                Clock       Bits   Function
+======================  ==========  =====  ==========================================================
+``u_rx.crc_sum``        beam_clk    32     CRC of the frame so far, restarted at every pixel 0,
+                                           cleared by ``beam_rst_n``
+``u_rx.crc_held``       beam_clk    32     final CRC, loaded with pixel 8,191, no reset
+``u_regs.crc_value``    clk         32     ``FRAME_CRC``, on the gated clock of the ``FRAMES``
+                                           counter, cleared by ``core_rst_n``
+``u_regs.spi_rdata``    clk         32     read data: one more decoded address (0x0C)
+======================  ==========  =====  ==========================================================
+
+The sum takes one byte a ``beam_clk`` cycle, as eight steps of the reflected
+polynomial in one cycle of 20 ns. ``crc_value`` shares the clock gate of
+``FRAMES``, so both registers load on the same edge and no new clock gate is
+needed.
+
+``crc_held`` has no reset. ``RX_RESET`` and ``CORE_RESET`` assert
+``beam_rst_n`` asynchronously, and a ``CTRL`` write can land in the cycle in
+which ``crc_value`` takes a completion that ``fb_ctrl`` has already passed to
+the counters. A reset of ``crc_held`` would then load a cleared CRC with a
+counted frame.
+
+4.2 Crossing
+------------
+
+``crc_held`` crosses into ``clk`` as held data. It is written on the
+``beam_clk`` edge that pushes the frame's last word into the beam FIFO, and
+the frame is counted in ``clk`` only after that word has passed the FIFO's
+synchronized write pointer, at least two ``clk`` edges later. The next write
+of ``crc_held`` is at least 8,191 ``beam_clk`` periods away, while the count
+follows the push within the frame-latency part "last pixel to the last
+frame-buffer write" (section 3.1) and three cycles more. The path falls under
+the constraints' maximum delay of 10 ns from ``beam_clk`` to ``clk``, which
+ignores clock latency. The sign-off configuration of release 1.1 lists it as a
+qualified crossing.
+
+4.3 Netlist patch
+-----------------
+
+The patched RTL is synthesized by the flow's own synthesis. The fan-in cones
+of the new registers are copied from that netlist into the routed database,
+down to the registers, ports and clock nets that the database already has,
+since register names match between the two netlists and gate names do not.
+The read-data register is not copied. Its cone is the whole register read
+multiplexer (about 1,000 cells in release 1.0), and its only change is one
+more address, at which release 1.0 reads 0. Each of its 32 low data inputs
+therefore gets one AND-OR term, ``D = D_old | (sel & crc_value[i])``, where
+``sel`` decodes register space, address 0x000C and no table read completing.
+The equivalence check of sign-off proves the result against the resynthesized
+netlist. Gates that the patch leaves with no load are then removed.
+
+New cells are placed in free sites near their connections with every cell of
+release 1.0 locked. A placement blockage keeps them away from the supply grid
+of the ``clk`` tree's root buffers, whose clock-cell drop is within 0.04 mV of
+its 1.2% limit in release 1.0. Each new flip-flop joins its clock tree at the
+nearest leaf buffer with spare fanout, and a new leaf buffer is added only
+where none has room. The nets of new and changed pins are routed
+incrementally, antennas are repaired, and fill and the seal ring are added as
+in release 1.0.
+
+4.4 Scan
+--------
+
+The new flip-flops are scan flip-flops of the kind used in release 1.0. The
+``beam_clk`` ones are inserted into the ``beam_clk`` part of chain 0 and the
+``clk`` ones into a ``clk`` part of a chain, each beside placed neighbours of
+the same clock, so that no lockup latch is added. The chain report and the
+scan flush of release 1.1 use the new lengths.
+
+4.5 Spare cells
+---------------
+
+Spare gates and flip-flops are placed in the base layers in the same stage,
+so that a later fix can be made in metal only. Their pitch and mix are
+derived in Brambling floorplan, section 11.
