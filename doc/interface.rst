@@ -107,9 +107,9 @@ pixel of every ``beam_sync`` that the receiver takes, so a frame that is
 restarted is summed from its restarting pixel. When pixel 8,191 is taken the
 receiver holds the result until the last pixel of the next frame, and
 ``FRAME_CRC`` takes the held result in the ``clk`` cycle in which ``FRAMES``
-increments for that frame. The two registers therefore always change
-together, and ``FRAME_CRC`` holds the CRC of the frame whose completion last
-incremented ``FRAMES``. A frame that is not completed (restarted, cut by a
+increments for that frame. The two registers are therefore loaded on the same
+``clk`` edge, and ``FRAME_CRC`` holds the CRC of the frame whose completion
+last incremented ``FRAMES``. A frame that is not completed (restarted, cut by a
 reset, or short of a word after a full FIFO) never changes ``FRAME_CRC``.
 
 A read that the core performs in the cycle in which a completion changes the
@@ -117,8 +117,12 @@ two registers returns the old value of either (section 9). Completions are
 at least 8,192 ``beam_clk`` periods (163.84 us) apart, so a host pairs the
 two registers by reading ``FRAMES``, ``FRAME_CRC`` and ``FRAMES`` again.
 When both ``FRAMES`` reads agree, the ``FRAME_CRC`` read belongs to the
-frame that they count. Three register reads take under 30 us at 10 MHz, so
-one repeat always suffices.
+frame that they count. The three reads take 288 ``spi_sclk`` cycles and two
+gaps between transfers, 29.0 us at 10 MHz. Above 3 MHz five such reads fit
+into one completion interval, so one repeat always suffices. At lower rates
+frames that follow each other without a gap can complete inside every such
+window, and a host reads the pair after clearing ``RX_EN``, once the frame in
+progress has completed.
 
 3. Footprint lists
 ==================
@@ -481,7 +485,12 @@ cleared and the write side two to three ``beam_clk`` edges later, so the read
 side is always released first. The receiver then drops pixels until a
 ``beam_sync`` arrives. A frame that was partly written is lost. After ``RX_RESET`` the next frame
 is written into the same half, so the half that a walk reads is never
-overwritten. ``CORE_RESET`` also clears the half select, and the next frame
+overwritten. The one exception is a reset that takes effect in the cycle in
+which a frame's last word completes it: the half select still changes, but
+the frame is neither counted nor walked, and the next frame is written into
+the other half. No walk is running then, because a walk ends within 4,096
+cycles of its frame's completion and frames complete at least 163.84 us
+apart. ``CORE_RESET`` also clears the half select, and the next frame
 is written into half 0.
 
 ``CORE_RESET`` stops a walk. While it is set, SPI accesses to the list and
@@ -530,11 +539,17 @@ Event during a frame        Outcome
                             and the next frame taken after a ``beam_sync``
                             gives its own CRC
 ``CORE_RESET`` set          as ``RX_RESET``
+``RX_RESET`` or             the frame is counted with its CRC when its last
+``CORE_RESET`` set within   word completed it in ``fb_ctrl`` no later than the
+a few cycles after the      ``clk`` edge on which ``CTRL`` took the write, and is
+last pixel                  lost otherwise; ``FRAMES`` and ``FRAME_CRC`` are
+                            loaded together or not at all
 ``RX_EN`` cleared           the frame completes and its CRC is taken as usual;
                             no frame starts until ``RX_EN`` is set again
 ==========================  =================================================
 
-The held result is not cleared by ``RX_RESET`` or ``CORE_RESET``. A ``CTRL``
+The receiver's held result is cleared by no reset, and no read shows it
+before a completion loads it into ``FRAME_CRC``. A ``CTRL``
 reset that starts after a frame's completion has been counted in ``clk``
 therefore cannot change the CRC that ``FRAME_CRC`` takes with that count.
 

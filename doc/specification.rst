@@ -836,7 +836,7 @@ counted frame.
 ``beam_clk`` edge that pushes the frame's last word into the beam FIFO, and
 the frame is counted in ``clk`` only after that word has passed the FIFO's
 synchronized write pointer, at least two ``clk`` edges later. The next write
-of ``crc_held`` is at least 8,191 ``beam_clk`` periods away, while the count
+of ``crc_held`` is at least 8,192 ``beam_clk`` periods away, while the count
 follows the push within the frame-latency part "last pixel to the last
 frame-buffer write" (section 3.1) and three cycles more. The path falls under
 the constraints' maximum delay of 10 ns from ``beam_clk`` to ``clk``, which
@@ -860,10 +860,15 @@ netlist. Gates that the patch leaves with no load are then removed.
 
 New cells are placed in free sites near their connections with every cell of
 release 1.0 locked. A placement blockage keeps them away from the supply grid
-of the ``clk`` tree's root buffers, whose clock-cell drop is within 0.04 mV of
-its 1.2% limit in release 1.0. Each new flip-flop joins its clock tree at the
+of the ``clk`` tree's upper buffers. The clock-cell drop of release 1.0 is
+within 0.04 mV of its 1.2% limit at ``clkbuf_2_3_0_pad_clk_in``, a buffer of
+the tree's second level, and within 0.4 mV at the next ones. The power of the
+change in the virus run and the drop are taken again on the ECO's layout. Each new flip-flop joins its clock tree at the
 nearest leaf buffer with spare fanout, and a new leaf buffer is added only
-where none has room. The nets of new and changed pins are routed
+where none has room. In release 1.0, 84 of the 86 leaf nets of the
+``beam_clk`` tree carry 8 sinks, the library's fanout limit, so the 64 new
+``beam_clk`` flip-flops need new leaves. The setup and hold of both modes are
+then repaired on the new nets alone, and the clock tree check is run again. The nets of new and changed pins are routed
 incrementally, antennas are repaired, and fill and the seal ring are added as
 in release 1.0.
 
