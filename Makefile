@@ -15,15 +15,18 @@ include flow/flow.mk
 include scripts/gate_sims.mk
 include scripts/layout_checks.mk
 include scripts/pinout.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The tables are checked before any run reads them.
+# The tables are checked before any run reads them. The function checks of
+# release 1.1 run on the patched copy beside those of release 1.0; its
+# mutants run in make signoff-crc.
 ci:
 	$(MAKE) cases-check docs
-	$(MAKE) function mutants coverage ci-flow early
+	$(MAKE) function mutants coverage ci-flow early eco-function
 
 function:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/function -j 8
@@ -103,4 +106,4 @@ ir-maps:
 	convert build/checks/ir_clock.ppm build/checks/ir_clock.png
 
 clean:
-	rm -rf build/flow build/signoff build/doc
+	rm -rf build/flow build/eco build/signoff build/doc

@@ -1,0 +1,142 @@
+# ==============================================================================
+# eco.mk -- release 1.1: frame-CRC ECO on the routed database of release 1.0
+# ==============================================================================
+
+ECO_BUILD   := build/eco
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_FLOW    := $(ECO_BUILD)/flow
+ECO_CONFIG  := signoff/brambling_crc.toml
+ECO_SIGNOFF := signoff run $(ECO_CONFIG)
+ECO_PATCHES := eco/crc_rtl.patch eco/crc_model.patch eco/crc_bench.patch
+
+.PHONY: eco-src eco-synth eco-function eco-mutants eco-coverage eco-route eco-final signoff-crc
+
+eco-src:   $(ECO_BUILD)/design.json
+eco-synth: $(ECO_BUILD)/synth.v
+
+# ------------------------------------------------------------------------------
+# Patched copy
+# ------------------------------------------------------------------------------
+
+# The frozen sources are copied and patched; a patch that needs fuzz or an
+# offset fails, so that it always applies to the frozen text it was made on.
+$(ECO_SRC)/design.json: $(ECO_PATCHES) design.json $(FLOW_RTL) model/brambling_model.sv $(wildcard tb/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -a rtl model tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 -F 0 --no-backup-if-mismatch < $$patch > $(ECO_BUILD)/patch.log 2>&1 || \
+	    { cat $(ECO_BUILD)/patch.log; rm -f $@; exit 1; }; \
+	  ! grep -q 'offset\|fuzz' $(ECO_BUILD)/patch.log || { cat $(ECO_BUILD)/patch.log; rm -f $@; exit 1; }; \
+	done
+
+# The sign-off configuration of the ECO reads the patched sources through a
+# design.json whose paths lead into the copy (generated, not committed).
+$(ECO_BUILD)/design.json: $(ECO_SRC)/design.json
+	$(PYTHON) -c 'import json, sys; \
+	  d = json.load(open(sys.argv[1])); \
+	  moved = lambda p: sys.argv[2] + "/" + p if p.split("/")[0] in ("rtl", "model", "tb") else p; \
+	  d["files"] = [moved(p) for p in d["files"]]; \
+	  d["bench"]["files"] = [moved(p) for p in d["bench"]["files"]]; \
+	  d["model"] = moved(d["model"]); \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $< $(ECO_SRC) $@
+
+# ------------------------------------------------------------------------------
+# Function checks of the patched copy
+# ------------------------------------------------------------------------------
+
+eco-function: $(ECO_BUILD)/design.json
+	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/crc_function -j 8
+
+eco-mutants: $(ECO_BUILD)/design.json
+	$(ECO_SIGNOFF) --only mutants --out build/signoff/crc_mutants -j 8
+
+eco-coverage: $(ECO_BUILD)/design.json
+	$(ECO_SIGNOFF) --only coverage --out build/signoff/crc_coverage
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched copy
+# ------------------------------------------------------------------------------
+
+# The flow's own synthesis and settings, on the patched sources. The result is
+# the netlist that the ECO copies its new logic from, and the one that the
+# sign-off equivalence check proves the ECO's layout against.
+$(ECO_BUILD)/synth.v: $(ECO_SRC)/design.json $(FLOW_SOURCE)/config.mk $(FLOW_SOURCE)/clock_cells_map.v \
+                      $(FLOW_SOURCE)/scripts/synth_hooks.tcl $(FLOW_SOURCE)/brambling_func.sdc
+	mkdir -p $(ECO_BUILD)/logs
+	TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_SOURCE)/config.mk) \
+	  WORK_HOME=$(abspath $(ECO_BUILD)/orfs) BRAMBLING_RTL="$$(ls $(abspath $(ECO_SRC))/rtl/*.sv | sort | tr '\n' ' ')" \
+	  clean_synth synth \
+	  > $(ECO_BUILD)/logs/synth.log 2>&1 || { tail -n 40 $(ECO_BUILD)/logs/synth.log; exit 1; }
+	cp $(ECO_BUILD)/orfs/results/ihp-sg13g2/brambling/base/1_2_yosys.v $@
+
+# ------------------------------------------------------------------------------
+# ECO stages on the routed database of release 1.0
+# ------------------------------------------------------------------------------
+
+# The stream step below runs make again with FLOW_BUILD set to the ECO's
+# folder, which must not see these rules a second time.
+ifneq ($(FLOW_BUILD),$(ECO_FLOW))
+
+ECO_ENV      = FLOW_DIR=$(abspath $(FLOW_SOURCE)) BUILD_DIR=$(abspath $(ECO_FLOW)) ECO_DIR=$(abspath eco) \
+               ECO_START=$(abspath $(FLOW_BUILD)/final.odb) ECO_NETLIST=$(abspath $(ECO_BUILD)/synth.v) \
+               ECO_BASE_NETLIST=$(abspath $(FLOW_BUILD)/final.v) \
+               ECO_CHAINS=$(abspath $(FLOW_BUILD)/reports/scan_chains.rpt) \
+               QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
+ECO_OPENROAD = $(ECO_ENV) openroad -no_init -no_splash -exit -threads 8
+
+eco_stage = mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports && \
+            $(ECO_OPENROAD) eco/$(1).tcl > $(ECO_FLOW)/logs/$(1).log 2>&1 || \
+            { tail -n 40 $(ECO_FLOW)/logs/$(1).log; rm -f $@; exit 1; }
+
+ECO_COMMON = $(FLOW_COMMON) $(FLOW_SOURCE)/scripts/eco_common.tcl $(FLOW_SOURCE)/scripts/extract.tcl \
+             $(FLOW_SOURCE)/scripts/extract_spef.tcl $(FLOW_SOURCE)/brambling_shift.sdc
+
+eco-route: $(ECO_FLOW)/crc_route.odb
+eco-final: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds
+
+$(ECO_FLOW)/crc_eco.odb: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v $(ECO_BUILD)/synth.v eco/crc_eco.tcl \
+                         $(wildcard eco/crc_cone.py) $(ECO_COMMON)
+	$(call eco_stage,crc_eco)
+
+$(ECO_FLOW)/crc_route.odb: $(ECO_FLOW)/crc_eco.odb eco/crc_route.tcl $(ECO_COMMON)
+	$(call eco_stage,crc_route)
+
+$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v &: $(ECO_FLOW)/crc_route.odb eco/crc_final.tcl \
+                                                               $(ECO_COMMON)
+	$(call eco_stage,crc_final)
+
+# Release 1.0's stream rule, seal ring and fill, on the ECO's DEF
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def $(GDS_SCRIPTS) $(FLOW_SOURCE)/gds.mk
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FLOW)/final.def $@
+
+endif
+
+# ------------------------------------------------------------------------------
+# Sign-off of release 1.1
+# ------------------------------------------------------------------------------
+
+# The own checks of release 1.0 on the ECO's netlist, chains, layout and the
+# sign-off run of brambling_crc.toml. The utilization limit is derived in
+# Brambling floorplan, section 11.
+ECO_UTILIZATION_LIMIT := 53.0
+ECO_CHECK_VARS = NETLIST=$(ECO_FLOW)/final.v CHAINS=$(ECO_FLOW)/reports/scan_chains.rpt \
+                 GATE_SIM_BUILD=$(ECO_BUILD)/checks/gate_sims \
+                 GATE_SIM_RTL="$(ECO_SRC)/rtl/brambling_pkg.sv $(filter-out $(ECO_SRC)/rtl/brambling_pkg.sv,$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(FLOW_RTL)))" \
+                 LAYOUT_ODB=$(ECO_FLOW)/final.odb LAYOUT_GDS=$(ECO_FLOW)/final.gds LAYOUT_DEF=$(ECO_FLOW)/final.def \
+                 LAYOUT_SIGNOFF=build/signoff/brambling_crc LAYOUT_CHECKS_DIR=$(ECO_BUILD)/layout_checks \
+                 UTILIZATION_LIMIT=$(ECO_UTILIZATION_LIMIT)
+ECO_OWN_CHECKS = scan-flush reset-x reset-x-rtl gate-sims-selftest check-clock-tree check-clock-ir check-tm2 \
+                 check-utilization check-signal-layers check-pad-straps layout-checks-selftest eco-pinout
+
+signoff-crc: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds $(ECO_BUILD)/design.json
+	status=0; \
+	$(ECO_SIGNOFF) -j 8 || status=1; \
+	$(MAKE) -k $(ECO_CHECK_VARS) $(ECO_OWN_CHECKS) || status=1; \
+	exit $$status
+
+eco-pinout:
+	mkdir -p $(ECO_FLOW)/handoff $(ECO_FLOW)/logs
+	PINOUT_ODB=$(ECO_FLOW)/final.odb PINOUT_OUT=$(ECO_FLOW)/handoff/brambling_pinout.csv \
+	  $(PINOUT_OPENROAD) scripts/write_pinout.tcl > $(ECO_FLOW)/logs/pinout.log 2>&1 && \
+	  grep '^write_pinout: ' $(ECO_FLOW)/logs/pinout.log || { tail -n 20 $(ECO_FLOW)/logs/pinout.log; exit 1; }

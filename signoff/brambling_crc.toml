@@ -1,0 +1,53 @@
+# ==============================================================================
+# brambling_crc.toml -- sign-off configuration of release 1.1 (frame CRC)
+# ==============================================================================
+
+include = ["signoff/brambling.limits.toml", "signoff/brambling_common.toml"]
+design  = "build/eco/design.json"
+patience = 4
+
+# The ECO's layout against the resynthesized patched RTL
+[files]
+synth = "build/eco/synth.v"
+odb   = "build/eco/flow/final.odb"
+gds   = "build/eco/flow/final.gds"
+
+# ------------------------------------------------------------------------------
+# Release 1.0's layout
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/flow/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 is an ECO on the routed database of release 1.0"
+
+# ------------------------------------------------------------------------------
+# Frame-CRC crossing
+# ------------------------------------------------------------------------------
+
+# Synthesis names the held CRC after the receiver's output port.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_pixel.u_rx.frame_crc"]
+to     = ["u_core.u_regs.crc_value"]
+reason = "frame CRC held in beam_clk from the frame's last pixel, loaded in clk with the completion that the FIFO's synchronized pointer lets through"
+
+# ------------------------------------------------------------------------------
+# ECO size, set from the plan
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 1500
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1500
