@@ -7,7 +7,6 @@ ECO_SRC     := $(ECO_BUILD)/src
 ECO_FLOW    := $(ECO_BUILD)/flow
 ECO_CONFIG  := signoff/brambling_crc.toml
 ECO_SIGNOFF := signoff run $(ECO_CONFIG)
-ECO_PATCHES := eco/crc_rtl.patch eco/crc_model.patch eco/crc_bench.patch
 
 .PHONY: eco-src eco-synth eco-function eco-mutants eco-coverage eco-route eco-final signoff-crc
 
@@ -18,17 +17,30 @@ eco-synth: $(ECO_BUILD)/synth.v
 # Patched copy
 # ------------------------------------------------------------------------------
 
-# The frozen sources are copied and patched; a patch that needs fuzz or an
-# offset fails, so that it always applies to the frozen text it was made on.
-$(ECO_SRC)/design.json: $(ECO_PATCHES) design.json $(FLOW_RTL) model/brambling_model.sv $(wildcard tb/*.sv)
-	rm -rf $(ECO_SRC)
+# Apply patch $(1) to the copy. A patch that needs fuzz or an offset fails,
+# so that it always applies to the frozen text that it was made on.
+eco_patch = patch -d $(ECO_SRC) -p1 -F 0 --no-backup-if-mismatch < $(1) > $(ECO_BUILD)/patch.log 2>&1 && \
+            ! grep -q 'offset\|fuzz' $(ECO_BUILD)/patch.log || { cat $(ECO_BUILD)/patch.log; exit 1; }
+
+# The RTL is copied apart from the model and bench, so that a bench change
+# leaves the synthesis and the layout stages alone.
+ECO_RTL_STAMP := $(ECO_SRC)/rtl/.patched
+
+$(ECO_RTL_STAMP): eco/crc_rtl.patch $(FLOW_RTL)
+	rm -rf $(ECO_SRC)/rtl
 	mkdir -p $(ECO_SRC)
-	cp -a rtl model tb design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 -F 0 --no-backup-if-mismatch < $$patch > $(ECO_BUILD)/patch.log 2>&1 || \
-	    { cat $(ECO_BUILD)/patch.log; rm -f $@; exit 1; }; \
-	  ! grep -q 'offset\|fuzz' $(ECO_BUILD)/patch.log || { cat $(ECO_BUILD)/patch.log; rm -f $@; exit 1; }; \
-	done
+	cp -a rtl $(ECO_SRC)/
+	$(call eco_patch,eco/crc_rtl.patch)
+	touch $@
+
+$(ECO_SRC)/design.json: $(ECO_RTL_STAMP) eco/crc_model.patch eco/crc_bench.patch design.json model/brambling_model.sv \
+                        $(wildcard tb/*.sv)
+	rm -rf $(ECO_SRC)/model $(ECO_SRC)/tb $@
+	cp -a model tb $(ECO_SRC)/
+	cp design.json $(ECO_SRC)/design.json.copy
+	$(call eco_patch,eco/crc_model.patch)
+	$(call eco_patch,eco/crc_bench.patch)
+	mv $(ECO_SRC)/design.json.copy $@
 
 # The sign-off configuration of the ECO reads the patched sources through a
 # design.json whose paths lead into the copy (generated, not committed).
@@ -61,7 +73,7 @@ eco-coverage: $(ECO_BUILD)/design.json
 # The flow's own synthesis and settings, on the patched sources. The result is
 # the netlist that the ECO copies its new logic from, and the one that the
 # sign-off equivalence check proves the ECO's layout against.
-$(ECO_BUILD)/synth.v: $(ECO_SRC)/design.json $(FLOW_SOURCE)/config.mk $(FLOW_SOURCE)/clock_cells_map.v \
+$(ECO_BUILD)/synth.v: $(ECO_RTL_STAMP) $(FLOW_SOURCE)/config.mk $(FLOW_SOURCE)/clock_cells_map.v \
                       $(FLOW_SOURCE)/scripts/synth_hooks.tcl $(FLOW_SOURCE)/brambling_func.sdc
 	mkdir -p $(ECO_BUILD)/logs
 	TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_SOURCE)/config.mk) \
