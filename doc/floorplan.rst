@@ -491,3 +491,49 @@ sign-off extraction, so that the balancing sees the delays that sign-off
 reads. The stages on the routed database read the extraction with the
 capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner,
 as sign-off's parasitics of each corner are.
+
+11. Release 1.1: spare cells and utilization
+============================================
+
+Release 1.1 places spare cells in the base layers with its ECO (Brambling
+specification, section 4), so that a later fix can be made in the metal layers
+alone. A fix reaches a spare gate through new wires, and a net of up to 500 um
+is left unbuffered by the flow's repair. The clusters therefore stand at a
+pitch of 300 um: the core is cut into 300 um tiles, and each tile that holds
+logic gets one cluster at the centre of its logic cells. Over the 59,475
+placed cells of release 1.1, ties and spares aside, the nearest cluster is
+within 112.5 um for half of them, 254.0 um for 99% and 341.3 um for the
+farthest.
+
+Each cluster holds the cells in the table below, chosen so that a small
+change of a few gates and one register can be made from one cluster.
+
+======================  =====  ====================================================
+Cell                    Count  Use
+======================  =====  ====================================================
+``sg13g2_inv_2``        1      inversion, or a buffer with a second gate
+``sg13g2_nand2_1``      1      any two-input function with the inverter
+``sg13g2_nor2_1``       1      any two-input function with the inverter
+``sg13g2_xnor2_1``      1      compare and parity
+``sg13g2_a21oi_1``      1      an enable or an added term
+``sg13g2_o21ai_1``      1      the dual of the above
+``sg13g2_mux2_1``       1      a select
+``sg13g2_sdfrbpq_1``    1      one register, a scan flip-flop like every other
+``sg13g2_tielo``        3      input ties, at most eight pins each
+======================  =====  ====================================================
+
+Every input is tied low through the cluster's tie cells, the flip-flop's
+clock and reset included, and the outputs are left open. The cells are
+``dont_touch`` and named ``spare_N_KIND``. The 56 clusters hold 448 spare
+cells and 168 tie cells, 8,840 um2 in all (157.9 um2 a cluster). They are
+drawn in blue in the layout picture of release 1.1 in the run records.
+
+The 52% rule fixed the outline at RTL freeze, and release 1.1 keeps that
+outline. Its utilization rises by the cells that the ECO adds alone: the
+patch of 482 cells (10,721 um2, of which 96 scan flip-flops take 6,096 um2)
+and the spares, 19,561 um2 together, which take release 1.0's 51.85% of the
+free area to 52.70%. The own utilization check of release 1.1 allows the
+additions of the plan and a fifth more for the routing stage's antenna
+diodes and repair: (1,191,152 + 1.2 x 19,561) / 2,297,170 = 52.88%, so its
+limit is 52.9%. The ECO's ``cells_added`` goal bounds the count in the same
+way.

@@ -105,7 +105,7 @@ ECO_COMMON = $(FLOW_COMMON) $(FLOW_SOURCE)/scripts/eco_common.tcl $(FLOW_SOURCE)
              $(FLOW_SOURCE)/scripts/extract_spef.tcl $(FLOW_SOURCE)/brambling_shift.sdc
 
 eco-route: $(ECO_FLOW)/crc_route.odb
-eco-final: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds
+eco-final: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds $(ECO_FLOW)/crc_map.png
 
 $(ECO_FLOW)/crc_eco.odb: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v $(ECO_BUILD)/synth.v eco/crc_eco.tcl \
                          $(wildcard eco/crc_cone.py) $(ECO_COMMON)
@@ -117,6 +117,14 @@ $(ECO_FLOW)/crc_route.odb: $(ECO_FLOW)/crc_eco.odb eco/crc_route.tcl $(ECO_COMMO
 $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v &: $(ECO_FLOW)/crc_route.odb eco/crc_final.tcl \
                                                                $(ECO_COMMON)
 	$(call eco_stage,crc_final)
+
+# Layout picture with the new cells in red and the spares in blue
+ECO_MAP_LEFS = $(foreach lef,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist sg13g2_io bondpad_70x70,\
+                 $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(lef).lef)
+
+$(ECO_FLOW)/crc_map.png: $(FLOW_BUILD)/final.def $(ECO_FLOW)/final.def eco/crc_map.py
+	$(PYTHON) eco/crc_map.py $(FLOW_BUILD)/final.def $(ECO_FLOW)/final.def $(ECO_FLOW)/crc_map.ppm $(ECO_MAP_LEFS)
+	convert $(ECO_FLOW)/crc_map.ppm $@
 
 # Release 1.0's stream rule, seal ring and fill, on the ECO's DEF
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def $(GDS_SCRIPTS) $(FLOW_SOURCE)/gds.mk
@@ -131,21 +139,32 @@ endif
 # The own checks of release 1.0 on the ECO's netlist, chains, layout and the
 # sign-off run of brambling_crc.toml. The utilization limit is derived in
 # Brambling floorplan, section 11.
-ECO_UTILIZATION_LIMIT := 53.0
+ECO_UTILIZATION_LIMIT := 52.9
 ECO_CHECK_VARS = NETLIST=$(ECO_FLOW)/final.v CHAINS=$(ECO_FLOW)/reports/scan_chains.rpt \
                  GATE_SIM_BUILD=$(ECO_BUILD)/checks/gate_sims \
                  GATE_SIM_RTL="$(ECO_SRC)/rtl/brambling_pkg.sv $(filter-out $(ECO_SRC)/rtl/brambling_pkg.sv,$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(FLOW_RTL)))" \
                  LAYOUT_ODB=$(ECO_FLOW)/final.odb LAYOUT_GDS=$(ECO_FLOW)/final.gds LAYOUT_DEF=$(ECO_FLOW)/final.def \
                  LAYOUT_SIGNOFF=build/signoff/brambling_crc LAYOUT_CHECKS_DIR=$(ECO_BUILD)/layout_checks \
                  UTILIZATION_LIMIT=$(ECO_UTILIZATION_LIMIT)
-ECO_OWN_CHECKS = scan-flush reset-x reset-x-rtl gate-sims-selftest check-clock-tree check-clock-ir check-tm2 \
-                 check-utilization check-signal-layers check-pad-straps layout-checks-selftest eco-pinout
+# Own checks that read only the ECO's layout and netlist run beside the
+# command; those that read its parasitics and drop follow it.
+ECO_OWN_CHECKS_BESIDE = scan-flush reset-x reset-x-rtl gate-sims-selftest check-tm2 check-utilization \
+                        check-signal-layers check-pad-straps eco-pinout
+ECO_OWN_CHECKS_AFTER  = check-clock-tree check-clock-ir layout-checks-selftest
 
-signoff-crc: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds $(ECO_BUILD)/design.json
+.PHONY: crc-command crc-own-beside
+
+signoff-crc: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds $(ECO_FLOW)/crc_map.png $(ECO_BUILD)/design.json
 	status=0; \
-	$(ECO_SIGNOFF) -j 8 || status=1; \
-	$(MAKE) -k $(ECO_CHECK_VARS) $(ECO_OWN_CHECKS) || status=1; \
+	$(MAKE) -k -j 2 --output-sync=target crc-command crc-own-beside || status=1; \
+	$(MAKE) -k $(ECO_CHECK_VARS) $(ECO_OWN_CHECKS_AFTER) || status=1; \
 	exit $$status
+
+crc-command:
+	$(ECO_SIGNOFF) -j 8
+
+crc-own-beside:
+	$(MAKE) -k $(ECO_CHECK_VARS) $(ECO_OWN_CHECKS_BESIDE)
 
 eco-pinout:
 	mkdir -p $(ECO_FLOW)/handoff $(ECO_FLOW)/logs
