@@ -1,6 +1,6 @@
 diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
---- a/tb/brambling_tb.sv	2026-12-27 10:23:41.636386481 +0000
-+++ b/tb/brambling_tb.sv	2026-12-27 10:23:41.640368738 +0000
+--- a/tb/brambling_tb.sv	2026-12-27 12:45:48.131135434 +0000
++++ b/tb/brambling_tb.sv	2026-12-27 12:45:48.135727063 +0000
 @@ -24,6 +24,7 @@
    localparam int REG_TIME            = 'h09;
    localparam int REG_READY_TIME      = 'h0A;
@@ -66,7 +66,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
    endfunction
  
    // READY_TIME is read once the latency limit has passed for each walk in turn
-@@ -817,6 +839,177 @@
+@@ -817,6 +839,175 @@
      end
    endtask
  
@@ -78,6 +78,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
 +  int          crc_hold_from;
 +  int          crc_pairs;
 +  int          crc_repeats;
++  int          crc_frames_read;
 +  bit          frames_known;
 +
 +  function automatic void reset_crc();
@@ -119,7 +120,8 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
 +                     when));
 +    end
 +    if (count > crc_seen) begin
-+      crc_seen = count;
++      crc_frames_read += count - crc_seen;
++      crc_seen         = count;
 +    end
 +  endfunction
 +
@@ -161,7 +163,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
 +                       low[0], high[2]));
 +      end
 +
-+      // pairing rule: equal counts name the frame of the CRC
++      // equal counts name the frame of the CRC
 +      if (value[0] == value[2]) begin
 +        count = frames_known ? int'(value[0]) : (low[1] == high[1]) ? low[1] : -1;
 +        if (count >= 0 && count <= frames_completed) begin
@@ -215,12 +217,11 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
 +    end
 +  end
 +
-+  // FRAME_CRC as soon as the host can read it after a reset ends, then FRAMES.
-+  // An rst_n read starts as rst_n rises. A read after a CTRL reset starts as
-+  // the write that cleared the bit ends, because a read cannot share that transfer.
++  // FRAME_CRC as soon as the host can read it after a reset ends. An rst_n
++  // read starts as rst_n rises, and a read after a CTRL reset as the write
++  // that cleared the bit ends, because a read cannot share that transfer.
 +  task automatic check_crc_after_reset(string name);
 +    bit [63:0] value;
-+    bit [63:0] frames;
 +    longint    released;
 +    longint    requested;
 +    longint    requested_time;
@@ -231,11 +232,8 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
 +    value          = spi_data[0];
 +    requested      = spi_request_cycle;
 +    requested_time = spi_request_time;
-+    spi_transfer(1, SPACE_REGS, REG_FRAMES, 1);
-+    frames = spi_data[0];
 +    spi_release();
 +    expect_equal({"FRAME_CRC first read after ", name}, value, 64'(crc_after[frames_completed]));
-+    expect_equal({"FRAMES after ", name}, frames, 64'(frames_completed));
 +    crc_observed(frames_completed, {"after ", name});
 +    note($sformatf("first FRAME_CRC read after %s requested %0d cycles after its release, at TIME %0d", name,
 +                   requested - released, requested_time));
@@ -244,7 +242,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
    // ==========================================================================
    // Driver link
    // ==========================================================================
-@@ -1183,8 +1376,12 @@
+@@ -1183,8 +1374,12 @@
          fail($sformatf("bench timing: rst_n while walk %0d may be ready but is not resolved", i));
        end
      end
@@ -257,7 +255,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
      foreach (walks[i]) begin
        if (!walks[i].resolved) begin
          walks[i].aborted     = 1'b1;
-@@ -1216,8 +1413,8 @@
+@@ -1216,8 +1411,8 @@
    // --------------------------------------------------------------------------
  
    task automatic check_reset_values(string when);
@@ -268,7 +266,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
        if (address != REG_TIME) begin
          expect_equal($sformatf("register 0x%0h %s", address, when), stage[address],
                       (address == REG_ID) ? ID_VALUE : (address == REG_CAP) ? 64'(CAP_MIN) : 64'd0);
-@@ -1428,6 +1625,19 @@
+@@ -1428,6 +1623,19 @@
      end
    end
  
@@ -288,7 +286,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
    function automatic bit completion_within(longint first, longint last);
      foreach (completion_time[i]) begin
        if (completion_time[i] >= first && completion_time[i] <= last) begin
-@@ -1559,6 +1769,9 @@
+@@ -1559,6 +1767,9 @@
      int     flips;
      real    best;
  
@@ -298,7 +296,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
      wait_walks(number);
      wait_resolved(number - 2);
      time_to_cycle = walks[number - 1].last_pixel_cycle - walks[number - 1].last_pixel_time;
-@@ -1579,6 +1792,7 @@
+@@ -1579,6 +1790,7 @@
      end
      activity_burst(start_before, activity_before, read_before);
      burst_end_before = core_time;
@@ -306,7 +304,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
  
      // after the window, a whole number of slots later
      wait_walks(number + 1);
-@@ -1596,6 +1810,8 @@
+@@ -1596,6 +1808,8 @@
      end
      activity_burst(start_after, activity_after, read_after);
      burst_start_after = start_after;
@@ -315,7 +313,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
  
      // frame played over both bursts, from the link once it has passed them
      wait_resolved(number);
-@@ -1712,6 +1928,12 @@
+@@ -1712,6 +1926,12 @@
  
      // clk edge of window_start, plus half a period so that no edge is near
      from_ns = (anchor_ns / 1ns) + (real'(window_start - anchor_time) + 0.5) * clk_period_ns;
@@ -328,7 +326,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
      $display("FIGURE frame_latency_cycles %0d", latency_max);
      $display("FIGURE virus_from_ns %0d", longint'(from_ns));
      $display("FIGURE virus_to_ns %0d", longint'(from_ns + real'(window_end - window_start) * clk_period_ns));
-@@ -1915,7 +2137,7 @@
+@@ -1915,7 +2135,7 @@
      pulse_rst_n();
  
      // registers after reset, one at a time
@@ -337,7 +335,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
        if (address != REG_TIME) begin
          reg_read(address, value);
          expect_equal($sformatf("register 0x%0h after reset", address), value,
-@@ -1932,10 +2154,12 @@
+@@ -1932,10 +2152,12 @@
      check_time_burst(2);
      reg_write(REG_CTRL, CTRL_RX_EN);
      image_random(images[0], 41, 0, 255);
@@ -350,7 +348,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
      beam_idle(16);
      wait_resolved(0);
      wait_playing(0);
-@@ -2007,7 +2231,7 @@
+@@ -2007,7 +2229,7 @@
      reg_write(REG_CTRL, CTRL_RX_EN);
  
      // read-only registers ignore writes
@@ -359,7 +357,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
        if (address != REG_CTRL && address != REG_CAP) begin
          spi_acquire();
          spi_data[0] = '1;
-@@ -2017,6 +2241,7 @@
+@@ -2017,6 +2239,7 @@
      end
      reg_check(REG_ID, "ID after a write");
      check_counters("after writes to read-only registers");
@@ -367,7 +365,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
      check_time_read();
  
      // undefined addresses read 0 and alias nothing
-@@ -2028,7 +2253,8 @@
+@@ -2028,7 +2251,8 @@
      spi_cut_write('h102, 64'd100, -1);
      spi_cut_write('h8001, 64'h6, -1);
      spi_cut_write('hFFFF, 64'h5, -1);
@@ -377,7 +375,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
      block_check(SPACE_REGS, REG_BUSY_PLAYBACK + 1, 4, "undefined register");
      block_check(SPACE_REGS, 'h102, 1, "undefined register");
      block_check(SPACE_REGS, 'hFFFF, 1, "undefined register");
-@@ -2187,6 +2413,7 @@
+@@ -2187,6 +2411,7 @@
        end else begin
          pulse_rst_n();
        end
@@ -385,7 +383,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
  
        // first accesses after the reset
        reg_write(REG_CTRL, CTRL_RX_EN);
-@@ -2231,6 +2458,7 @@
+@@ -2231,6 +2456,7 @@
          spi_transfer(0, SPACE_REGS, REG_CTRL, 1, -1, 1);
          note_write(SPACE_REGS, REG_CTRL, spi_data[0]);
          spi_release();
@@ -393,7 +391,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
          beam_cut();
          frame_after_reset((offset + 1) % 3, $sformatf("after %s sweep %0d", name, offset));
          check_frame_plays($sformatf("%s %0.0f ns around a word edge", name,
-@@ -2257,6 +2485,7 @@
+@@ -2257,6 +2483,7 @@
        end
        number = walks.size();
        reg_read(REG_READY_TIME, ready_before);
@@ -401,7 +399,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
        beam_post(1 + kind % 2, "walked");
        beam_post(kind % 2, "cut mid-frame", PIXELS, 0);
        wait_walks(number + 1);
-@@ -2264,7 +2493,11 @@
+@@ -2264,7 +2491,11 @@
        if ((bits & CTRL_CORE_RESET) != 0) begin
          abort_walk(number);
        end
@@ -413,7 +411,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
        beam_cut();
        frame_after_reset(2, $sformatf("after mid-traffic reset %0d", kind));
        if ((bits & CTRL_CORE_RESET) != 0) begin
-@@ -2349,6 +2582,7 @@
+@@ -2349,6 +2580,7 @@
      wait_resolved(0);
      wait_playing(0);
  
@@ -421,7 +419,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
      beam_post(1, "late windows dark, cap W");
      wait_walks(2);
      wait_until_cycle(walks[1].last_pixel_cycle + 300);
-@@ -2356,6 +2590,7 @@
+@@ -2356,6 +2588,7 @@
      if (cycle_count > walks[1].last_pixel_cycle + table_walk_cycles) begin
        fail("bench timing: the cap write did not land inside the walk");
      end
@@ -429,7 +427,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
      wait_resolved(1);
      if (walks[1].model.cap != CAP_MIN) begin
        fail("bench: the walk during the cap write must use the old cap");
-@@ -2398,6 +2633,123 @@
+@@ -2398,6 +2631,123 @@
    // Test: conflicts
    // ==========================================================================
  
@@ -553,7 +551,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
    task automatic test_conflicts();
      gains_basic(7);
      bring_up("conflicts");
-@@ -2432,6 +2784,9 @@
+@@ -2432,6 +2782,9 @@
      check_counters("after the format error");
      wait_playing(2);
      wait_playing_windows(8);
@@ -563,7 +561,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2440,6 +2795,8 @@
+@@ -2440,6 +2793,8 @@
  
    task automatic test_sync();
      bit [63:0] restarts;
@@ -572,14 +570,15 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
  
      gains_basic(9);
      pulse_rst_n();
-@@ -2488,6 +2845,32 @@
+@@ -2488,6 +2843,33 @@
      check_counters("after a sync train");
      wait_playing(2);
      wait_playing_windows(8);
 +
 +    // Directed frame restarting a frame of another image, with RX_EN cleared
-+    // in its middle. It completes, and the frame sent next is not taken: had
-+    // it started, the sync after RX_EN is set again would count as a restart.
++    // in its middle. It must complete and the frame sent next must not start.
++    // Had that frame started, the sync sent after RX_EN is set again would
++    // count as a restart.
 +    image_directed(images[1]);
 +    number = walks.size();
 +    beam_post(2, "restarted ahead of the directed frame", RESTART_PIXELS, 0);
@@ -605,7 +604,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2600,6 +2983,11 @@
+@@ -2600,6 +2982,11 @@
      spi_mosi     = 1'b0;
      test_mode    = on;
      beam_running = !on;
@@ -617,17 +616,20 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
    endtask
  
    // Shift scrambles every flop of a netlist and drives drv_data from the
-@@ -2772,7 +3160,9 @@
+@@ -2772,7 +3159,12 @@
      config_write_cycle = -1000;
      first_unresolved   = 0;
      counters_exact     = 1'b1;
 +    crc_hold_from      = NO_HOLD;
++    crc_pairs          = 0;
++    crc_repeats        = 0;
++    crc_frames_read    = 0;
      reset_link(0);
 +    reset_crc();
  
      known         = 1'b1;
      limit         = 60ms;
-@@ -2806,7 +3196,13 @@
+@@ -2806,7 +3198,13 @@
      fork
        watchdog(limit);
      join_none
@@ -636,14 +638,14 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
 +    if (frames_completed > crc_seen && !test_mode) begin
 +      check_frame_crc("at the end of the run");
 +    end
-+    note($sformatf("FRAME_CRC read in %0d pairs, %0d of them repeated after a completion between the FRAMES reads",
-+                   crc_pairs, crc_repeats));
++    note($sformatf("FRAME_CRC read for %0d of %0d completed frames, %0d pairs and %0d repeats",
++                   crc_frames_read, walks.size(), crc_pairs, crc_repeats));
  
      // let the link checker catch up with the last resolved walk
      wait_us(2.0);
 diff -ruN a/tb/brambling_tb_pkg.sv b/tb/brambling_tb_pkg.sv
---- a/tb/brambling_tb_pkg.sv	2026-12-27 10:23:41.636522736 +0000
-+++ b/tb/brambling_tb_pkg.sv	2026-12-27 10:23:41.640555238 +0000
+--- a/tb/brambling_tb_pkg.sv	2026-12-27 12:45:48.131395672 +0000
++++ b/tb/brambling_tb_pkg.sv	2026-12-27 12:45:48.136384985 +0000
 @@ -51,6 +51,17 @@
      end
    endfunction

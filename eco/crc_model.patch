@@ -1,6 +1,6 @@
 diff -ruN a/model/brambling_model.sv b/model/brambling_model.sv
---- a/model/brambling_model.sv	2026-12-27 10:23:41.628417798 +0000
-+++ b/model/brambling_model.sv	2026-12-27 10:23:41.632699456 +0000
+--- a/model/brambling_model.sv	2026-12-27 12:45:48.122323473 +0000
++++ b/model/brambling_model.sv	2026-12-27 12:45:48.126568963 +0000
 @@ -26,6 +26,11 @@
    localparam int FACTOR_MAX    = 8191;
    localparam int SWITCH_LEAD   = SLOT_WORDS + 8;
