@@ -249,3 +249,65 @@ IDDQ                                not run
 at-speed capture                    no patterns, test mode is timed at 25 MHz only
 boundary scan                       not in the design
 ==================================  ==============================================
+
+8. Release 1.1: frame CRC checks
+================================
+
+The bench of release 1.1 is a patch to the bench of release 1.0 (``eco/``),
+and checks ``FRAME_CRC`` (Brambling interface, sections 2.3 and 10.5) in the
+runs listed in the table below. The reference model computes the CRC-32 of
+every frame, and each run first checks the model against the check value
+0xCBF43926 over the ASCII string "123456789".
+
+=================  ===========================================================
+Run                Frame CRC checks
+=================  ===========================================================
+every run          after every completed frame the bench reads ``FRAMES``,
+                   ``FRAME_CRC`` and ``FRAMES`` again, as a host pairs them,
+                   and repeats the three reads once when the counts differ;
+                   ``FRAME_CRC`` must be the model's CRC of the frame that
+                   the counts name, each read must agree with the frames
+                   that can have completed by the ``TIME`` of its request,
+                   and a frame whose CRC is not read before the next
+                   completion or ``rst_n`` fails the run
+``sync``           a directed frame, pixel ``p`` = (7p + p div 256) mod 256,
+                   whose CRC 0x6F8AE152 was computed with Python's
+                   ``zlib.crc32`` and is typed into the bench; it restarts a
+                   frame of another image at its pixel 1,000, and ``RX_EN``
+                   is cleared at its pixel 4,000; a frame sent with
+                   ``RX_EN`` clear must change neither ``FRAMES``,
+                   ``FRAME_CRC`` nor ``SYNC_RESTARTS``
+``resets``         ``FRAME_CRC`` read as early as SPI allows after
+                   ``rst_n`` (must read 0), ``RX_RESET`` and ``CORE_RESET``
+                   (must keep the last completed frame's CRC) at seven and
+                   five points in a frame, and the next frame must give its
+                   own CRC
+``conflicts``      with ``beam_clk`` exactly twice the ``clk`` period, single
+                   ``FRAMES`` reads find the cycle in which a frame is
+                   counted (7 cycles after its last pixel on the RTL); a
+                   ``FRAME_CRC`` read between two ``FRAMES`` reads in that
+                   cycle must return the old CRC, in the next cycle the new
+                   one, and the repeated pair the new count and CRC
+``workload``       the reads of the two walks beside the virus window are
+                   made after the activity bursts, and the run fails if an
+                   SPI transfer overlaps the window, so that the window and
+                   the frame latency stay those of release 1.0
+``spi``            0x0C reads its reset value and ignores a write; 0x0D to
+                   0x0F read 0
+=================  ===========================================================
+
+A read in the first ``clk`` cycle after a reset cannot be made over SPI,
+because the command and address bits and the request synchronizer come
+first. The read after ``rst_n`` is requested at ``TIME`` 233, and the read
+after a ``CTRL`` reset 245 cycles after the write that cleared its bit,
+because a read cannot share that write's transfer. Four frames of the
+``test_mode`` run complete in test mode and are cut by ``rst_n`` before SPI
+can be used again, and are not read back. After test mode ``FRAMES`` has
+counted ``clk`` cycles through the open clock gate, so the bench checks the
+next ``FRAME_CRC`` reads by their timing alone.
+
+The new flip-flops are scan flip-flops and join the chains: the 64 of
+``beam_clk`` in the ``beam_clk`` part of chain 0 and the 32 of ``clk`` in a
+``clk`` part of another chain, with no new lockup latch (Brambling
+specification, section 4.4).
+
