@@ -23,8 +23,9 @@ failed, not yet run or open.
 
 The cases are listed in the table below. Rows DR1 to DR9 were found on the
 first architecture, rows C1 to C7 on the revised design, rows C8 to C13 in
-its layout, rows C14 to C24 in the closure runs, and row C25 in the
-hand-off views.
+its layout, rows C14 to C24 in the closure runs, row C25 in the
+hand-off views, and rows E1 to E8 in the plan of the release 1.1 frame-CRC
+change (Brambling specification, section 4).
 
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | ID   | Failing case                         | Severity | Fix                                  | Covered by               | Status                 |
@@ -308,6 +309,88 @@ hand-off views.
 |      | cell into every arc, and the         |          | is added.                            |                          |                        |
 |      | hand-off SPEF carried the nominal    |          |                                      |                          |                        |
 |      | capacitance at every corner.         |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| E1   | The 52% rule cannot hold after the   | high     | The 52% rule sized the outline at    | check_utilization on the | not yet run            |
+|      | change. Release 1.0 takes 1,191,150  |          | RTL freeze, and the ECO keeps that   | ECO database; goals      |                        |
+|      | of 2,297,170 um2 (51.85%) and leaves |          | outline. The ECO's utilization is    | cells_added              |                        |
+|      | 3,378 um2 under 52%, room for 53     |          | held to release 1.0's cell area plus |                          |                        |
+|      | scan flip-flops (sg13g2_sdfrbpq_1,   |          | the planned additions, bounded by    |                          |                        |
+|      | 63.5 um2). The change adds 96 of     |          | its cells_added goal (Brambling      |                          |                        |
+|      | them (6,096 um2), 274 cells of CRC   |          | floorplan, section 11), and reported |                          |                        |
+|      | logic (3,398 um2), 32 a21o cells     |          | beside 51.85%.                       |                          |                        |
+|      | (406 um2) and at least 10 clock      |          |                                      |                          |                        |
+|      | leaves: about 10,140 um2, 52.29%     |          |                                      |                          |                        |
+|      | before spares, against a utilization |          |                                      |                          |                        |
+|      | check at 52%.                        |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| E2   | The pairing read FRAMES, FRAME_CRC,  | medium   | The interface states the reads'      | Bench: pairing at 10 MHz | passed (bench, run     |
+|      | FRAMES spans 192 spi_sclk cycles     |          | length, the 3 MHz rate above which   |                          | m5-01)                 |
+|      | between the two FRAMES reads, 192.2  |          | one repeat suffices, and the way for |                          |                        |
+|      | us at 1 MHz, longer than the 163.84  |          | slower hosts: clear RX_EN and read   |                          |                        |
+|      | us between completions of frames     |          | once the frame in progress has       |                          |                        |
+|      | without gaps, so at 1 MHz the two    |          | completed (Brambling interface,      |                          |                        |
+|      | reads never agree. One repeat        |          | section 2.3).                        |                          |                        |
+|      | suffices only above about 2.94 MHz.  |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| E3   | A CTRL reset written about five clk  | medium   | A row of the outcome table gives the | Bench: RX_RESET and      | not yet run            |
+|      | cycles after the last pixel can lose |          | rule: counted with its CRC when the  | CORE_RESET in mid-frame  |                        |
+|      | the frame or let it count, depending |          | last word completed the frame no     | and near the last pixel  |                        |
+|      | on the cycle: with fb_rst_n asserted |          | later than the edge on which CTRL    |                          |                        |
+|      | on the edge where frame_done rises   |          | took the write, lost otherwise, and  |                          |                        |
+|      | the frame is lost, one cycle later   |          | FRAMES and FRAME_CRC loaded together |                          |                        |
+|      | it is counted with its CRC. The      |          | or not at all (Brambling interface,  |                          |                        |
+|      | outcome table did not give this      |          | section 10.5).                       |                          |                        |
+|      | case.                                |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| E4   | The blockage was planned around the  | medium   | The plan names the cells at the      | Sign-off power and ir of | not yet run            |
+|      | clk tree's root buffers, but the     |          | limit, keeps new cells and spares    | release 1.1;             |                        |
+|      | cell with 0.04 mV to spare is        |          | off their grid, and takes power, IR  | check_clock_ir           |                        |
+|      | clkbuf_2_3_0_pad_clk_in, a           |          | and the clock-cell drop again on the |                          |                        |
+|      | second-level buffer 420 um from the  |          | ECO's layout (Brambling              |                          |                        |
+|      | root, and the drop rises with        |          | specification, section 4.3).         |                          |                        |
+|      | current drawn anywhere on the shared |          |                                      |                          |                        |
+|      | grid. 0.04 mV is about 0.6 mW of     |          |                                      |                          |                        |
+|      | extra core power drawn like the      |          |                                      |                          |                        |
+|      | rest, and the CRC toggles at 50 MHz  |          |                                      |                          |                        |
+|      | in the virus run.                    |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| E5   | The spare cells had no pitch, mix or | medium   | Pitch, mix and area derived in       | Layout picture of        | not yet run            |
+|      | area, and their flip-flops would be  |          | Brambling floorplan, section 11;     | release 1.1;             |                        |
+|      | plain flops, which the floorplan     |          | spare flip-flops are scan            | check_utilization        |                        |
+|      | check rejects outside the scan       |          | flip-flops, off the chains, with     |                          |                        |
+|      | chains.                              |          | every input tied.                    |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| E6   | When RX_RESET takes effect on the    | low      | The interface states the case        | Reasoning; no run        | open (stated, not      |
+|      | edge where a frame's last word       |          | (Brambling interface, section 10.2); |                          | tested)                |
+|      | completes it, the half select still  |          | the RTL of release 1.0 is frozen.    |                          |                        |
+|      | toggles (pipe_rst_n is not asserted) |          |                                      |                          |                        |
+|      | while frame_done and the last write  |          |                                      |                          |                        |
+|      | are cleared, so the next frame goes  |          |                                      |                          |                        |
+|      | into the other half, against the     |          |                                      |                          |                        |
+|      | statement that it goes into the same |          |                                      |                          |                        |
+|      | half. Release 1.0 behaviour; no walk |          |                                      |                          |                        |
+|      | runs then.                           |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| E7   | Three statements were wrong: FRAMES  | low      | Worded as loaded on the same edge,   | Bench: frames checked on | passed (bench, run     |
+|      | and FRAME_CRC 'always change         |          | 8,192 periods, and the held CRC      | every completion         | m5-01)                 |
+|      | together' (two equal frames leave    |          | named as cleared by no reset         |                          |                        |
+|      | FRAME_CRC unchanged); the next write |          | (Brambling interface, sections 2.3   |                          |                        |
+|      | of the held CRC was 8,191 beam_clk   |          | and 10.5; Brambling specification,   |                          |                        |
+|      | periods away (it is 8,192); the      |          | section 4.2).                        |                          |                        |
+|      | reset table said rst_n clears        |          |                                      |                          |                        |
+|      | everything, but the held CRC has no  |          |                                      |                          |                        |
+|      | reset.                               |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| E8   | 84 of the 86 leaf nets of the        | medium   | New leaves only where no leaf has    | Sign-off slack and       | not yet run            |
+|      | beam_clk tree carry 8 sinks, so the  |          | room, then setup and hold repair in  | clocks of release 1.1;   |                        |
+|      | 64 new flip-flops need at least 8    |          | both modes on the new nets and       | check_clock_tree; scan   |                        |
+|      | new leaves on nets that also clock   |          | check_clock_tree on the ECO's layout | flush                    |                        |
+|      | the pad capture flops, and the       |          | (Brambling specification, section    |                          |                        |
+|      | FRAMES branch has room for 16 of 32. |          | 4.3).                                |                          |                        |
+|      | The plan listed no timing repair in  |          |                                      |                          |                        |
+|      | either mode and no clock check, with |          |                                      |                          |                        |
+|      | clk insertion 47 ps under its        |          |                                      |                          |                        |
+|      | target.                              |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 
 2. Status
