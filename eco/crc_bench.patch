@@ -1,6 +1,6 @@
 diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
---- a/tb/brambling_tb.sv	2026-12-27 12:45:48.131135434 +0000
-+++ b/tb/brambling_tb.sv	2026-12-27 12:45:48.135727063 +0000
+--- a/tb/brambling_tb.sv	2026-12-27 12:54:01.000000000 +0000
++++ b/tb/brambling_tb.sv	2026-12-27 13:17:35.242221579 +0000
 @@ -24,6 +24,7 @@
    localparam int REG_TIME            = 'h09;
    localparam int REG_READY_TIME      = 'h0A;
@@ -9,7 +9,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
    localparam int REG_ZONE_TEMP       = 'h10;
    localparam int REG_ACCESS          = 'h20;
    localparam int REG_BUSY_LANES      = 'h2C;
-@@ -55,12 +56,23 @@
+@@ -55,12 +56,25 @@
    localparam int     HELD_RESETS     = 4;
    localparam int     SYNC_FILL       = 8;
    localparam longint DUTY_STEP       = 64'd1 << 26;
@@ -19,6 +19,8 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
 +  localparam int     AIM_LEAD        = 800;
 +  localparam int     AIM_GUESS       = 8;
 +  localparam int     AIM_LIMIT       = 10;
++  localparam int     RESET_AIM_FIRST = -2;
++  localparam int     RESET_AIM_LAST  = 10;
  
    localparam int  ERRORS_SHOWN    = 25;
    localparam int  READ_CYCLES     = 32;
@@ -33,7 +35,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
    // ==========================================================================
    // Chip under test
    // ==========================================================================
-@@ -393,7 +405,7 @@
+@@ -393,7 +407,7 @@
      if (address >= REG_ZONE_TEMP && address < REG_ZONE_TEMP + ZONES) begin
        return 64'(temps_copy[address - REG_ZONE_TEMP][7:0]);
      end
@@ -42,7 +44,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
        return '0;
      end
      return 'x;
-@@ -701,6 +713,13 @@
+@@ -701,6 +715,13 @@
    longint list_errors_expected;
    bit     counters_exact;
  
@@ -56,7 +58,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
    function automatic void frame_completed();
      walk_record record;
  
-@@ -712,6 +731,9 @@
+@@ -712,6 +733,9 @@
      record.model.compute(completed_image, lists_copy, gains_copy, temps_copy, cap_copy);
      walks.push_back(record);
      frames_completed++;
@@ -66,7 +68,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
    endfunction
  
    // READY_TIME is read once the latency limit has passed for each walk in turn
-@@ -817,6 +839,175 @@
+@@ -817,6 +841,175 @@
      end
    endtask
  
@@ -242,7 +244,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
    // ==========================================================================
    // Driver link
    // ==========================================================================
-@@ -1183,8 +1374,12 @@
+@@ -1183,8 +1376,12 @@
          fail($sformatf("bench timing: rst_n while walk %0d may be ready but is not resolved", i));
        end
      end
@@ -255,7 +257,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
      foreach (walks[i]) begin
        if (!walks[i].resolved) begin
          walks[i].aborted     = 1'b1;
-@@ -1216,8 +1411,8 @@
+@@ -1216,8 +1413,8 @@
    // --------------------------------------------------------------------------
  
    task automatic check_reset_values(string when);
@@ -266,7 +268,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
        if (address != REG_TIME) begin
          expect_equal($sformatf("register 0x%0h %s", address, when), stage[address],
                       (address == REG_ID) ? ID_VALUE : (address == REG_CAP) ? 64'(CAP_MIN) : 64'd0);
-@@ -1428,6 +1623,19 @@
+@@ -1428,6 +1625,19 @@
      end
    end
  
@@ -286,7 +288,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
    function automatic bit completion_within(longint first, longint last);
      foreach (completion_time[i]) begin
        if (completion_time[i] >= first && completion_time[i] <= last) begin
-@@ -1559,6 +1767,9 @@
+@@ -1559,6 +1769,9 @@
      int     flips;
      real    best;
  
@@ -296,7 +298,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
      wait_walks(number);
      wait_resolved(number - 2);
      time_to_cycle = walks[number - 1].last_pixel_cycle - walks[number - 1].last_pixel_time;
-@@ -1579,6 +1790,7 @@
+@@ -1579,6 +1792,7 @@
      end
      activity_burst(start_before, activity_before, read_before);
      burst_end_before = core_time;
@@ -304,7 +306,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
  
      // after the window, a whole number of slots later
      wait_walks(number + 1);
-@@ -1596,6 +1808,8 @@
+@@ -1596,6 +1810,8 @@
      end
      activity_burst(start_after, activity_after, read_after);
      burst_start_after = start_after;
@@ -313,7 +315,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
  
      // frame played over both bursts, from the link once it has passed them
      wait_resolved(number);
-@@ -1712,6 +1926,12 @@
+@@ -1712,6 +1928,12 @@
  
      // clk edge of window_start, plus half a period so that no edge is near
      from_ns = (anchor_ns / 1ns) + (real'(window_start - anchor_time) + 0.5) * clk_period_ns;
@@ -326,7 +328,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
      $display("FIGURE frame_latency_cycles %0d", latency_max);
      $display("FIGURE virus_from_ns %0d", longint'(from_ns));
      $display("FIGURE virus_to_ns %0d", longint'(from_ns + real'(window_end - window_start) * clk_period_ns));
-@@ -1915,7 +2135,7 @@
+@@ -1915,7 +2137,7 @@
      pulse_rst_n();
  
      // registers after reset, one at a time
@@ -335,7 +337,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
        if (address != REG_TIME) begin
          reg_read(address, value);
          expect_equal($sformatf("register 0x%0h after reset", address), value,
-@@ -1932,10 +2152,12 @@
+@@ -1932,10 +2154,12 @@
      check_time_burst(2);
      reg_write(REG_CTRL, CTRL_RX_EN);
      image_random(images[0], 41, 0, 255);
@@ -348,7 +350,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
      beam_idle(16);
      wait_resolved(0);
      wait_playing(0);
-@@ -2007,7 +2229,7 @@
+@@ -2007,7 +2231,7 @@
      reg_write(REG_CTRL, CTRL_RX_EN);
  
      // read-only registers ignore writes
@@ -357,7 +359,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
        if (address != REG_CTRL && address != REG_CAP) begin
          spi_acquire();
          spi_data[0] = '1;
-@@ -2017,6 +2239,7 @@
+@@ -2017,6 +2241,7 @@
      end
      reg_check(REG_ID, "ID after a write");
      check_counters("after writes to read-only registers");
@@ -365,7 +367,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
      check_time_read();
  
      // undefined addresses read 0 and alias nothing
-@@ -2028,7 +2251,8 @@
+@@ -2028,7 +2253,8 @@
      spi_cut_write('h102, 64'd100, -1);
      spi_cut_write('h8001, 64'h6, -1);
      spi_cut_write('hFFFF, 64'h5, -1);
@@ -375,7 +377,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
      block_check(SPACE_REGS, REG_BUSY_PLAYBACK + 1, 4, "undefined register");
      block_check(SPACE_REGS, 'h102, 1, "undefined register");
      block_check(SPACE_REGS, 'hFFFF, 1, "undefined register");
-@@ -2187,6 +2411,7 @@
+@@ -2187,6 +2413,7 @@
        end else begin
          pulse_rst_n();
        end
@@ -383,7 +385,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
  
        // first accesses after the reset
        reg_write(REG_CTRL, CTRL_RX_EN);
-@@ -2231,6 +2456,7 @@
+@@ -2231,6 +2458,7 @@
          spi_transfer(0, SPACE_REGS, REG_CTRL, 1, -1, 1);
          note_write(SPACE_REGS, REG_CTRL, spi_data[0]);
          spi_release();
@@ -391,7 +393,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
          beam_cut();
          frame_after_reset((offset + 1) % 3, $sformatf("after %s sweep %0d", name, offset));
          check_frame_plays($sformatf("%s %0.0f ns around a word edge", name,
-@@ -2257,6 +2483,7 @@
+@@ -2257,6 +2485,7 @@
        end
        number = walks.size();
        reg_read(REG_READY_TIME, ready_before);
@@ -399,7 +401,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
        beam_post(1 + kind % 2, "walked");
        beam_post(kind % 2, "cut mid-frame", PIXELS, 0);
        wait_walks(number + 1);
-@@ -2264,7 +2491,11 @@
+@@ -2264,7 +2493,11 @@
        if ((bits & CTRL_CORE_RESET) != 0) begin
          abort_walk(number);
        end
@@ -411,7 +413,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
        beam_cut();
        frame_after_reset(2, $sformatf("after mid-traffic reset %0d", kind));
        if ((bits & CTRL_CORE_RESET) != 0) begin
-@@ -2349,6 +2580,7 @@
+@@ -2349,6 +2582,7 @@
      wait_resolved(0);
      wait_playing(0);
  
@@ -419,7 +421,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
      beam_post(1, "late windows dark, cap W");
      wait_walks(2);
      wait_until_cycle(walks[1].last_pixel_cycle + 300);
-@@ -2356,6 +2588,7 @@
+@@ -2356,6 +2590,7 @@
      if (cycle_count > walks[1].last_pixel_cycle + table_walk_cycles) begin
        fail("bench timing: the cap write did not land inside the walk");
      end
@@ -427,7 +429,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
      wait_resolved(1);
      if (walks[1].model.cap != CAP_MIN) begin
        fail("bench: the walk during the cap write must use the old cap");
-@@ -2398,6 +2631,123 @@
+@@ -2398,6 +2633,234 @@
    // Test: conflicts
    // ==========================================================================
  
@@ -438,6 +440,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
 +  // With beam_clk at exactly twice the clk period and on its edges, a frame is
 +  // counted a fixed number of cycles after the clk edge of its last pixel.
 +  int aim_lag;
++  int count_cycle;
 +
 +  // returns on the clk edge that starts TIME `start`
 +  task automatic wait_time_edge(longint start);
@@ -468,6 +471,15 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
 +    spi_release();
 +  endtask
 +
++  // posts a frame of image `which` and returns AIM_LEAD pixels before its end
++  // with the TIME of its last pixel
++  task automatic post_aimed(int which, string label, output longint last_pixel);
++    beam_post(which, label);
++    wait_pixel_edge(PIXELS - 1 - AIM_LEAD);
++    #1ns;
++    last_pixel = core_time + longint'(real'(AIM_LEAD) * beam_period_ns / clk_period_ns);
++  endtask
++
 +  // A frame of image `which` with FRAMES performed `offset` cycles after its
 +  // last pixel, or FRAME_CRC performed there between two FRAMES reads
 +  task automatic aimed_frame(int which, bit pair, int offset, output bit [63:0] value [3]);
@@ -476,11 +488,8 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
 +    int     number;
 +
 +    number = walks.size();
-+    beam_post(which, $sformatf("aimed at %0d cycles after the last pixel", offset));
-+    wait_pixel_edge(PIXELS - 1 - AIM_LEAD);
-+    #1ns;
-+    last_pixel = core_time + longint'(real'(AIM_LEAD) * beam_period_ns / clk_period_ns);
-+    start      = last_pixel + offset - aim_lag;
++    post_aimed(which, $sformatf("aimed at %0d cycles after the last pixel", offset), last_pixel);
++    start = last_pixel + offset - aim_lag;
 +    if (pair) begin
 +      start -= longint'((96.0 * 100.0 + 150.0) / clk_period_ns);
 +    end
@@ -529,6 +538,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
 +      low = 0;
 +    end
 +    note($sformatf("FRAMES counts a frame in the cycle %0d after its last pixel, read lag %0d cycles", low, aim_lag));
++    count_cycle = low;
 +
 +    // FRAME_CRC in the cycle in which FRAMES counts, then in the next
 +    crc_hold_from = walks.size();
@@ -548,20 +558,125 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
 +    wait_resolved(walks.size() - 1);
 +  endtask
 +
++  // A frame of image `which` with CTRL `bits` set by a write performed
++  // `offset` cycles after its last pixel and cleared by the next write. A write
++  // is performed 64 data bits later in its transfer than a read.
++  task automatic aimed_reset(int which, bit [63:0] bits, int offset);
++    longint last_pixel;
++    longint start;
++    int     number;
++
++    number = walks.size();
++    post_aimed(which, $sformatf("reset aimed at %0d cycles after the last pixel", offset), last_pixel);
++    start = last_pixel + offset - aim_lag - longint'(64.0 * 100.0 / clk_period_ns);
++    spi_acquire();
++    wait_time_edge(start);
++    spi_data[0] = 64'(ctrl_copy) | bits;
++    spi_transfer(0, SPACE_REGS, REG_CTRL, 1, -1, 1);
++    note_write(SPACE_REGS, REG_CTRL, spi_data[0]);
++    spi_data[0] = 64'(ctrl_copy) & ~bits;
++    spi_transfer(0, SPACE_REGS, REG_CTRL, 1, -1, 1);
++    note_write(SPACE_REGS, REG_CTRL, spi_data[0]);
++    spi_release();
++    wait_walks(number + 1);
++  endtask
++
++  // The sweep runs from late to early writes, so that each counted frame is
++  // also the first frame after the previous reset. A lost frame is followed
++  // by a full frame of its own instead.
++  task automatic check_reset_at_completion();
++    bit [63:0] frames;
++    bit [63:0] crc;
++    int        number;
++    int        kept;
++    int        last_counted;
++    bit        counted;
++
++    for (int kind = 0; kind < 2; kind++) begin
++      bit [63:0] bits;
++      string     name;
++
++      bits = (kind == 0) ? CTRL_RX_RESET : CTRL_CORE_RESET;
++      name = "CORE_RESET";
++      if (kind == 0) begin
++        name = "RX_RESET";
++      end
++      last_counted = RESET_AIM_LAST + 1;
++      for (int offset = RESET_AIM_LAST; offset >= RESET_AIM_FIRST; offset--) begin
++        string when;
++
++        when          = $sformatf("after %s aimed %0d cycles from the count", name, offset);
++        number        = walks.size();
++        crc_hold_from = number;
++        aimed_reset(number % 3, bits, count_cycle + offset);
++        reg_read(REG_FRAMES, frames);
++        reg_read(REG_FRAME_CRC, crc);
++
++        // both registers loaded or neither
++        counted = (frames == 64'(frames_completed % 65536));
++        kept    = counted ? frames_completed : frames_completed - 1;
++        if (!counted && frames != 64'(kept % 65536)) begin
++          fail($sformatf("FRAMES %s: read %0d, expected %0d or %0d", when, frames, kept, frames_completed));
++        end
++        if (crc != 64'(crc_after[kept])) begin
++          fail($sformatf("FRAME_CRC %s: read 0x%0h with FRAMES %0d, expected 0x%0h of the %s frame", when, crc,
++                         frames, crc_after[kept], counted ? "aimed" : "previous"));
++        end
++
++        // a lost frame is neither counted nor walked
++        if (!counted) begin
++          frames_completed--;
++          void'(crc_after.pop_back());
++          void'(crc_pixel_time.pop_back());
++          void'(crc_walk.pop_back());
++        end
++        if (!counted || (bits & CTRL_CORE_RESET) != 0) begin
++          abort_walk(number);
++        end
++        crc_observed(frames_completed, when);
++
++        // lost only for early writes
++        if (counted && last_counted != offset + 1) begin
++          fail($sformatf("frame counted %s, but lost at %0d cycles", when, last_counted - 1));
++        end else if (counted) begin
++          last_counted = offset;
++        end else if (offset >= 0) begin
++          fail($sformatf("frame lost %s, after FRAMES counted it", when));
++        end
++
++        // full frame after a sync
++        if (!counted || (kind == 1 && offset == RESET_AIM_FIRST)) begin
++          frame_after_reset((number + 1) % 3, {"after ", name, " aimed at the count"});
++          reg_read(REG_FRAMES, frames);
++          reg_read(REG_FRAME_CRC, crc);
++          expect_equal({"FRAMES of the next frame ", when}, frames, 64'(frames_completed % 65536));
++          expect_equal({"FRAME_CRC of the next frame ", when}, crc, 64'(crc_after[frames_completed]));
++          crc_observed(frames_completed, when);
++        end
++        crc_hold_from = NO_HOLD;
++      end
++      note($sformatf("%s aimed from %0d to %0d cycles around the count finds the frame counted from %0d cycles",
++                     name, RESET_AIM_FIRST, RESET_AIM_LAST, last_counted));
++    end
++    wait_resolved(walks.size() - 1);
++  endtask
++
    task automatic test_conflicts();
      gains_basic(7);
      bring_up("conflicts");
-@@ -2432,6 +2782,9 @@
+@@ -2432,6 +2895,11 @@
      check_counters("after the format error");
      wait_playing(2);
      wait_playing_windows(8);
 +
 +    check_crc_at_completion();
 +    check_counters("after the aimed frames");
++    check_reset_at_completion();
++    check_counters("after the resets aimed at the count");
    endtask
  
    // ==========================================================================
-@@ -2440,6 +2793,8 @@
+@@ -2440,6 +2908,8 @@
  
    task automatic test_sync();
      bit [63:0] restarts;
@@ -570,7 +685,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
  
      gains_basic(9);
      pulse_rst_n();
-@@ -2488,6 +2843,33 @@
+@@ -2488,6 +2958,33 @@
      check_counters("after a sync train");
      wait_playing(2);
      wait_playing_windows(8);
@@ -604,7 +719,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2600,6 +2982,11 @@
+@@ -2600,6 +3097,11 @@
      spi_mosi     = 1'b0;
      test_mode    = on;
      beam_running = !on;
@@ -616,7 +731,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
    endtask
  
    // Shift scrambles every flop of a netlist and drives drv_data from the
-@@ -2772,7 +3159,12 @@
+@@ -2772,7 +3274,12 @@
      config_write_cycle = -1000;
      first_unresolved   = 0;
      counters_exact     = 1'b1;
@@ -629,7 +744,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
  
      known         = 1'b1;
      limit         = 60ms;
-@@ -2806,7 +3198,13 @@
+@@ -2806,7 +3313,13 @@
      fork
        watchdog(limit);
      join_none
@@ -644,8 +759,8 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
      // let the link checker catch up with the last resolved walk
      wait_us(2.0);
 diff -ruN a/tb/brambling_tb_pkg.sv b/tb/brambling_tb_pkg.sv
---- a/tb/brambling_tb_pkg.sv	2026-12-27 12:45:48.131395672 +0000
-+++ b/tb/brambling_tb_pkg.sv	2026-12-27 12:45:48.136384985 +0000
+--- a/tb/brambling_tb_pkg.sv	2026-12-27 12:54:01.000000000 +0000
++++ b/tb/brambling_tb_pkg.sv	2026-12-27 13:17:35.242437353 +0000
 @@ -51,6 +51,17 @@
      end
    endfunction
