@@ -24,8 +24,8 @@ failed, not yet run or open.
 The cases are listed in the table below. Rows DR1 to DR9 were found on the
 first architecture, rows C1 to C7 on the revised design, rows C8 to C13 in
 its layout, rows C14 to C24 in the closure runs, row C25 in the
-hand-off views, and rows E1 to E8 in the plan of the release 1.1 frame-CRC
-change (Brambling specification, section 4).
+hand-off views, rows E1 to E8 in the plan of the release 1.1 frame-CRC
+change (Brambling specification, section 4), and row E9 in its bench.
 
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | ID   | Failing case                         | Severity | Fix                                  | Covered by               | Status                 |
@@ -332,15 +332,27 @@ change (Brambling specification, section 4).
 |      | reads never agree. One repeat        |          | section 2.3).                        |                          |                        |
 |      | suffices only above about 2.94 MHz.  |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E3   | A CTRL reset written about five clk  | medium   | A row of the outcome table gives the | Bench: RX_RESET and      | not yet run            |
-|      | cycles after the last pixel can lose |          | rule: counted with its CRC when the  | CORE_RESET in mid-frame  |                        |
-|      | the frame or let it count, depending |          | last word completed the frame no     | and near the last pixel  |                        |
-|      | on the cycle: with fb_rst_n asserted |          | later than the edge on which CTRL    |                          |                        |
-|      | on the edge where frame_done rises   |          | took the write, lost otherwise, and  |                          |                        |
+| E3   | A CTRL reset written about five clk  | medium   | A row of the outcome table gives the | Bench conflicts:         | passed from 2 before   |
+|      | cycles after the last pixel can lose |          | rule: counted with its CRC when the  | RX_RESET and CORE_RESET  | to 10 after (run       |
+|      | the frame or let it count, depending |          | last word completed the frame no     | aimed at each cycle from | m5-01); the lost side  |
+|      | on the cycle: with fb_rst_n asserted |          | later than the edge on which CTRL    | 2 before to 10 after the | is open, see E9        |
+|      | on the edge where frame_done rises   |          | took the write, lost otherwise, and  | count                    |                        |
 |      | the frame is lost, one cycle later   |          | FRAMES and FRAME_CRC loaded together |                          |                        |
 |      | it is counted with its CRC. The      |          | or not at all (Brambling interface,  |                          |                        |
 |      | outcome table did not give this      |          | section 10.5).                       |                          |                        |
 |      | case.                                |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| E9   | Aimed 3 and 4 cycles before the      | high, if | None yet. The bench's record of a    | Bench conflicts, sweep   | open (failed in a      |
+|      | count, RX_RESET loses the frame, and | in the   | frame that is lost before its walk   | extended below 2 cycles  | scratch run; cause not |
+|      | both registers keep their values as  | RTL      | is the first suspect; the RTL of     | before the count         | found)                 |
+|      | specified. In a scratch run of the   |          | release 1.0 is not ruled out (see    | (scratch run of m5-01)   |                        |
+|      | sweep extended to 6 cycles before,   |          | E6). The committed sweep stops at 2  |                          |                        |
+|      | the next frames were counted with    |          | cycles before the count, where no    |                          |                        |
+|      | their CRCs, but the driver-link      |          | frame is lost.                       |                          |                        |
+|      | check then failed: emitter 802 still |          |                                      |                          |                        |
+|      | on in slot 96 of the frame of walk   |          |                                      |                          |                        |
+|      | 21 (0xf0000007 read, 0xf0000003      |          |                                      |                          |                        |
+|      | expected, TIME 643610).              |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | E4   | The blockage was planned around the  | medium   | The plan names the cells at the      | Sign-off power and ir of | not yet run            |
 |      | clk tree's root buffers, but the     |          | limit, keeps new cells and spares    | release 1.1;             |                        |

@@ -287,7 +287,11 @@ every run          after every completed frame the bench reads ``FRAMES``,
                    counted (7 cycles after its last pixel on the RTL); a
                    ``FRAME_CRC`` read between two ``FRAMES`` reads in that
                    cycle must return the old CRC, in the next cycle the new
-                   one, and the repeated pair the new count and CRC
+                   one, and the repeated pair the new count and CRC; a
+                   ``CTRL`` write setting ``RX_RESET``, then ``CORE_RESET``,
+                   is aimed at each cycle from 2 before to 10 after the
+                   counting cycle, and ``FRAMES`` and ``FRAME_CRC`` must
+                   change together or not at all
 ``workload``       the reads of the two walks beside the virus window are
                    made after the activity bursts, and the run fails if an
                    SPI transfer overlaps the window, so that the window and

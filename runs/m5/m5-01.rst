@@ -73,3 +73,31 @@ A read in the first ``clk`` cycle after a reset cannot be made over SPI: the
 command and address bits and the request synchronizer come first. The bench
 requests the read at ``TIME`` 233 after ``rst_n`` and 245 cycles after the
 write that clears a ``CTRL`` reset bit, as early as SPI allows.
+
+4. CTRL resets at the count
+===========================
+
+The ``conflicts`` run gained a sweep (commit 362be7a): a ``CTRL`` write
+that sets ``RX_RESET``, and then one that sets ``CORE_RESET``, is aimed at
+each ``clk`` cycle from 2 cycles before to 10 cycles after the cycle in
+which ``FRAMES`` counts a frame (7 cycles after its last pixel), and each is
+checked as both or neither: ``FRAMES`` unchanged with the previous CRC, or
+``FRAMES`` one higher with the model's CRC of that frame. All 26 writes found
+the frame counted, and all 9 runs passed, in 43.5 s of wall time together on
+the loaded machine (35.3 s for an earlier build of the same sweep), against
+the 40 s that sign-off asks of all runs together.
+
+In a scratch run with the sweep extended to 6 cycles before the count,
+``RX_RESET`` at 3 and 4 cycles before lost the frame, with both registers
+unchanged and the next full frame counted with its own CRC, as specified.
+The run then failed in the driver-link check:
+
+.. code-block:: text
+
+   ERROR 13635551.3 ns: drv_data mismatch at TIME 643610, slot 96 word 25: read 0xf0000007, expected 0xf0000003; emitter 802 (walk 21 after RX_RESET aimed at the count: sum 306 duty 7 rise slot 89 fall slot 96) is on;
+   BENCH FAIL driver link
+
+The cause is not found. The bench's record of a frame lost before its walk
+is the first suspect, and the half-select case of release 1.0 (design review
+row E6) is not ruled out. The committed sweep stops at 2 cycles before the
+count, where no frame is lost, and the case stands open as row E9.
