@@ -332,27 +332,29 @@ change (Brambling specification, section 4), and row E9 in its bench.
 |      | reads never agree. One repeat        |          | section 2.3).                        |                          |                        |
 |      | suffices only above about 2.94 MHz.  |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E3   | A CTRL reset written about five clk  | medium   | A row of the outcome table gives the | Bench conflicts:         | passed from 2 before   |
-|      | cycles after the last pixel can lose |          | rule: counted with its CRC when the  | RX_RESET and CORE_RESET  | to 10 after (run       |
-|      | the frame or let it count, depending |          | last word completed the frame no     | aimed at each cycle from | m5-01); the lost side  |
-|      | on the cycle: with fb_rst_n asserted |          | later than the edge on which CTRL    | 2 before to 10 after the | is open, see E9        |
+| E3   | A CTRL reset written about five clk  | medium   | A row of the outcome table gives the | Bench conflicts:         | passed (run m5-01):    |
+|      | cycles after the last pixel can lose |          | rule: counted with its CRC when the  | RX_RESET and CORE_RESET  | counted from 2 cycles  |
+|      | the frame or let it count, depending |          | last word completed the frame no     | aimed at each cycle from | before the count, lost |
+|      | on the cycle: with fb_rst_n asserted |          | later than the edge on which CTRL    | 6 before to 10 after the | from 3 before          |
 |      | on the edge where frame_done rises   |          | took the write, lost otherwise, and  | count                    |                        |
 |      | the frame is lost, one cycle later   |          | FRAMES and FRAME_CRC loaded together |                          |                        |
 |      | it is counted with its CRC. The      |          | or not at all (Brambling interface,  |                          |                        |
 |      | outcome table did not give this      |          | section 10.5).                       |                          |                        |
 |      | case.                                |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E9   | Aimed 3 and 4 cycles before the      | high, if | None yet. The bench's record of a    | Bench conflicts, sweep   | open (failed in a      |
-|      | count, RX_RESET loses the frame, and | in the   | frame that is lost before its walk   | extended below 2 cycles  | scratch run; cause not |
-|      | both registers keep their values as  | RTL      | is the first suspect; the RTL of     | before the count         | found)                 |
-|      | specified. In a scratch run of the   |          | release 1.0 is not ruled out (see    | (scratch run of m5-01)   |                        |
-|      | sweep extended to 6 cycles before,   |          | E6). The committed sweep stops at 2  |                          |                        |
-|      | the next frames were counted with    |          | cycles before the count, where no    |                          |                        |
-|      | their CRCs, but the driver-link      |          | frame is lost.                       |                          |                        |
-|      | check then failed: emitter 802 still |          |                                      |                          |                        |
-|      | on in slot 96 of the frame of walk   |          |                                      |                          |                        |
-|      | 21 (0xf0000007 read, 0xf0000003      |          |                                      |                          |                        |
-|      | expected, TIME 643610).              |          |                                      |                          |                        |
+| E9   | With the reset sweep extended to 6   | none in  | The bench marks a lost frame, and    | Bench conflicts, sweep   | passed (run m5-01)     |
+|      | cycles before the count, the         | the      | its model writes no event frame for  | from 6 cycles before the |                        |
+|      | driver-link check failed after a     | design   | it. The half-select case of row E6   | count                    |                        |
+|      | lost frame: emitter 802 still on in  | (bench   | was seen at walk 20 and did no harm: |                          |                        |
+|      | slot 96 (0xf0000007 read, 0xf0000003 | fault)   | the lanes take the half at the       |                          |                        |
+|      | expected, TIME 643610). The bench's  |          | walk's start.                        |                          |                        |
+|      | model took a frame lost before its   |          |                                      |                          |                        |
+|      | walk as a walk, wrote its event      |          |                                      |                          |                        |
+|      | frame over the ready frame of walk   |          |                                      |                          |                        |
+|      | 23, and so kept walk 21 playing      |          |                                      |                          |                        |
+|      | where the design switched, as        |          |                                      |                          |                        |
+|      | Brambling interface, section 6.2     |          |                                      |                          |                        |
+|      | requires.                            |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | E4   | The blockage was planned around the  | medium   | The plan names the cells at the      | Sign-off power and ir of | not yet run            |
 |      | clk tree's root buffers, but the     |          | limit, keeps new cells and spares    | release 1.1;             |                        |
@@ -372,10 +374,10 @@ change (Brambling specification, section 4), and row E9 in its bench.
 |      | check rejects outside the scan       |          | flip-flops, off the chains, with     |                          |                        |
 |      | chains.                              |          | every input tied.                    |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E6   | When RX_RESET takes effect on the    | low      | The interface states the case        | Reasoning; no run        | open (stated, not      |
-|      | edge where a frame's last word       |          | (Brambling interface, section 10.2); |                          | tested)                |
-|      | completes it, the half select still  |          | the RTL of release 1.0 is frozen.    |                          |                        |
-|      | toggles (pipe_rst_n is not asserted) |          |                                      |                          |                        |
+| E6   | When RX_RESET takes effect on the    | low      | The interface states the case        | Bench conflicts, reset   | passed (run m5-01:     |
+|      | edge where a frame's last word       |          | (Brambling interface, section 10.2); | sweep from 6 cycles      | seen at walk 20, the   |
+|      | completes it, the half select still  |          | the RTL of release 1.0 is frozen.    | before the count         | next frames play as    |
+|      | toggles (pipe_rst_n is not asserted) |          |                                      |                          | the model gives them)  |
 |      | while frame_done and the last write  |          |                                      |                          |                        |
 |      | are cleared, so the next frame goes  |          |                                      |                          |                        |
 |      | into the other half, against the     |          |                                      |                          |                        |

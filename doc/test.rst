@@ -289,7 +289,7 @@ every run          after every completed frame the bench reads ``FRAMES``,
                    cycle must return the old CRC, in the next cycle the new
                    one, and the repeated pair the new count and CRC; a
                    ``CTRL`` write setting ``RX_RESET``, then ``CORE_RESET``,
-                   is aimed at each cycle from 2 before to 10 after the
+                   is aimed at each cycle from 6 before to 10 after the
                    counting cycle, and ``FRAMES`` and ``FRAME_CRC`` must
                    change together or not at all
 ``workload``       the reads of the two walks beside the virus window are

@@ -1,6 +1,6 @@
 diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
---- a/tb/brambling_tb.sv	2026-12-27 12:54:01.000000000 +0000
-+++ b/tb/brambling_tb.sv	2026-12-27 13:17:35.242221579 +0000
+--- a/tb/brambling_tb.sv	2026-12-27 13:18:15.000000000 +0000
++++ b/tb/brambling_tb.sv	2026-12-27 13:29:53.453453030 +0000
 @@ -24,6 +24,7 @@
    localparam int REG_TIME            = 'h09;
    localparam int REG_READY_TIME      = 'h0A;
@@ -19,7 +19,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
 +  localparam int     AIM_LEAD        = 800;
 +  localparam int     AIM_GUESS       = 8;
 +  localparam int     AIM_LIMIT       = 10;
-+  localparam int     RESET_AIM_FIRST = -2;
++  localparam int     RESET_AIM_FIRST = -6;
 +  localparam int     RESET_AIM_LAST  = 10;
  
    localparam int  ERRORS_SHOWN    = 25;
@@ -429,7 +429,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
      wait_resolved(1);
      if (walks[1].model.cap != CAP_MIN) begin
        fail("bench: the walk during the cap write must use the old cap");
-@@ -2398,6 +2633,234 @@
+@@ -2398,6 +2633,235 @@
    // Test: conflicts
    // ==========================================================================
  
@@ -625,6 +625,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
 +
 +        // a lost frame is neither counted nor walked
 +        if (!counted) begin
++          walks[number].lost = 1'b1;
 +          frames_completed--;
 +          void'(crc_after.pop_back());
 +          void'(crc_pixel_time.pop_back());
@@ -664,7 +665,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
    task automatic test_conflicts();
      gains_basic(7);
      bring_up("conflicts");
-@@ -2432,6 +2895,11 @@
+@@ -2432,6 +2896,11 @@
      check_counters("after the format error");
      wait_playing(2);
      wait_playing_windows(8);
@@ -676,7 +677,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2440,6 +2908,8 @@
+@@ -2440,6 +2909,8 @@
  
    task automatic test_sync();
      bit [63:0] restarts;
@@ -685,7 +686,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
  
      gains_basic(9);
      pulse_rst_n();
-@@ -2488,6 +2958,33 @@
+@@ -2488,6 +2959,33 @@
      check_counters("after a sync train");
      wait_playing(2);
      wait_playing_windows(8);
@@ -719,7 +720,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2600,6 +3097,11 @@
+@@ -2600,6 +3098,11 @@
      spi_mosi     = 1'b0;
      test_mode    = on;
      beam_running = !on;
@@ -731,7 +732,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
    endtask
  
    // Shift scrambles every flop of a netlist and drives drv_data from the
-@@ -2772,7 +3274,12 @@
+@@ -2772,7 +3275,12 @@
      config_write_cycle = -1000;
      first_unresolved   = 0;
      counters_exact     = 1'b1;
@@ -744,7 +745,7 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
  
      known         = 1'b1;
      limit         = 60ms;
-@@ -2806,7 +3313,13 @@
+@@ -2806,7 +3314,13 @@
      fork
        watchdog(limit);
      join_none
@@ -759,8 +760,8 @@ diff -ruN a/tb/brambling_tb.sv b/tb/brambling_tb.sv
      // let the link checker catch up with the last resolved walk
      wait_us(2.0);
 diff -ruN a/tb/brambling_tb_pkg.sv b/tb/brambling_tb_pkg.sv
---- a/tb/brambling_tb_pkg.sv	2026-12-27 12:54:01.000000000 +0000
-+++ b/tb/brambling_tb_pkg.sv	2026-12-27 13:17:35.242437353 +0000
+--- a/tb/brambling_tb_pkg.sv	2026-12-27 13:18:15.000000000 +0000
++++ b/tb/brambling_tb_pkg.sv	2026-12-27 13:29:56.453640678 +0000
 @@ -51,6 +51,17 @@
      end
    endfunction
@@ -779,3 +780,33 @@ diff -ruN a/tb/brambling_tb_pkg.sv b/tb/brambling_tb_pkg.sv
    // low-beam pattern: hot spot below the cut-off line, falling towards the edges
    function automatic void image_beam(ref image_t image, input int unsigned seed);
      foreach (image[p]) begin
+@@ -102,6 +113,7 @@
+     longint     ready_time;
+     bit         resolved;
+     bit         aborted;
++    bit         lost;
+     frame_model model;
+ 
+     function new(int index, string name, longint cycle, longint time_stamp);
+@@ -113,6 +125,7 @@
+       ready_time       = NEVER;
+       resolved         = 0;
+       aborted          = 0;
++      lost             = 0;
+       model            = new();
+     endfunction
+ 
+@@ -196,8 +209,11 @@
+     function void start_walk();
+       int target;
+ 
+-      target          = (playing < 0) ? 0 : 1 - playing;
+-      content[target] = next_walk;
++      // a frame lost before its walk writes no event frame
++      target = (playing < 0) ? 0 : 1 - playing;
++      if (!walks[next_walk].lost) begin
++        content[target] = next_walk;
++      end
+       next_walk++;
+     endfunction
+ 

@@ -77,27 +77,36 @@ write that clears a ``CTRL`` reset bit, as early as SPI allows.
 4. CTRL resets at the count
 ===========================
 
-The ``conflicts`` run gained a sweep (commit 362be7a): a ``CTRL`` write
-that sets ``RX_RESET``, and then one that sets ``CORE_RESET``, is aimed at
-each ``clk`` cycle from 2 cycles before to 10 cycles after the cycle in
-which ``FRAMES`` counts a frame (7 cycles after its last pixel), and each is
+The ``conflicts`` run gained a sweep: a ``CTRL`` write that sets
+``RX_RESET``, and then one that sets ``CORE_RESET``, is aimed at each
+``clk`` cycle from 6 cycles before to 10 cycles after the cycle in which
+``FRAMES`` counts a frame (7 cycles after its last pixel), and each is
 checked as both or neither: ``FRAMES`` unchanged with the previous CRC, or
-``FRAMES`` one higher with the model's CRC of that frame. All 26 writes found
-the frame counted, and all 9 runs passed, in 43.5 s of wall time together on
-the loaded machine (35.3 s for an earlier build of the same sweep), against
-the 40 s that sign-off asks of all runs together.
+``FRAMES`` one higher with the model's CRC of that frame. A frame may be lost
+only for writes earlier than every write that counts it, and never for a
+write in or after the counting cycle, and the next full frame after a
+``beam_sync`` must be counted with its own CRC. Both resets count the frame
+from 2 cycles before the count and lose it from 3 cycles before:
 
-In a scratch run with the sweep extended to 6 cycles before the count,
-``RX_RESET`` at 3 and 4 cycles before lost the frame, with both registers
-unchanged and the next full frame counted with its own CRC, as specified.
-The run then failed in the driver-link check:
+.. code-block:: text
+
+   NOTE  14133726.3 ns: RX_RESET aimed from -6 to 10 cycles around the count finds the frame counted from -2 cycles
+   NOTE  18141526.3 ns: CORE_RESET aimed from -6 to 10 cycles around the count finds the frame counted from -2 cycles
+   BENCH conflicts: 1102562 link words checked, 653 windows with a frame playing, 0 splits, 18.225 ms simulated
+
+A first version of the sweep failed in the driver-link check after a lost
+frame:
 
 .. code-block:: text
 
    ERROR 13635551.3 ns: drv_data mismatch at TIME 643610, slot 96 word 25: read 0xf0000007, expected 0xf0000003; emitter 802 (walk 21 after RX_RESET aimed at the count: sum 306 duty 7 rise slot 89 fall slot 96) is on;
-   BENCH FAIL driver link
 
-The cause is not found. The bench's record of a frame lost before its walk
-is the first suspect, and the half-select case of release 1.0 (design review
-row E6) is not ruled out. The committed sweep stops at 2 cycles before the
-count, where no frame is lost, and the case stands open as row E9.
+The bench's model took the lost frame as a walk and wrote its event frame
+over the ready frame of walk 23, so it kept walk 21 playing where the design
+switched to walk 23 after 32 windows, as Brambling interface, section 6.2
+requires. The bench now marks a lost frame, and its model writes no event
+frame for it (design review row E9). The same sweep shows the half-select
+case of row E6 at walk 20, with no effect on the frames that follow. The 9
+runs took 45 s together on the loaded machine, against the 40 s that
+sign-off asks of all runs together (its note: over 40 s makes gatesim and
+mutants slow).
