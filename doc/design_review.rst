@@ -310,8 +310,8 @@ change (Brambling specification, section 4), and row E9 in its bench.
 |      | hand-off SPEF carried the nominal    |          |                                      |                          |                        |
 |      | capacitance at every corner.         |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E1   | The 52% rule cannot hold after the   | high     | The 52% rule sized the outline at    | check_utilization on the | not yet run            |
-|      | change. Release 1.0 takes 1,191,150  |          | RTL freeze, and the ECO keeps that   | ECO database; goals      |                        |
+| E1   | The 52% rule cannot hold after the   | high     | The 52% rule sized the outline at    | check_utilization on the | passed (run m5-02:     |
+|      | change. Release 1.0 takes 1,191,150  |          | RTL freeze, and the ECO keeps that   | ECO database; goals      | 52.71%, limit 52.9%)   |
 |      | of 2,297,170 um2 (51.85%) and leaves |          | outline. The ECO's utilization is    | cells_added              |                        |
 |      | 3,378 um2 under 52%, room for 53     |          | held to release 1.0's cell area plus |                          |                        |
 |      | scan flip-flops (sg13g2_sdfrbpq_1,   |          | the planned additions, bounded by    |                          |                        |
@@ -356,9 +356,9 @@ change (Brambling specification, section 4), and row E9 in its bench.
 |      | Brambling interface, section 6.2     |          |                                      |                          |                        |
 |      | requires.                            |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E4   | The blockage was planned around the  | medium   | The plan names the cells at the      | Sign-off power and ir of | not yet run            |
-|      | clk tree's root buffers, but the     |          | limit, keeps new cells and spares    | release 1.1;             |                        |
-|      | cell with 0.04 mV to spare is        |          | off their grid, and takes power, IR  | check_clock_ir           |                        |
+| E4   | The blockage was planned around the  | medium   | The plan names the cells at the      | Sign-off power and ir of | failed (run m5-02:     |
+|      | clk tree's root buffers, but the     |          | limit, keeps new cells and spares    | release 1.1;             | 14.40 mV against 14.4  |
+|      | cell with 0.04 mV to spare is        |          | off their grid, and takes power, IR  | check_clock_ir           | mV)                    |
 |      | clkbuf_2_3_0_pad_clk_in, a           |          | and the clock-cell drop again on the |                          |                        |
 |      | second-level buffer 420 um from the  |          | ECO's layout (Brambling              |                          |                        |
 |      | root, and the drop rises with        |          | specification, section 4.3).         |                          |                        |
@@ -368,8 +368,8 @@ change (Brambling specification, section 4), and row E9 in its bench.
 |      | rest, and the CRC toggles at 50 MHz  |          |                                      |                          |                        |
 |      | in the virus run.                    |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E5   | The spare cells had no pitch, mix or | medium   | Pitch, mix and area derived in       | Layout picture of        | not yet run            |
-|      | area, and their flip-flops would be  |          | Brambling floorplan, section 11;     | release 1.1;             |                        |
+| E5   | The spare cells had no pitch, mix or | medium   | Pitch, mix and area derived in       | Layout picture of        | passed (run m5-02: 56  |
+|      | area, and their flip-flops would be  |          | Brambling floorplan, section 11;     | release 1.1;             | clusters, 52.71%)      |
 |      | plain flops, which the floorplan     |          | spare flip-flops are scan            | check_utilization        |                        |
 |      | check rejects outside the scan       |          | flip-flops, off the chains, with     |                          |                        |
 |      | chains.                              |          | every input tied.                    |                          |                        |
@@ -395,10 +395,10 @@ change (Brambling specification, section 4), and row E9 in its bench.
 |      | everything, but the held CRC has no  |          |                                      |                          |                        |
 |      | reset.                               |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E8   | 84 of the 86 leaf nets of the        | medium   | New leaves only where no leaf has    | Sign-off slack and       | not yet run            |
-|      | beam_clk tree carry 8 sinks, so the  |          | room, then setup and hold repair in  | clocks of release 1.1;   |                        |
-|      | 64 new flip-flops need at least 8    |          | both modes on the new nets and       | check_clock_tree; scan   |                        |
-|      | new leaves on nets that also clock   |          | check_clock_tree on the ECO's layout | flush                    |                        |
+| E8   | 84 of the 86 leaf nets of the        | medium   | New leaves only where no leaf has    | Sign-off slack and       | failed (run m5-02:     |
+|      | beam_clk tree carry 8 sinks, so the  |          | room, then setup and hold repair in  | clocks of release 1.1;   | setup -1.810 ns on the |
+|      | 64 new flip-flops need at least 8    |          | both modes on the new nets and       | check_clock_tree; scan   | read path; clock tree  |
+|      | new leaves on nets that also clock   |          | check_clock_tree on the ECO's layout | flush                    | passed, 3.483 ns)      |
 |      | the pad capture flops, and the       |          | (Brambling specification, section    |                          |                        |
 |      | FRAMES branch has room for 16 of 32. |          | 4.3).                                |                          |                        |
 |      | The plan listed no timing repair in  |          |                                      |                          |                        |
@@ -438,5 +438,7 @@ routed design of the 52% outline (run m2-07). The own scan flush and reset
 checks passed on the final netlist of both. The statuses in the table are
 those of run m2-07 where it ran the check, and of run m2-05 otherwise, except
 rows C13 to C17, which give run m3-01, rows C18, C20 and C22, which give
-run m3-03, rows C19, C23 and C24, which give run m3-04, and row C25, which gives
-run m4-01.
+run m3-03, rows C19, C23 and C24, which give run m3-04, row C25, which gives
+run m4-01, and rows E1 to E9, which give the run named in each. Run m5-02
+was made on a first version of the ECO stage, which the committed stage
+changed after it (Brambling specification, section 4).

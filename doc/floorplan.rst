@@ -501,9 +501,9 @@ alone. A fix reaches a spare gate through new wires, and a net of up to 500 um
 is left unbuffered by the flow's repair. The clusters therefore stand at a
 pitch of 300 um: the core is cut into 300 um tiles, and each tile that holds
 logic gets one cluster at the centre of its logic cells. Over the 59,475
-placed cells of release 1.1, ties and spares aside, the nearest cluster is
-within 112.5 um for half of them, 254.0 um for 99% and 341.3 um for the
-farthest.
+placed cells of the ECO stage of run m5-02, ties and spares aside, the nearest
+cluster is within 112.5 um for half of them, 254.0 um for 99% and 341.3 um for
+the farthest.
 
 Each cluster holds the cells in the table below, chosen so that a small
 change of a few gates and one register can be made from one cluster.
@@ -529,11 +529,11 @@ cells and 168 tie cells, 8,840 um2 in all (157.9 um2 a cluster). They are
 drawn in blue in the layout picture of release 1.1 in the run records.
 
 The 52% rule fixed the outline at RTL freeze, and release 1.1 keeps that
-outline. Its utilization rises by the cells that the ECO adds alone: the
-patch of 482 cells (10,721 um2, of which 96 scan flip-flops take 6,096 um2)
-and the spares, 19,561 um2 together, which take release 1.0's 51.85% of the
-free area to 52.70%. The own utilization check of release 1.1 allows the
-additions of the plan and a fifth more for the routing stage's antenna
-diodes and repair: (1,191,152 + 1.2 x 19,561) / 2,297,170 = 52.88%, so its
-limit is 52.9%. The ECO's ``cells_added`` goal bounds the count in the same
-way.
+outline. Its utilization rises by the cells that the ECO adds alone: the patch
+of 482 cells (10,721 um2, of which 96 scan flip-flops take 6,096 um2) and the
+spares, 19,561 um2 together, which take release 1.0's 51.85% of the free area
+to 52.70% in the ECO stage of run m5-02. The own utilization check of release
+1.1 allows the additions of the plan and a fifth more for the routing stage's
+antenna diodes and repair: (1,191,152 + 1.2 x 19,561) / 2,297,170 = 52.88%, so
+its limit is 52.9%. The ECO's ``cells_added`` goal bounds the count in the
+same way.

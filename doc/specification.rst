@@ -879,7 +879,10 @@ The new flip-flops are scan flip-flops of the kind used in release 1.0. The
 ``beam_clk`` ones are inserted into the ``beam_clk`` part of chain 0 and the
 ``clk`` ones into a ``clk`` part of a chain, each beside placed neighbours of
 the same clock, so that no lockup latch is added. The chain report and the
-scan flush of release 1.1 use the new lengths.
+scan flush of release 1.1 use the new lengths. In the ECO stage of run m5-02
+the 64 ``beam_clk`` flip-flops went into chain 0 between two beam FIFO
+entries (1,147 to 1,211 flip-flops) and the 32 of ``FRAME_CRC`` into chain 2
+beside the ``FRAMES`` counter (1,147 to 1,179).
 
 4.5 Spare cells
 ---------------
@@ -887,3 +890,25 @@ scan flush of release 1.1 use the new lengths.
 Spare gates and flip-flops are placed in the base layers in the same stage,
 so that a later fix can be made in metal only. Their pitch and mix are
 derived in Brambling floorplan, section 11.
+
+4.6 Size of the change
+----------------------
+
+The ECO stage of run m5-02 added the cells listed in the table below and
+removed none.
+
+===========================================  =====  =====================================
+Cells                                        Count  Kind
+===========================================  =====  =====================================
+registers                                    96     ``sg13g2_sdfrbpq_1``
+fan-in cones of the new registers            245    from the resynthesized netlist
+read select decode and its buffers           11     four ``nor4``, three gates, four
+                                                    ``buf_2``
+read-data terms                              32     ``sg13g2_a21o_1``
+reset ties of the held CRC                   32     ``sg13g2_tiehi``
+clock leaf buffers                           11     ``sg13g2_buf_8``: 8 on the ``beam_clk``
+                                                    tree, 3 on the ``FRAMES`` gated clock
+repair buffers on the new nets               55
+spare cells and their ties                   616    56 clusters (Brambling floorplan,
+                                                    section 11)
+===========================================  =====  =====================================

@@ -8,7 +8,7 @@ ECO_FLOW    := $(ECO_BUILD)/flow
 ECO_CONFIG  := signoff/brambling_crc.toml
 ECO_SIGNOFF := signoff run $(ECO_CONFIG)
 
-.PHONY: eco-src eco-synth eco-function eco-mutants eco-coverage eco-route eco-final signoff-crc
+.PHONY: eco-src eco-synth eco-function eco-mutants eco-coverage eco-route eco-final eco-timing signoff-crc
 
 eco-src:   $(ECO_BUILD)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
@@ -117,6 +117,15 @@ $(ECO_FLOW)/crc_route.odb: $(ECO_FLOW)/crc_eco.odb eco/crc_route.tcl $(ECO_COMMO
 $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v &: $(ECO_FLOW)/crc_route.odb eco/crc_final.tcl \
                                                                $(ECO_COMMON)
 	$(call eco_stage,crc_final)
+
+# Setup and hold of each mode on the ECO's extraction, the new logic apart
+eco-timing: $(ECO_FLOW)/final.odb eco/crc_timing.tcl
+	for mode in func shift; do \
+	  CRC_MODE=$$mode CRC_LABEL=final_$$mode CRC_ODB=$(abspath $(ECO_FLOW)/final.odb) \
+	    $(ECO_OPENROAD) eco/crc_timing.tcl > $(ECO_FLOW)/logs/crc_timing_$$mode.log 2>&1 || \
+	    { tail -n 20 $(ECO_FLOW)/logs/crc_timing_$$mode.log; exit 1; }; \
+	  grep -E '^(worst slack|tns|new logic)' $(ECO_FLOW)/logs/crc_timing_$$mode.log; \
+	done
 
 # Layout picture with the new cells in red and the spares in blue
 ECO_MAP_LEFS = $(foreach lef,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist sg13g2_io bondpad_70x70,\

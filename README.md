@@ -33,6 +33,20 @@ applicable: frozen, rebuilt, levels, faults`, since a release allows no
 pending row and the top-layer item is the only failure. Release 1.0 is
 described, with what was not run, in Brambling release 1.0 notes.
 
+Release 1.1, in progress, adds the read-only register `FRAME_CRC` (0x0C),
+the CRC-32 of every completed beam frame (Brambling interface, sections 2.3
+and 10.5), as an ECO on the routed database of release 1.0 with spare cells
+for later metal-only fixes (Brambling specification, section 4; Brambling
+floorplan, section 11). Its RTL, model and bench changes are patches in
+`eco/` that make applies to a copy, and `make signoff-crc` builds release
+1.0's stages, the ECO stages and runs `signoff/brambling_crc.toml` with the
+own checks on the ECO's database. The function checks of the patched copy
+pass (run m5-01). The ECO's layout is not yet signed off: a sign-off run on
+a development version of its routed database (run m5-02) missed setup by
+1.81 ns on the new read path and the electrical limits on three pins, while
+the frozen, equivalence, crossing and structure checks passed. Every figure
+below belongs to release 1.0 unless it names a run m5.
+
 RTL freeze: the RTL is frozen at commit 77091d0, the last one to change
 `rtl/`. The runs of this stage called for no RTL change. The clock muxes are
 mapped to a library cell in synthesis, and the falling-edge `spi_miso`
@@ -78,14 +92,25 @@ flow from synthesis through scan stitching (failing on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply pin). It holds the stitched design to the floorplan and
 scan targets (`scripts/check_floorplan.tcl`) and runs `signoff run --early`
-on it. `.ci/run` installs what it needs and calls it. The run takes about
-20 minutes.
+on it. Beside these it applies the patches of release 1.1 to a copy and runs
+`signoff run signoff/brambling_crc.toml --only lock,design,bench` on it
+(`make eco-function`). `.ci/run` installs what it needs and calls it. The
+run takes about 20 minutes.
 
 `make signoff` builds the design from a clean checkout to the GDS with seal
 ring and fill, runs `signoff run signoff/brambling.toml`, and then the
 project's own checks of what the command does not measure, listed below,
 and draws the IR drop maps of both rails. It takes hours and runs outside
 CI. Open items stand in `signoff/pending`.
+
+`make signoff-crc` does the same for release 1.1: release 1.0's stages, the
+patched copy and its synthesis (`eco/eco.mk`), the ECO stages on release
+1.0's routed database (`eco/crc_eco.tcl`, `eco/crc_route.tcl`,
+`eco/crc_final.tcl`), the stream with seal ring and fill, and
+`signoff run signoff/brambling_crc.toml`, whose mutation and coverage checks
+of the patched copy run only there. The own checks below run on the ECO's
+netlist, chains and layout, with the utilization held to the limit derived
+for the ECO (52.9%, Brambling floorplan, section 11).
 
 | Own check                 | Target                                                        | Script                          |
 |---------------------------|---------------------------------------------------------------|---------------------------------|
@@ -143,6 +168,7 @@ The project needs these installed tools:
 | `tests/`    | generated test tables (`cases/`)                             |
 | `flow/`     | constraints by mode, synthesis settings and flow stages      |
 | `scripts/`  | the project's own checks                                     |
-| `signoff/`  | sign-off configuration, limits and open items                |
+| `eco/`      | release 1.1: patches, ECO stages and their make rules        |
+| `signoff/`  | sign-off configurations (1.0, 1.1), limits and open items    |
 | `doc/`      | specification, floorplan, interface, design review, notes    |
 | `runs/`     | run table and run records                                    |
