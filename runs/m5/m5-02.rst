@@ -116,9 +116,25 @@ MHz in the virus run.
 The committed ECO stage places a cell that is cut into a path of release 1.0
 on that path (the drivers of release 1.0's nets pull it, with four times the
 weight), puts a buffer at each tap of a release 1.0 net that feeds new loads
-(21 in all), and buffers the new reset and scan-enable loads. Its placement
-estimate gives +1.89 ns on the new paths. Its routed result, the fix of the
-clock-cell drop and ``make signoff-crc`` are the next runs.
+(21 in all), and buffers the new reset and scan-enable loads, 1,099 cells in
+all. Its placement estimate gives +1.89 ns on the new paths. The committed
+stages (commit b9e36fc) were run once more in the development build, where
+the routing stage routed 794 nets in 49 minutes with two antenna rounds. On
+the flow's own extraction at sign-off's corner scales (``eco/crc_timing.tcl``,
+not the sign-off command) that result reads as in the table below.
+
+=================================  ==============  ==============  ==========
+Slack at its corner                Release 1.0     Committed ECO   New logic
+=================================  ==============  ==============  ==========
+setup, ``func``, slow              +0.13 ns        +0.13 ns        +0.55 ns
+hold, ``func``, fast               +0.06 ns        +0.06 ns        +0.18 ns
+setup, ``shift``, slow             +10.12 ns       +10.18 ns       +14.73 ns
+hold, ``shift``, fast              +0.09 ns        +0.09 ns        +0.18 ns
+=================================  ==============  ==============  ==========
+
+The driver-link ports are left out there, as in the flow's stages. Its
+electrical limits, the clock-cell drop and the sign-off run of
+``make signoff-crc`` are the next runs.
 
 5. Not run
 ==========
