@@ -395,13 +395,13 @@ change (Brambling specification, section 4), and row E9 in its bench.
 |      | everything, but the held CRC has no  |          |                                      |                          |                        |
 |      | reset.                               |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E8   | 84 of the 86 leaf nets of the        | medium   | New leaves only where no leaf has    | Sign-off slack and       | failed (run m5-02:     |
-|      | beam_clk tree carry 8 sinks, so the  |          | room, then setup and hold repair in  | clocks of release 1.1;   | setup -1.810 ns on the |
-|      | 64 new flip-flops need at least 8    |          | both modes on the new nets and       | check_clock_tree; scan   | read path; clock tree  |
-|      | new leaves on nets that also clock   |          | check_clock_tree on the ECO's layout | flush                    | passed, 3.483 ns)      |
-|      | the pad capture flops, and the       |          | (Brambling specification, section    |                          |                        |
-|      | FRAMES branch has room for 16 of 32. |          | 4.3).                                |                          |                        |
-|      | The plan listed no timing repair in  |          |                                      |                          |                        |
+| E8   | 84 of the 86 leaf nets of the        | medium   | New leaves only where no leaf has    | Sign-off slack and       | open (run m5-02: slack |
+|      | beam_clk tree carry 8 sinks, so the  |          | room, then setup and hold repair in  | clocks of release 1.1;   | passed on the          |
+|      | 64 new flip-flops need at least 8    |          | both modes on the new nets and       | check_clock_tree; scan   | committed stage,       |
+|      | new leaves on nets that also clock   |          | check_clock_tree on the ECO's layout | flush                    | +0.128 ns; electrical  |
+|      | the pad capture flops, and the       |          | (Brambling specification, section    |                          | limits missed; clock   |
+|      | FRAMES branch has room for 16 of 32. |          | 4.3).                                |                          | tree passed on the     |
+|      | The plan listed no timing repair in  |          |                                      |                          | first stage)           |
 |      | either mode and no clock check, with |          |                                      |                          |                        |
 |      | clk insertion 47 ps under its        |          |                                      |                          |                        |
 |      | target.                              |          |                                      |                          |                        |

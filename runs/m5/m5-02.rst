@@ -132,9 +132,27 @@ setup, ``shift``, slow             +10.12 ns       +10.18 ns       +14.73 ns
 hold, ``shift``, fast              +0.09 ns        +0.09 ns        +0.18 ns
 =================================  ==============  ==============  ==========
 
-The driver-link ports are left out there, as in the flow's stages. Its
-electrical limits, the clock-cell drop and the sign-off run of
-``make signoff-crc`` are the next runs.
+The driver-link ports are left out there, as in the flow's stages. The
+sign-off command's slack and electrical checks alone (``--only
+electrical,slack``) on that database gave:
+
+.. code-block:: text
+
+   FAIL  electrical   5 of 19 items passed, 220 s
+           fail slew/func/slow_1p08V_125C: 31 pins over; worst crc_155306/A1 3.592 ns (at most 2.507), u_core.u_regs.crc_value[7]$_DFF_PN0_/D 3.564 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 29 pins over; worst u_core.u_pixel.u_rx.frame_crc[7]$_DFFE_PP_/Q 559.8 fF (at most 300), u_core.u_regs.crc_value[14]$_DFF_PN0_/Q 454.2 fF (at most 300)
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst u_core.u_pixel.u_rx.active$_DFFE_PN0P_/Q 10 (at most 8)
+   PASS  slack        36 of 36 items passed, 220 s
+   figures: period_ns=10 setup_slack_ns=0.1284 hold_slack_ns=0.059491
+
+Setup and hold are met at every corner and mode. The new wires of the held
+CRC's crossing and of the ``FRAME_CRC`` register's outputs are long, because
+the placement estimate took no detour round the SRAMs that the router then
+made, and the repair of the stage held every net of release 1.0, the tap of
+``u_rx.active`` included. The next version of the stage cuts new wires at
+400 um and repairs the release 1.0 nets that reach new cells. Its routed
+result, the clock-cell drop and the sign-off run of ``make signoff-crc`` are
+the next runs.
 
 5. Not run
 ==========

@@ -41,10 +41,13 @@ floorplan, section 11). Its RTL, model and bench changes are patches in
 `eco/` that make applies to a copy, and `make signoff-crc` builds release
 1.0's stages, the ECO stages and runs `signoff/brambling_crc.toml` with the
 own checks on the ECO's database. The function checks of the patched copy
-pass (run m5-01). The ECO's layout is not yet signed off: a sign-off run on
-a development version of its routed database (run m5-02) missed setup by
-1.81 ns on the new read path and the electrical limits on three pins, while
-the frozen, equivalence, crossing and structure checks passed. Every figure
+pass (run m5-01). The ECO's layout is not yet signed off. A sign-off run on
+the first version of its routed database (run m5-02) missed setup by 1.81 ns
+on the new read path, three electrical limits and the clock-cell drop by
+0.04 mV, while frozen, equivalence, LVS, crossings, power, IR, the clock
+tree, scan flush and utilization passed. The committed ECO stages meet setup
+(+0.128 ns) and hold (+0.059 ns) in sign-off's slack check but miss its
+electrical limits on the new crossing wires. Every figure
 below belongs to release 1.0 unless it names a run m5.
 
 RTL freeze: the RTL is frozen at commit 77091d0, the last one to change
