@@ -41,6 +41,10 @@ reason = "frame CRC held in beam_clk from the frame's last pixel, loaded in clk 
 # ECO size, set from the plan
 # ------------------------------------------------------------------------------
 
+# The plan's 1,098 cells (patch and spares, Brambling floorplan, section 11)
+# and the 802 nets that its first routing stage routed again, each with a
+# fifth more for the routing stage's antenna diodes and repair.
+
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -51,8 +55,8 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 1500
+max    = 1320
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1500
+max    = 1000
