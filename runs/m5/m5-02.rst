@@ -72,6 +72,8 @@ macros, parasitics, corners
 clocks, sdc, constrained,       pass
 exceptions
 power, ir                       pass
+routing, drc                    not finished: the probe's run had not ended these two
+                                checks after two hours, when the work was landed
 electrical                      fail, 5 of 19: ``u_lst1`` ``A_DIN[29]`` slew 0.612 ns
                                 (0.595), ``host_addr[15]`` Q 317.7 fF (300), ``u_rx.active``
                                 Q fanout 11 (8)
@@ -157,6 +159,8 @@ the next runs.
 5. Not run
 ==========
 
-The committed ECO stages have not yet run through ``make signoff-crc``, no
-``--release`` run of release 1.1 was made, and its hand-off views were not
-built.
+The committed ECO stages have not yet run through ``make signoff-crc``, so
+their DRC, LVS, IR, clock-cell drop, frozen and function checks on the
+layout are not judged. No ``--release`` run of release 1.1 was made, and its
+hand-off views were not built. The routing check and the kit's DRC deck did
+not finish on the first version's database.
