@@ -201,22 +201,43 @@ proc held_bit {name index} {
 }
 set host_done [pin_net {u_core.u_pixel.host_done$_DFF_P_} Q]
 
-# Select decode. Nets take a suffix, since a Verilog netlist cannot give a
-# cell and a net one name.
-set select_cells {}
-set decode {
-  nor_0 sg13g2_nor4_1 {A {space 1} B {space 0} C {addr 15} D {addr 14}}
-  nor_1 sg13g2_nor4_1 {A {addr 13} B {addr 12} C {addr 11} D {addr 10}}
-  nor_2 sg13g2_nor4_1 {A {addr 9} B {addr 8} C {addr 7} D {addr 6}}
-  nor_3 sg13g2_nor4_1 {A {addr 5} B {addr 4} C {addr 1} D {addr 0}}
+# The 16 bits that must be 0 go to four nor4 by place, so that each nor4
+# stands among its own registers: the register farthest from the rest and
+# its three nearest each time.
+set zero_bits {}
+foreach index {0 1} {
+  lappend zero_bits [list host_space $index]
 }
+foreach index {0 1 4 5 6 7 8 9 10 11 12 13 14 15} {
+  lappend zero_bits [list host_addr $index]
+}
+set zero_points {}
+foreach bit $zero_bits {
+  lappend zero_points [list $bit {*}[inst_xy [net_driver [held_bit {*}$bit]]]]
+}
+set select_cells {}
 set terms {}
-foreach {label master pins} $decode {
-  set inst [make_inst $master crc_select_$label]
-  dict for {pin source} $pins {
-    lassign $source kind index
-    [$inst findITerm $pin] connect [held_bit [expr {$kind eq "space" ? "host_space" : "host_addr"}] $index]
+while {[llength $zero_points]} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $zero_points {
+    incr sum_x [lindex $item 1]
+    incr sum_y [lindex $item 2]
   }
+  set cx [expr {$sum_x / [llength $zero_points]}]
+  set cy [expr {$sum_y / [llength $zero_points]}]
+  set seed [lindex [lsort -integer -decreasing -index 3 [lmap item $zero_points {
+    list {*}$item [expr {abs([lindex $item 1] - $cx) + abs([lindex $item 2] - $cy)}]
+  }]] 0]
+  lassign $seed - sx sy
+  set ranked [lsort -integer -index 3 [lmap item $zero_points {
+    list {*}$item [expr {abs([lindex $item 1] - $sx) + abs([lindex $item 2] - $sy)}]
+  }]]
+  set inst [make_inst sg13g2_nor4_1 crc_select_nor_[llength $terms]]
+  foreach pin {A B C D} item [lrange $ranked 0 3] {
+    [$inst findITerm $pin] connect [held_bit {*}[lindex $item 0]]
+  }
+  set zero_points [lmap item [lrange $ranked 4 end] {lrange $item 0 2}]
   set term [make_net crc_select_term_[llength $terms]]
   [$inst findITerm Y] connect $term
   lappend terms $term
@@ -550,10 +571,12 @@ foreach inst $new_cells {
   dict set neighbours $name $items
   dict set position $name [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 }
-# The a21o of each read register bit stands at its flop.
-foreach item $rdata_bits {
-  lassign $item bit flop x y
-  dict set position crc_rdata_or_$bit [list $x $y]
+# The a21o of each read register bit stands at the driver of the old D, so
+# that the read mux keeps a short net and the new net takes the distance to
+# the flop, where repair can buffer it. At the flop, the old net detoured to
+# 890 um in a first layout and went over the slew limit.
+foreach gate $rdata_cells {
+  dict set position [$gate getName] [inst_xy [net_driver [[$gate findITerm B1] getNet]]]
 }
 
 # Relaxation, data alone and then with the clocks
@@ -612,10 +635,10 @@ foreach inst [concat $spare_cells $spare_ties] {
 }
 
 # A start net that a new cell reads from over 100 um away gets one
-# sg13g2_buf_1 beside its driver for all its far new loads, so that the
+# sg13g2_buf_4 beside its driver for all its far new loads, so that the
 # start path keeps its load: in a first layout the select decode hung
 # 1.4 mm of wire on host_addr[15], which cost the read path 1 ns. The old D
-# of the read register is left alone, since its a21o takes the flop's place.
+# of the read register is left alone, since its a21o stands at its driver.
 set tap_reach [expr {100 * $dbu}]
 set tap_cells {}
 set far_loads {}
@@ -640,7 +663,7 @@ foreach inst $new_cells {
 dict for {name iterms} $far_loads {
   set net [$block findNet $name]
   set index [llength $tap_cells]
-  set tap [make_inst sg13g2_buf_1 crc_tap_buffer_$index]
+  set tap [make_inst sg13g2_buf_4 crc_tap_buffer_$index]
   [$tap findITerm A] connect $net
   set tapped [make_net crc_tap_$index]
   [$tap findITerm X] connect $tapped
@@ -1040,12 +1063,22 @@ foreach inst $new_flops {
 # Repair of the new nets
 # ------------------------------------------------------------------------------
 
-# Only the patch's own nets may be repaired: the start database's nets are
-# held while repair_design runs. A held cell would also block a buffer in
-# front of it, so cells are checked afterwards instead.
+# Only the patch's nets may be repaired: start nets that reach no new cell
+# are held while repair_design runs. A held cell would also block a buffer
+# in front of it, so start cells are checked afterwards instead.
 set held_nets {}
 foreach net [$block getNets] {
-  if {[dict exists $start_nets [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+  if {![dict exists $start_nets [$net getName]] || [$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  set touched 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $placed [[$iterm getInst] getName]]} {
+      set touched 1
+      break
+    }
+  }
+  if {!$touched} {
     lappend held_nets $net
   }
 }
@@ -1053,9 +1086,11 @@ foreach net $held_nets {
   $net setDoNotTouch 1
 }
 
-# Repair on the placement estimate
+# The estimate takes no detour round the SRAMs, which the router then made:
+# in a first layout the crossing from beam_clk routed 2 mm for 1 mm apart
+# and reached 3.5 ns of slew against 2.51 ns. New wires are cut at 400 um.
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
 
 foreach net $held_nets {
   $net setDoNotTouch 0

@@ -37,6 +37,18 @@ report_checks -scenes fast -path_delay min -group_path_count 5 -endpoint_path_co
 report_checks -scenes slow -path_delay min -group_path_count 5 -endpoint_path_count 1 \
   -format full_clock_expanded > $reports/${label}_hold_slow.rpt
 
+# Slew and capacitance limits, the pads' board loads left out
+report_check_types -max_slew -max_capacitance -violators > $reports/${label}_electrical.rpt
+set channel [open $reports/${label}_electrical.rpt]
+set violators 0
+foreach line [split [read $channel] "\n"] {
+  if {[string match *VIOLATED* $line] && ![string match pad_* [string trim $line]]} {
+    incr violators
+  }
+}
+close $channel
+puts "slew and capacitance violators off the pads: $violators"
+
 # Paths through the ECO's cells: the new registers, crc_* gates and buffers,
 # and the read register's new D nets
 set new_pins {}

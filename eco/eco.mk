@@ -111,7 +111,7 @@ $(ECO_FLOW)/crc_eco.odb: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v $(ECO_BUI
                          $(wildcard eco/crc_cone.py) $(ECO_COMMON)
 	$(call eco_stage,crc_eco)
 
-$(ECO_FLOW)/crc_route.odb: $(ECO_FLOW)/crc_eco.odb eco/crc_route.tcl $(ECO_COMMON)
+$(ECO_FLOW)/crc_route.odb: $(ECO_FLOW)/crc_eco.odb eco/crc_route.tcl $(FLOW_SOURCE)/scripts/clock_balance.tcl $(ECO_COMMON)
 	$(call eco_stage,crc_route)
 
 $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v &: $(ECO_FLOW)/crc_route.odb eco/crc_final.tcl \
@@ -119,7 +119,7 @@ $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v &: $(ECO_FLOW)/c
 	$(call eco_stage,crc_final)
 
 # Setup and hold of each mode on the ECO's extraction, the new logic apart
-eco-timing: $(ECO_FLOW)/final.odb eco/crc_timing.tcl
+eco-timing: $(ECO_FLOW)/final.odb eco/crc_timing.tcl $(ECO_COMMON)
 	for mode in func shift; do \
 	  CRC_MODE=$$mode CRC_LABEL=final_$$mode CRC_ODB=$(abspath $(ECO_FLOW)/final.odb) \
 	    $(ECO_OPENROAD) eco/crc_timing.tcl > $(ECO_FLOW)/logs/crc_timing_$$mode.log 2>&1 || \

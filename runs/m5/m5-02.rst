@@ -156,6 +156,15 @@ made, and the repair of the stage held every net of release 1.0, the tap of
 result, the clock-cell drop and the sign-off run of ``make signoff-crc`` are
 the next runs.
 
+A third version of the stages (commit after this record's first one) cuts
+new wires at 400 um, repairs the release 1.0 nets that reach new cells, and
+adds one repair round on the extraction after routing. In the development
+build it added 1,217 cells (52.78% of the free area) and routed in 27
+minutes with no router marker or antenna, and on the flow's extraction it
+reads setup +0.13 ns and hold +0.07 ns in ``func`` (new logic +0.61 and
++0.18 ns), +10.20 and +0.09 ns in ``shift``, with no slew or capacitance
+violator off the pads. The sign-off command has not judged it.
+
 5. Not run
 ==========
 
