@@ -156,7 +156,7 @@ made, and the repair of the stage held every net of release 1.0, the tap of
 result, the clock-cell drop and the sign-off run of ``make signoff-crc`` are
 the next runs.
 
-A third version of the stages (commit after this record's first one) cuts
+A third version of the stages, committed after this run, cuts
 new wires at 400 um, repairs the release 1.0 nets that reach new cells, and
 adds one repair round on the extraction after routing. In the development
 build it added 1,217 cells (52.78% of the free area) and routed in 27
