@@ -22,7 +22,7 @@ gds   = "build/eco/flow/final.gds"
 [frozen]
 start  = "build/flow/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["crc_clkbuf_*", "u_core.u_pixel.u_rx.crc_sum*", "u_core.u_pixel.u_rx.frame_crc*", "u_core.u_regs.crc_value*",
+except = ["crc_clock_buffer_*", "u_core.u_pixel.u_rx.crc_sum*", "u_core.u_pixel.u_rx.frame_crc*", "u_core.u_regs.crc_value*",
           "spare_*_flop"]
 reason = "release 1.1 is an ECO on the routed database of release 1.0; its clock tree changes only by new sinks, their new leaf buffers and the spare flip-flops"
 
