@@ -25,7 +25,8 @@ The cases are listed in the table below. Rows DR1 to DR9 were found on the
 first architecture, rows C1 to C7 on the revised design, rows C8 to C13 in
 its layout, rows C14 to C24 in the closure runs, row C25 in the
 hand-off views, rows E1 to E8 in the plan of the release 1.1 frame-CRC
-change (Brambling specification, section 4), and row E9 in its bench.
+change (Brambling specification, section 4), row E9 in its bench and row
+E10 in its sign-off.
 
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | ID   | Failing case                         | Severity | Fix                                  | Covered by               | Status                 |
@@ -311,8 +312,8 @@ change (Brambling specification, section 4), and row E9 in its bench.
 |      | capacitance at every corner.         |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | E1   | The 52% rule cannot hold after the   | high     | The 52% rule sized the outline at    | check_utilization on the | passed (run m5-02:     |
-|      | change. Release 1.0 takes 1,191,150  |          | RTL freeze, and the ECO keeps that   | ECO database; goals      | 52.71%, limit 52.9%)   |
-|      | of 2,297,170 um2 (51.85%) and leaves |          | outline. The ECO's utilization is    | cells_added              |                        |
+|      | change. Release 1.0 takes 1,191,150  |          | RTL freeze, and the ECO keeps that   | ECO database; goals      | 52.71%; run m5-03:     |
+|      | of 2,297,170 um2 (51.85%) and leaves |          | outline. The ECO's utilization is    | cells_added              | 52.78%, limit 52.9%)   |
 |      | 3,378 um2 under 52%, room for 53     |          | held to release 1.0's cell area plus |                          |                        |
 |      | scan flip-flops (sg13g2_sdfrbpq_1,   |          | the planned additions, bounded by    |                          |                        |
 |      | 63.5 um2). The change adds 96 of     |          | its cells_added goal (Brambling      |                          |                        |
@@ -342,25 +343,11 @@ change (Brambling specification, section 4), and row E9 in its bench.
 |      | outcome table did not give this      |          | section 10.5).                       |                          |                        |
 |      | case.                                |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E9   | With the reset sweep extended to 6   | none in  | The bench marks a lost frame, and    | Bench conflicts, sweep   | passed (run m5-01)     |
-|      | cycles before the count, the         | the      | its model writes no event frame for  | from 6 cycles before the |                        |
-|      | driver-link check failed after a     | design   | it. The half-select case of row E6   | count                    |                        |
-|      | lost frame: emitter 802 still on in  | (bench   | was seen at walk 20 and did no harm: |                          |                        |
-|      | slot 96 (0xf0000007 read, 0xf0000003 | fault)   | the lanes take the half at the       |                          |                        |
-|      | expected, TIME 643610). The bench's  |          | walk's start.                        |                          |                        |
-|      | model took a frame lost before its   |          |                                      |                          |                        |
-|      | walk as a walk, wrote its event      |          |                                      |                          |                        |
-|      | frame over the ready frame of walk   |          |                                      |                          |                        |
-|      | 23, and so kept walk 21 playing      |          |                                      |                          |                        |
-|      | where the design switched, as        |          |                                      |                          |                        |
-|      | Brambling interface, section 6.2     |          |                                      |                          |                        |
-|      | requires.                            |          |                                      |                          |                        |
-+------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E4   | The blockage was planned around the  | medium   | The plan names the cells at the      | Sign-off power and ir of | failed (run m5-02:     |
-|      | clk tree's root buffers, but the     |          | limit, keeps new cells and spares    | release 1.1;             | 14.40 mV against 14.4  |
-|      | cell with 0.04 mV to spare is        |          | off their grid, and takes power, IR  | check_clock_ir           | mV)                    |
-|      | clkbuf_2_3_0_pad_clk_in, a           |          | and the clock-cell drop again on the |                          |                        |
-|      | second-level buffer 420 um from the  |          | ECO's layout (Brambling              |                          |                        |
+| E4   | The blockage was planned around the  | medium   | The plan names the cells at the      | Sign-off power and ir of | passed (run m5-03:     |
+|      | clk tree's root buffers, but the     |          | limit, keeps new cells and spares    | release 1.1;             | 14.40 mV, not above    |
+|      | cell with 0.04 mV to spare is        |          | off their grid, and takes power, IR  | check_clock_ir           | 14.4 mV; no margin     |
+|      | clkbuf_2_3_0_pad_clk_in, a           |          | and the clock-cell drop again on the |                          | left at the check's 1  |
+|      | second-level buffer 420 um from the  |          | ECO's layout (Brambling              |                          | uV resolution)         |
 |      | root, and the drop rises with        |          | specification, section 4.3).         |                          |                        |
 |      | current drawn anywhere on the shared |          |                                      |                          |                        |
 |      | grid. 0.04 mV is about 0.6 mW of     |          |                                      |                          |                        |
@@ -368,9 +355,9 @@ change (Brambling specification, section 4), and row E9 in its bench.
 |      | rest, and the CRC toggles at 50 MHz  |          |                                      |                          |                        |
 |      | in the virus run.                    |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E5   | The spare cells had no pitch, mix or | medium   | Pitch, mix and area derived in       | Layout picture of        | passed (run m5-02: 56  |
-|      | area, and their flip-flops would be  |          | Brambling floorplan, section 11;     | release 1.1;             | clusters, 52.71%)      |
-|      | plain flops, which the floorplan     |          | spare flip-flops are scan            | check_utilization        |                        |
+| E5   | The spare cells had no pitch, mix or | medium   | Pitch, mix and area derived in       | Layout picture of        | passed (runs m5-02 and |
+|      | area, and their flip-flops would be  |          | Brambling floorplan, section 11;     | release 1.1;             | m5-03: 56 clusters,    |
+|      | plain flops, which the floorplan     |          | spare flip-flops are scan            | check_utilization        | 52.78%)                |
 |      | check rejects outside the scan       |          | flip-flops, off the chains, with     |                          |                        |
 |      | chains.                              |          | every input tied.                    |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
@@ -395,16 +382,41 @@ change (Brambling specification, section 4), and row E9 in its bench.
 |      | everything, but the held CRC has no  |          |                                      |                          |                        |
 |      | reset.                               |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E8   | 84 of the 86 leaf nets of the        | medium   | New leaves only where no leaf has    | Sign-off slack and       | open (run m5-02: slack |
-|      | beam_clk tree carry 8 sinks, so the  |          | room, then setup and hold repair in  | clocks of release 1.1;   | passed on the          |
-|      | 64 new flip-flops need at least 8    |          | both modes on the new nets and       | check_clock_tree; scan   | committed stage,       |
-|      | new leaves on nets that also clock   |          | check_clock_tree on the ECO's layout | flush                    | +0.128 ns; electrical  |
-|      | the pad capture flops, and the       |          | (Brambling specification, section    |                          | limits missed; clock   |
-|      | FRAMES branch has room for 16 of 32. |          | 4.3).                                |                          | tree passed on the     |
-|      | The plan listed no timing repair in  |          |                                      |                          | first stage)           |
+| E8   | 84 of the 86 leaf nets of the        | medium   | New leaves only where no leaf has    | Sign-off slack and       | passed (run m5-03:     |
+|      | beam_clk tree carry 8 sinks, so the  |          | room, then setup and hold repair in  | clocks of release 1.1;   | setup +0.1296 ns, hold |
+|      | 64 new flip-flops need at least 8    |          | both modes on the new nets and       | check_clock_tree; scan   | +0.0743 and +0.0919    |
+|      | new leaves on nets that also clock   |          | check_clock_tree on the ECO's layout | flush                    | ns, electrical 19 of   |
+|      | the pad capture flops, and the       |          | (Brambling specification, section    |                          | 19, check_clock_tree   |
+|      | FRAMES branch has room for 16 of 32. |          | 4.3).                                |                          | 3.488 ns, scan flush)  |
+|      | The plan listed no timing repair in  |          |                                      |                          |                        |
 |      | either mode and no clock check, with |          |                                      |                          |                        |
 |      | clk insertion 47 ps under its        |          |                                      |                          |                        |
 |      | target.                              |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| E9   | With the reset sweep extended to 6   | none in  | The bench marks a lost frame, and    | Bench conflicts, sweep   | passed (run m5-01)     |
+|      | cycles before the count, the         | the      | its model writes no event frame for  | from 6 cycles before the |                        |
+|      | driver-link check failed after a     | design   | it. The half-select case of row E6   | count                    |                        |
+|      | lost frame: emitter 802 still on in  | (bench   | was seen at walk 20 and did no harm: |                          |                        |
+|      | slot 96 (0xf0000007 read, 0xf0000003 | fault)   | the lanes take the half at the       |                          |                        |
+|      | expected, TIME 643610). The bench's  |          | walk's start.                        |                          |                        |
+|      | model took a frame lost before its   |          |                                      |                          |                        |
+|      | walk as a walk, wrote its event      |          |                                      |                          |                        |
+|      | frame over the ready frame of walk   |          |                                      |                          |                        |
+|      | 23, and so kept walk 21 playing      |          |                                      |                          |                        |
+|      | where the design switched, as        |          |                                      |                          |                        |
+|      | Brambling interface, section 6.2     |          |                                      |                          |                        |
+|      | requires.                            |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| E10  | The goal on nets_rerouted (1,000)    | low      | None in this release: the goal stays | Sign-off goals of        | failed (run m5-03:     |
+|      | was set from the 802 nets that the   |          | at 1,000 and the miss stands in      | release 1.1;             | 2,275 nets, of which   |
+|      | first routing stage destroyed and    |          | signoff/pending with its figure.     | eco/crc_net_diff.py      | 1,387 with unchanged   |
+|      | routed again. Sign-off counts every  |          | Holding release 1.0's other wires    |                          | pins)                  |
+|      | net whose wiring differs from        |          | while the changed nets are routed is |                          |                        |
+|      | release 1.0, and the incremental     |          | left to the next ECO.                |                          |                        |
+|      | detailed route rewires neighbouring  |          |                                      |                          |                        |
+|      | nets of release 1.0, clock nets      |          |                                      |                          |                        |
+|      | among them, whose pins do not        |          |                                      |                          |                        |
+|      | change.                              |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 
 2. Status
@@ -439,6 +451,6 @@ checks passed on the final netlist of both. The statuses in the table are
 those of run m2-07 where it ran the check, and of run m2-05 otherwise, except
 rows C13 to C17, which give run m3-01, rows C18, C20 and C22, which give
 run m3-03, rows C19, C23 and C24, which give run m3-04, row C25, which gives
-run m4-01, and rows E1 to E9, which give the run named in each. Run m5-02
+run m4-01, and rows E1 to E10, which give the run named in each. Run m5-02
 was made on a first version of the ECO stage, which the committed stage
 changed after it (Brambling specification, section 4).

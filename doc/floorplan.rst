@@ -536,4 +536,6 @@ to 52.70% in the ECO stage of run m5-02. The own utilization check of release
 1.1 allows the additions of the plan and a fifth more for the routing stage's
 antenna diodes and repair: (1,191,152 + 1.2 x 19,561) / 2,297,170 = 52.88%, so
 its limit is 52.9%. The ECO's ``cells_added`` goal bounds the count in the
-same way.
+same way. The committed ECO stages, which also put tap buffers on release 1.0
+nets and cut new wires at 400 um, reach 52.78% with 1,207 cells added (run
+m5-03).

@@ -894,8 +894,9 @@ derived in Brambling floorplan, section 11.
 4.6 Size of the change
 ----------------------
 
-The ECO stage of run m5-02 added the cells listed in the table below and
-removed none.
+The committed ECO stage (runs m5-03 and m5-04) added the cells listed in the
+table below and removed, moved and resized none. Run m5-02's first version
+added 1,098.
 
 ===========================================  =====  =====================================
 Cells                                        Count  Kind
@@ -906,9 +907,19 @@ read select decode and its buffers           11     four ``nor4``, three gates, 
                                                     ``buf_2``
 read-data terms                              32     ``sg13g2_a21o_1``
 reset ties of the held CRC                   32     ``sg13g2_tiehi``
+tap buffers on release 1.0 nets              16     one at the driver of each net that
+                                                    new cells read from afar
 clock leaf buffers                           11     ``sg13g2_buf_8``: 8 on the ``beam_clk``
                                                     tree, 3 on the ``FRAMES`` gated clock
-repair buffers on the new nets               55
+reset and scan-enable buffers                3      ``sg13g2_buf_2``
+repair buffers on the new nets               136    new wires cut at 400 um
 spare cells and their ties                   616    56 clusters (Brambling floorplan,
                                                     section 11)
+routing stage: antenna diodes, repair        18     10 diodes, 8 buffers
 ===========================================  =====  =====================================
+
+The sign-off command counts 1,207 cells added against the goal of 1,320, and
+2,275 nets rerouted against the goal of 1,000: besides the 759 new nets and
+the 149 release 1.0 nets whose pins changed, the incremental detailed route
+rewired 1,387 release 1.0 nets whose pins did not change (run m5-03;
+Brambling design review, row E10).

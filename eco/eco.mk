@@ -8,7 +8,7 @@ ECO_FLOW    := $(ECO_BUILD)/flow
 ECO_CONFIG  := signoff/brambling_crc.toml
 ECO_SIGNOFF := signoff run $(ECO_CONFIG)
 
-.PHONY: eco-src eco-synth eco-function eco-mutants eco-coverage eco-route eco-final eco-timing signoff-crc
+.PHONY: eco-src eco-synth eco-function eco-mutants eco-coverage eco-route eco-final eco-timing eco-handoff signoff-crc
 
 eco-src:   $(ECO_BUILD)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
@@ -134,6 +134,12 @@ ECO_MAP_LEFS = $(foreach lef,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x
 $(ECO_FLOW)/crc_map.png: $(FLOW_BUILD)/final.def $(ECO_FLOW)/final.def eco/crc_map.py
 	$(PYTHON) eco/crc_map.py $(FLOW_BUILD)/final.def $(ECO_FLOW)/final.def $(ECO_FLOW)/crc_map.ppm $(ECO_MAP_LEFS)
 	convert $(ECO_FLOW)/crc_map.ppm $@
+
+# Release 1.0's hand-off rule on the ECO's database: abstract, netlist,
+# constraints, and a timing model and parasitics for each corner, each corner
+# in a session of its own
+eco-handoff: $(ECO_FLOW)/final.odb
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FLOW)/final.odb handoff
 
 # Release 1.0's stream rule, seal ring and fill, on the ECO's DEF
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def $(GDS_SCRIPTS) $(FLOW_SOURCE)/gds.mk
