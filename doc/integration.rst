@@ -204,6 +204,13 @@ The host watches ``STATUS`` and the event counters ``FRAMES``,
 table or a cap that does not suit the footprints. ``SWITCHES`` stops rising
 when the beam link stops.
 
+From release 1.1 the register ``FRAME_CRC`` (0x0C) holds the CRC-32 of the
+frame whose completion last incremented ``FRAMES``. The host compares it with
+the CRC that the ECU computed over the frame it sent, and pairs the two
+registers by reading ``FRAMES``, ``FRAME_CRC`` and ``FRAMES`` again until the
+two counts agree, or, below the SPI rate given there, with ``RX_EN`` cleared
+(Brambling interface, section 2.3).
+
 4.4 Activity counters
 ---------------------
 
@@ -269,6 +276,12 @@ In the application ``test_mode`` and ``scan_en`` are tied low.
 The views in the table below are built by ``make`` from the final routed
 database. The status gives the run that they were last built from. They carry
 the open items of that run (``signoff/pending``), and are not signed off.
+The table gives release 1.0's views. Release 1.1's are built by the same
+rules on the ECO's database in ``build/eco/flow``: the GDS and the pinout in
+``make signoff-crc``, the LEF, Liberty, netlist, SPEF and SDC by ``make
+eco-handoff``; its virus activity is the power check's of the release 1.1
+sign-off run, not kept as a view. Their status is given in Brambling release
+notes, section 1.5.
 
 ===============  ==============================================================  ======================
 View             Content                                                         Status
