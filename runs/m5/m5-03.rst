@@ -99,28 +99,28 @@ size) and lvs (26 of 26).
 ===========================
 
 Release 1.0's figures are those of run m3-04; release 1.1's are this run's.
+Insertion and skew are ``check_clock_tree``'s from the pad cell's input, the
+insertion from the port is the command's ``clock_latency_ns``, the drop at
+the clock cells is ``check_clock_ir``'s and the utilization
+``check_utilization``'s.
 
-==================================  ===============  ===============
-Figure                              Release 1.0      This run
-==================================  ===============  ===============
-setup, ``func``, slow corner        +0.1319 ns       +0.1296 ns
-hold, ``func``, worst corner        +0.0626 ns       +0.0743 ns
-hold, ``shift``, worst corner       +0.0946 ns       +0.0919 ns
-setup, ``shift``, slow corner       not recorded     +10.204 ns
-clk insertion from the pad cell's   3.453 ns         3.488 ns
-input (``check_clock_tree``)
-clk insertion from the port         3.538 ns         3.565 ns
-(command's ``clock_latency_ns``)
-register skew (``check_clock_tree``) 0.445 ns        0.458 ns
-clock-cell drop (``check_clock_ir``) 14.36 mV        14.40 mV (limit
-                                                     14.4 mV)
-static IR, VDD                      7.70 mV, 0.64%   7.72 mV, 0.643%
-static IR, VSS                      6.66 mV, 0.56%   6.68 mV, 0.557%
-power, virus workload               489.21 mW        489.82 mW
-utilization (``check_utilization``) 51.85%           52.78% (limit
-                                                     52.9%)
-logic cells (command's ``size``)    42,867           43,492
-==================================  ===============  ===============
+==========================================  ================  ================
+Figure                                      Release 1.0       This run
+==========================================  ================  ================
+setup, ``func``, slow corner                +0.1319 ns        +0.1296 ns
+hold, ``func``, worst corner                +0.0626 ns        +0.0743 ns
+hold, ``shift``, worst corner               +0.0946 ns        +0.0919 ns
+setup, ``shift``, slow corner               not recorded      +10.204 ns
+clk insertion from the pad cell's input     3.453 ns          3.488 ns
+clk insertion from the port                 3.538 ns          3.565 ns
+register skew                               0.445 ns          0.458 ns
+clock-cell drop (limit 14.4 mV)             14.36 mV          14.40 mV
+static IR, VDD                              7.70 mV, 0.64%    7.72 mV, 0.643%
+static IR, VSS                              6.66 mV, 0.56%    6.68 mV, 0.557%
+power, virus workload                       489.21 mW         489.82 mW
+utilization (limit 52.9%)                   51.85%            52.78%
+logic cells (command's ``size``)            42,867            43,492
+==========================================  ================  ================
 
 The clock-cell drop is 0.014400 V at ``clkbuf_2_3_0_pad_clk_in`` in the
 check's CSV, written to 1 uV; the check passes it as not above the limit. It
