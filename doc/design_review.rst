@@ -312,9 +312,9 @@ E10 in its sign-off.
 |      | capacitance at every corner.         |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | E1   | The 52% rule cannot hold after the   | high     | The 52% rule sized the outline at    | check_utilization on the | passed (run m5-02:     |
-|      | change. Release 1.0 takes 1,191,150  |          | RTL freeze, and the ECO keeps that   | ECO database; goals      | 52.71%; run m5-03:     |
-|      | of 2,297,170 um2 (51.85%) and leaves |          | outline. The ECO's utilization is    | cells_added              | 52.78%, limit 52.9%)   |
-|      | 3,378 um2 under 52%, room for 53     |          | held to release 1.0's cell area plus |                          |                        |
+|      | change. Release 1.0 takes 1,191,150  |          | RTL freeze, and the ECO keeps that   | ECO database; goals      | 52.71%; runs m5-03 and |
+|      | of 2,297,170 um2 (51.85%) and leaves |          | outline. The ECO's utilization is    | cells_added              | m5-04: 52.78%, limit   |
+|      | 3,378 um2 under 52%, room for 53     |          | held to release 1.0's cell area plus |                          | 52.9%)                 |
 |      | scan flip-flops (sg13g2_sdfrbpq_1,   |          | the planned additions, bounded by    |                          |                        |
 |      | 63.5 um2). The change adds 96 of     |          | its cells_added goal (Brambling      |                          |                        |
 |      | them (6,096 um2), 274 cells of CRC   |          | floorplan, section 11), and reported |                          |                        |
@@ -343,20 +343,20 @@ E10 in its sign-off.
 |      | outcome table did not give this      |          | section 10.5).                       |                          |                        |
 |      | case.                                |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E4   | The blockage was planned around the  | medium   | The plan names the cells at the      | Sign-off power and ir of | passed (run m5-03:     |
-|      | clk tree's root buffers, but the     |          | limit, keeps new cells and spares    | release 1.1;             | 14.40 mV, not above    |
-|      | cell with 0.04 mV to spare is        |          | off their grid, and takes power, IR  | check_clock_ir           | 14.4 mV; no margin     |
-|      | clkbuf_2_3_0_pad_clk_in, a           |          | and the clock-cell drop again on the |                          | left at the check's 1  |
-|      | second-level buffer 420 um from the  |          | ECO's layout (Brambling              |                          | uV resolution)         |
-|      | root, and the drop rises with        |          | specification, section 4.3).         |                          |                        |
+| E4   | The blockage was planned around the  | medium   | The plan names the cells at the      | Sign-off power and ir of | passed (runs m5-03 and |
+|      | clk tree's root buffers, but the     |          | limit, keeps new cells and spares    | release 1.1;             | m5-04: 14.40 mV, not   |
+|      | cell with 0.04 mV to spare is        |          | off their grid, and takes power, IR  | check_clock_ir           | above 14.4 mV; no      |
+|      | clkbuf_2_3_0_pad_clk_in, a           |          | and the clock-cell drop again on the |                          | margin left at the     |
+|      | second-level buffer 420 um from the  |          | ECO's layout (Brambling              |                          | check's 1 uV           |
+|      | root, and the drop rises with        |          | specification, section 4.3).         |                          | resolution)            |
 |      | current drawn anywhere on the shared |          |                                      |                          |                        |
 |      | grid. 0.04 mV is about 0.6 mW of     |          |                                      |                          |                        |
 |      | extra core power drawn like the      |          |                                      |                          |                        |
 |      | rest, and the CRC toggles at 50 MHz  |          |                                      |                          |                        |
 |      | in the virus run.                    |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E5   | The spare cells had no pitch, mix or | medium   | Pitch, mix and area derived in       | Layout picture of        | passed (runs m5-02 and |
-|      | area, and their flip-flops would be  |          | Brambling floorplan, section 11;     | release 1.1;             | m5-03: 56 clusters,    |
+| E5   | The spare cells had no pitch, mix or | medium   | Pitch, mix and area derived in       | Layout picture of        | passed (runs m5-02 to  |
+|      | area, and their flip-flops would be  |          | Brambling floorplan, section 11;     | release 1.1;             | m5-04: 56 clusters,    |
 |      | plain flops, which the floorplan     |          | spare flip-flops are scan            | check_utilization        | 52.78%)                |
 |      | check rejects outside the scan       |          | flip-flops, off the chains, with     |                          |                        |
 |      | chains.                              |          | every input tied.                    |                          |                        |
@@ -382,13 +382,13 @@ E10 in its sign-off.
 |      | everything, but the held CRC has no  |          |                                      |                          |                        |
 |      | reset.                               |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E8   | 84 of the 86 leaf nets of the        | medium   | New leaves only where no leaf has    | Sign-off slack and       | passed (run m5-03:     |
-|      | beam_clk tree carry 8 sinks, so the  |          | room, then setup and hold repair in  | clocks of release 1.1;   | setup +0.1296 ns, hold |
-|      | 64 new flip-flops need at least 8    |          | both modes on the new nets and       | check_clock_tree; scan   | +0.0743 and +0.0919    |
-|      | new leaves on nets that also clock   |          | check_clock_tree on the ECO's layout | flush                    | ns, electrical 19 of   |
-|      | the pad capture flops, and the       |          | (Brambling specification, section    |                          | 19, check_clock_tree   |
-|      | FRAMES branch has room for 16 of 32. |          | 4.3).                                |                          | 3.488 ns, scan flush)  |
-|      | The plan listed no timing repair in  |          |                                      |                          |                        |
+| E8   | 84 of the 86 leaf nets of the        | medium   | New leaves only where no leaf has    | Sign-off slack and       | passed (runs m5-03 and |
+|      | beam_clk tree carry 8 sinks, so the  |          | room, then setup and hold repair in  | clocks of release 1.1;   | m5-04: setup +0.1296   |
+|      | 64 new flip-flops need at least 8    |          | both modes on the new nets and       | check_clock_tree; scan   | ns, hold +0.0743 and   |
+|      | new leaves on nets that also clock   |          | check_clock_tree on the ECO's layout | flush                    | +0.0919 ns, electrical |
+|      | the pad capture flops, and the       |          | (Brambling specification, section    |                          | 19 of 19,              |
+|      | FRAMES branch has room for 16 of 32. |          | 4.3).                                |                          | check_clock_tree 3.488 |
+|      | The plan listed no timing repair in  |          |                                      |                          | ns, scan flush)        |
 |      | either mode and no clock check, with |          |                                      |                          |                        |
 |      | clk insertion 47 ps under its        |          |                                      |                          |                        |
 |      | target.                              |          |                                      |                          |                        |
@@ -407,10 +407,10 @@ E10 in its sign-off.
 |      | Brambling interface, section 6.2     |          |                                      |                          |                        |
 |      | requires.                            |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E10  | The goal on nets_rerouted (1,000)    | low      | None in this release: the goal stays | Sign-off goals of        | failed (run m5-03:     |
-|      | was set from the 802 nets that the   |          | at 1,000 and the miss stands in      | release 1.1;             | 2,275 nets, of which   |
-|      | first routing stage destroyed and    |          | signoff/pending with its figure.     | eco/crc_net_diff.py      | 1,387 with unchanged   |
-|      | routed again. Sign-off counts every  |          | Holding release 1.0's other wires    |                          | pins)                  |
+| E10  | The goal on nets_rerouted (1,000)    | low      | None in this release: the goal stays | Sign-off goals of        | failed (runs m5-03 and |
+|      | was set from the 802 nets that the   |          | at 1,000 and the miss stands in      | release 1.1;             | m5-04: 2,275 nets, of  |
+|      | first routing stage destroyed and    |          | signoff/pending with its figure.     | eco/crc_net_diff.py      | which 1,387 with       |
+|      | routed again. Sign-off counts every  |          | Holding release 1.0's other wires    |                          | unchanged pins)        |
 |      | net whose wiring differs from        |          | while the changed nets are routed is |                          |                        |
 |      | release 1.0, and the incremental     |          | left to the next ECO.                |                          |                        |
 |      | detailed route rewires neighbouring  |          |                                      |                          |                        |

@@ -28,7 +28,7 @@ Document                                Content
 `Brambling power`_                      power virus, its window and counts, SRAM access power, power and IR results
 `Brambling pinout`_                     pad names, nets, sides, order and bond-pad centres, from the routed database
 `Brambling test notes`_                 scan chains, test modes, lockup latches, reset and test status
-`Brambling release 1.0 notes`_          commit, verdicts, open items, figures and what was not run for release 1.0
+`Brambling release notes`_              commit, verdicts, open items, figures and what was not run, releases 1.1 and 1.0
 ======================================  ==========================================================================
 
 .. _Brambling specification: specification.html
@@ -39,4 +39,4 @@ Document                                Content
 .. _Brambling power: power.html
 .. _Brambling pinout: pinout.html
 .. _Brambling test notes: test.html
-.. _Brambling release 1.0 notes: release_notes.html
+.. _Brambling release notes: release_notes.html

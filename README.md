@@ -7,79 +7,81 @@ applies aging gain and thermal correction, schedules the PWM edges of every
 emitter under a cap on the edges in each of 32 phase windows, and streams the
 emitter states to the LED driver ICs at 32 bits a cycle. The core runs at
 100 MHz with twelve single-port SRAMs inside a ring of 73 pads. Tables and
-registers load over SPI.
+registers load over SPI, and the register `FRAME_CRC` returns the CRC-32 of
+each completed beam frame.
 
-![Routed layout, run m3-04](runs/m3/m3-04.png)
+![Release 1.1 layout, run m5-04: new cells red, spare cells blue](runs/m5/m5-04.png)
 
-The design is not signed off: `make signoff` from a clean checkout of commit
-e4a283f gave `SIGNOFF OPEN brambling (not signed off): 28 passed; open:
-routing; not applicable: frozen, rebuilt, levels, faults, record`. Every
-check of the sign-off command passed but the routing check's top-layer
-rule, which counts the 53 signal ports on their TopMetal2 bond pads and
-which a chip with a pad ring cannot pass; that item stands in
-`signoff/pending` as a `tool:` row, with the own check `check-signal-layers`
-(no routed wire above Metal5) in its place. Every own check passed on the
-same run. The picture shows the routed layout of run m3-04 (flow of commit
-11445ae) on the outline that the 52% rule gives at RTL freeze: a core
-bounding box of 2350.08 x 3144.96 um and a die of 3110.40 x 3908.52 um
-(Brambling specification, section 3.3). On the sign-off extraction setup
-(+0.132 ns) and hold (+0.063 ns in `func`, +0.095 ns in `shift`) are met
-at every corner, the clock insertion is 3.453 ns from the pad (3.5 ns), the
-static drop is 0.64% (VDD) and 0.56% (VSS) at the virus power, LVS is clean
-and the kit's DRC deck finds no marker outside the black boxes. The release
-run (`signoff run --release`, run m4-01) on the same build gave `SIGNOFF
-FAIL brambling (not signed off): 29 passed; failed: routing; not
-applicable: frozen, rebuilt, levels, faults`, since a release allows no
-pending row and the top-layer item is the only failure. Release 1.0 is
-described, with what was not run, in Brambling release 1.0 notes.
+## Releases
 
-Release 1.1, in progress, adds the read-only register `FRAME_CRC` (0x0C),
-the CRC-32 of every completed beam frame (Brambling interface, sections 2.3
-and 10.5), as an ECO on the routed database of release 1.0 with spare cells
-for later metal-only fixes (Brambling specification, section 4; Brambling
-floorplan, section 11). Its RTL, model and bench changes are patches in
-`eco/` that make applies to a copy, and `make signoff-crc` builds release
-1.0's stages, the ECO stages and runs `signoff/brambling_crc.toml` with the
-own checks on the ECO's database. The function checks of the patched copy
-pass (run m5-01). The ECO's layout is not yet signed off. A sign-off run on
-the first version of its routed database (run m5-02) missed setup by 1.81 ns
-on the new read path, three electrical limits and the clock-cell drop by
-0.04 mV, while frozen, equivalence, LVS, crossings, power, IR, the clock
-tree, scan flush and utilization passed. The committed ECO stages meet setup
-(+0.128 ns) and hold (+0.059 ns) in sign-off's slack check but miss its
-electrical limits on the new crossing wires. Every figure
-below belongs to release 1.0 unless it names a run m5.
+**Release 1.1** is the latest: release 1.0's layout with the register
+`FRAME_CRC` (0x0C; Brambling interface, sections 2.3 and 10.5) added as an
+ECO on its routed database, with 56 clusters of spare cells for later
+metal-only fixes (Brambling specification, section 4; Brambling floorplan,
+section 11). It is not signed off. `make signoff-crc` from a clean clone of
+commit 31c6be2, brought to db84238 before its sign-off stage (run m5-04),
+gave
 
-RTL freeze: the RTL is frozen at commit 77091d0, the last one to change
-`rtl/`. The runs of this stage called for no RTL change. The clock muxes are
-mapped to a library cell in synthesis, and the falling-edge `spi_miso`
-register is left off the scan chains by the flow.
+    SIGNOFF OPEN brambling_crc (not signed off): 27 passed; open: routing, goals; not applicable: lock, rebuilt, levels, faults, record
+
+The routing item is release 1.0's `tool:` row (the signal ports on their
+TopMetal2 bond pads). The goals item is a miss of the project's own target:
+the ECO rewired 2,275 nets of release 1.0's layout against a goal of 1,000,
+1,387 of them nets whose pins did not change (Brambling design review, row
+E10). Both stand in `signoff/pending` with their figures. Every other check
+and every own check passed on the same run. The `lock` check had nothing to
+compare in a clone made outside this checkout's folder; it passed in runs
+m5-03 and m5-05. The release run (`signoff run --release`, run m5-03), made
+on a database equal byte for byte to run m5-04's before the record rows
+existed, gave `SIGNOFF FAIL brambling_crc (not signed off): 28 passed;
+failed: routing, goals, record; not applicable: rebuilt, levels, faults`.
+Release 1.1 is described in Brambling release notes, section 1.
+
+**Release 1.0** (commit e4a283f, run m3-04) stays buildable: its RTL (commit
+77091d0) and flow scripts are frozen, and `make signoff` builds and signs it
+off as before. `make signoff` from a clean checkout of e4a283f gave
+`SIGNOFF OPEN brambling (not signed off): 28 passed; open: routing; not
+applicable: frozen, rebuilt, levels, faults, record`, the routing check's
+top-layer rule being its only open item, and its release run gave `SIGNOFF
+FAIL` on that item alone (run m4-01). At commit 312c7e8 `make signoff`
+gave `SIGNOFF OPEN brambling (not signed off): 29 passed; open: routing;
+not applicable: frozen, rebuilt, levels, faults`, the record check now
+passing on run m3-04's figures, with every own check passing, on release 1.0
+stages that equal a clean rebuild byte for byte (run m5-05).
+Release 1.0 is described in Brambling release notes, section 2.
 
 ## Targets and results
 
-The table lists each target of the specification against the latest measured
-figure and the run that gave it. The figures of run m3-04 are those of
-`make signoff` from a clean checkout of commit e4a283f. Run records are in
-[runs/](runs/).
+The table lists each target of the specification against the figures of
+both releases. Release 1.0's are those of run m3-04 (`make signoff` from a
+clean checkout of commit e4a283f), release 1.1's those of run m5-04 (`make
+signoff-crc` from a clean clone, commit db84238). Both keep the outline that
+the 52% rule fixed at RTL freeze. Run records are in [runs/](runs/).
 
-| Target                        | Specification                       | Measured                                      | Run    |
-|-------------------------------|-------------------------------------|-----------------------------------------------|--------|
-| Emitters                      | 1,536 to 2,048                      | 1,536 (`EMITTERS`)                            | m1-02  |
-| Instances                     | about 32,000 (estimate)             | 42,867 logic cells, 63,424 placed cells       | m3-04  |
-| Core clock, slow corner, OCV  | 10 ns                               | WNS +0.132 ns (sign-off extraction)           | m3-04  |
-| Hold                          | 50 ps at every corner               | met in `func` (+0.063 ns) and `shift` (+0.095 ns) | m3-04 |
-| Core clock insertion          | at most 3.5 ns from the pad         | 3.453 ns from the pad cell's input (slow); 3.538 ns from the port through the SDC's driving cell | m3-04  |
-| Core clock skew               | at most 0.6 ns                      | 0.445 ns between registers                    | m3-04  |
-| Frame latency                 | at most 4,096 cycles                | 1,672 cycles (virus workload)                 | m3-04  |
-| Utilization (52% rule)        | 52% of the free area                | 51.85%                                        | m3-04  |
-| Core bounding box, die        | fixed at RTL freeze by the 52% rule | 2350.08 x 3144.96 um, die 3110.40 x 3908.52 um | m3-04 |
-| Global route                  | no overflow                         | no overflow (route of run m3-03, kept)        | m3-03  |
-| Power, virus workload         | (reported)                          | 489.2 mW, 220.0 mW without the pads           | m3-04  |
-| Static IR drop                | 1.6% at the virus power             | VDD 0.64%, VSS 0.56%                          | m3-04  |
-| IR drop at clock cells        | 1.2% (own check)                    | 1.20% worst (14.36 mV, VDD and VSS together)  | m3-04  |
-| Router markers, antenna       | none                                | none after the `eco_shift` stage              | m3-04  |
-| DRC (kit deck)                | clean                               | pass: no marker outside the black boxes (1,047 Pad.fR inside them, not counted) | m3-04 |
-| LVS                           | clean                               | clean (26 of 26 items of the check pass)      | m3-04  |
+| Target                        | Specification                       | Release 1.0 (m3-04)                           | Release 1.1 (m5-04)           |
+|-------------------------------|-------------------------------------|-----------------------------------------------|-------------------------------|
+| Emitters                      | 1,536 to 2,048                      | 1,536 (`EMITTERS`, run m1-02)                 | 1,536                         |
+| Instances                     | about 32,000 (estimate)             | 42,867 logic cells, 63,424 placed cells       | 43,492 logic cells, 64,641 placed cells |
+| Core clock, slow corner, OCV  | 10 ns                               | WNS +0.132 ns (sign-off extraction)           | WNS +0.130 ns                 |
+| Hold                          | 50 ps at every corner               | met in `func` (+0.063 ns) and `shift` (+0.095 ns) | met in `func` (+0.074 ns) and `shift` (+0.092 ns) |
+| Core clock insertion          | at most 3.5 ns from the pad         | 3.453 ns from the pad cell's input (slow); 3.538 ns from the port through the SDC's driving cell | 3.488 ns from the pad cell's input; 3.565 ns from the port |
+| Core clock skew               | at most 0.6 ns                      | 0.445 ns between registers                    | 0.458 ns                       |
+| Frame latency                 | at most 4,096 cycles                | 1,672 cycles (virus workload)                 | 1,672 cycles                  |
+| Utilization (52% rule)        | 52% of the free area at RTL freeze  | 51.85%                                        | 52.78% on the same outline (ECO limit 52.9%) |
+| Core bounding box, die        | fixed at RTL freeze by the 52% rule | 2350.08 x 3144.96 um, die 3110.40 x 3908.52 um | unchanged (`frozen` outline) |
+| Global route                  | no overflow                         | no overflow (route of run m3-03, kept)        | incremental, within the ECO stage; not reported |
+| Power, virus workload         | (reported)                          | 489.2 mW, 220.0 mW without the pads           | 489.8 mW, 220.6 mW without the pads |
+| Static IR drop                | 1.6% at the virus power             | VDD 0.64%, VSS 0.56%                          | VDD 0.64%, VSS 0.56%          |
+| IR drop at clock cells        | 1.2% (own check)                    | 1.20% worst (14.36 mV, VDD and VSS together)  | 1.20% worst (14.40 mV, no margin left) |
+| Router markers, antenna       | none                                | none after the `eco_shift` stage              | none                          |
+| DRC (kit deck)                | clean                               | pass: no marker outside the black boxes (1,047 Pad.fR inside them, not counted) | pass: no marker outside the black boxes |
+| LVS                           | clean                               | clean (26 of 26 items of the check pass)      | clean (26 of 26) |
+| ECO goals (own targets)       | cells added 1,320, nets rerouted 1,000, none moved or removed | -                  | 1,207 added, none moved or removed; 2,275 nets rerouted (missed) |
+
+The RTL of release 1.0 is frozen at commit 77091d0, the last one to change
+`rtl/`; release 1.1 changes it only through the patches in `eco/`. The clock
+muxes are mapped to a library cell in synthesis, and the falling-edge
+`spi_miso` register is left off the scan chains by the flow.
 
 ## Checks
 
@@ -148,7 +150,9 @@ extracted parasitics in both modes, balance buffers off the late clock
 branches, SRAM input slew, and antennas, on the routes), `make final`,
 `make gds`, `make pinout` (pad table from the database),
 `make handoff` (abstract, netlist, constraints, and a timing model and
-parasitics per corner), `make cases`, `make docs`, `make coverage`.
+parasitics per corner), `make eco-handoff` (the same views of release 1.1),
+`make eco-timing` (setup and hold of the new logic on the ECO's
+extraction), `make cases`, `make docs`, `make coverage`.
 
 ## Tools
 
