@@ -16,6 +16,7 @@ set block   [ord::get_db_block]
 set reports $build_dir/reports
 source $flow_dir/scripts/clock_balance.tcl
 source $flow_dir/scripts/eco_common.tcl
+source $::env(ECO_DIR)/crc_wires.tcl
 
 # As in the eco stages: with both corners in one session the forwarded
 # drv_clk mixes the corners' latencies, so repair leaves the driver link alone.
@@ -38,23 +39,207 @@ proc electrical_violators {label} {
 }
 
 # ------------------------------------------------------------------------------
-# Detailed route
+# Detailed route around the held wiring
 # ------------------------------------------------------------------------------
 
-# The incremental global route ran in the ECO stage's own session, where it
-# saw the netlist change, and its guides come with the database.
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] > 1} {
-    incr unrouted
-    if {![llength [$net getGuides]]} {
-      utl::error FLW 121 "[$net getName] has neither wires nor guides"
+# Nets without wires: the new nets and the start nets whose pins changed,
+# which the ECO stage unrouted. Every other net keeps release 1.0's wiring.
+proc open_nets {} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      lappend open $net
     }
   }
+  return $open
 }
-puts "nets to route: $unrouted"
 
-eco_route crc_route
+# Global route guides of the open nets, in the format of write_guides. They
+# are the incremental global route's, which saw every net's usage; a global
+# route in the scratch session would not count the held wiring.
+proc write_open_guides {nets path} {
+  set channel [open $path w]
+  foreach net $nets {
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+      utl::error FLW 121 "[$net getName] has neither wires nor guides"
+    }
+    puts $channel [$net getName]
+    puts $channel "("
+    foreach guide $guides {
+      set box [$guide getBox]
+      puts $channel "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+    puts $channel ")"
+  }
+  close $channel
+}
+
+# Nets named in the router's markers; the report has a 'violation type'
+# line for each marker and a 'srcs:' line with its nets. Text that does not
+# parse so is an unread report.
+proc marker_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set markers [regexp -all -line {^violation type: } $text]
+  set nets {}
+  foreach {match sources} [regexp -all -line -inline {^\s*srcs: (.*)$} $text] {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[string match net:* $source]} {
+        dict set nets [string range $source 4 end] 1
+      }
+    }
+  }
+  if {[string trim $text] ne "" && (!$markers || ![dict size $nets])} {
+    utl::error FLW 127 "$report: markers that could not be read"
+  }
+  return [list $markers [dict keys $nets]]
+}
+
+# Route the open nets in a scratch session that holds every other net's
+# wiring (crc_held.tcl), and encode the routes that it returns here. Where
+# markers are left, every net that they name is freed for the next pass:
+# it keeps its wire, but the router may change it, the routes just made and
+# any held net alike. The last pass must leave no marker. Freed start nets
+# are counted.
+proc held_route {label} {
+  global block build_dir held_released routed_here
+  set folder $build_dir/held
+  file mkdir $folder
+  set passes {12 12 30}
+  set free {}
+  for {set pass 1} {$pass <= [llength $passes]} {incr pass} {
+    set name ${label}_$pass
+    set nets [concat [open_nets] [lmap net_name [dict keys $free] {$block findNet $net_name}]]
+    puts "$name: [llength $nets] nets to route around the held wiring, [dict size $free] of them routed"
+    write_def $folder/$name.def
+    write_open_guides $nets $folder/$name.guide
+    set channel [open $folder/${name}_free.txt w]
+    foreach net_name [dict keys $free] {
+      puts $channel [list $net_name]
+    }
+    close $channel
+    set ::env(HELD_DEF)        $folder/$name.def
+    set ::env(HELD_GUIDES)     $folder/$name.guide
+    set ::env(HELD_FREE)       $folder/${name}_free.txt
+    set ::env(HELD_WIRES)      $folder/${name}_wires.txt
+    set ::env(HELD_REPORT)     $build_dir/reports/${name}_violations.rpt
+    set ::env(HELD_ITERATIONS) [lindex $passes [expr {$pass - 1}]]
+    set ::env(HELD_THREADS)    8
+    file delete $::env(HELD_WIRES) $::env(HELD_REPORT)
+    if {[catch {exec openroad -no_init -no_splash -exit -threads 8 $::env(ECO_DIR)/crc_held.tcl \
+                  >& $build_dir/logs/${name}_held.log} message]} {
+      utl::error FLW 126 "$name: the scratch route failed ($message); see $build_dir/logs/${name}_held.log"
+    }
+    set wanted {}
+    foreach net $nets {
+      dict set wanted [$net getName] 1
+      if {![dict exists $routed_here [$net getName]]} {
+        dict set routed_here [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+          dict set held_released [$net getName] 1
+        }
+      }
+    }
+    set channel [open $::env(HELD_WIRES)]
+    set count 0
+    while {[gets $channel line] >= 0} {
+      lassign $line net_name ops
+      if {![dict exists $wanted $net_name]} {
+        utl::error FLW 128 "$name: the scratch route returned $net_name, which it was not to route"
+      }
+      dict unset wanted $net_name
+      set net [$block findNet $net_name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      encode_wire $net $ops
+      if {[wire_ops [$net getWire]] ne $ops} {
+        utl::error FLW 137 "$name: the wire of $net_name reads back other than it was routed"
+      }
+      incr count
+    }
+    close $channel
+    if {[dict size $wanted]} {
+      utl::error FLW 129 "$name: [dict size $wanted] nets came back unrouted, first [lindex [dict keys $wanted] 0]"
+    }
+    lassign [marker_nets $::env(HELD_REPORT)] markers marked
+    puts "$name: $count nets routed around the held wiring, $markers markers left"
+    if {!$markers} {
+      return
+    }
+    if {$pass == [llength $passes]} {
+      utl::error FLW 127 "$name: $markers detailed route markers left, see $::env(HELD_REPORT)"
+    }
+    set freed 0
+    foreach net_name $marked {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        utl::error FLW 136 "$name: a marker names $net_name, which is not in the design"
+      }
+      if {[$net isSpecial] || [dict exists $free $net_name]} {
+        continue
+      }
+      dict set free $net_name 1
+      if {![dict exists $routed_here $net_name]} {
+        incr freed
+      }
+    }
+    puts "$name: [llength $marked] nets in markers free for the next pass, $freed of them held until now"
+  }
+}
+
+# Detailed route, then antenna rounds until none is left (at most three).
+# A diode's net loses its wire and is routed again around the rest.
+proc held_eco_route {label} {
+  global reports placed block
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  held_route $label
+  set round 0
+  set violations [check_antennas -report_file $reports/${label}_antennas_0.rpt]
+  while {$violations > 0 && $round < 3} {
+    incr round
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] 1
+    }
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    set diodes {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $before [$inst getName]]} {
+        lappend diodes $inst
+      }
+    }
+    eco_place_and_unroute [eco_snapshot_without $diodes] {} ${label}_antenna_$round
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    held_route ${label}_antenna_$round
+    set violations [check_antennas -report_file $reports/${label}_antennas_$round.rpt]
+    puts "$label antenna round $round: $violations nets left"
+  }
+  if {$violations > 0} {
+    utl::error FLW 130 "$label: $violations nets over the antenna ratio after three rounds"
+  }
+}
+
+# The cells placed now, less the ones given, as eco_snapshot gives them
+proc eco_snapshot_without {insts} {
+  set placed [eco_snapshot]
+  foreach inst $insts {
+    dict unset placed [$inst getName]
+  }
+  return $placed
+}
+
+# Nets that this stage routed, and start nets whose held wiring a marker
+# made it give up
+set routed_here {}
+set held_released {}
+puts "nets to route: [llength [open_nets]]"
+held_eco_route crc_route
 
 # ------------------------------------------------------------------------------
 # Repair on the extraction
@@ -80,10 +265,18 @@ if {[electrical_violators crc_route_check]} {
   }
   eco_place_and_unroute $placed {} crc_route_repair
   global_route -end_incremental -congestion_report_file $reports/crc_route_repair_congestion.rpt
-  eco_route crc_route_repair
+  held_eco_route crc_route_repair
   extract_corners crc_route_repaired
   electrical_violators crc_route_repaired
 }
+
+# Start nets whose held wiring was given up for a marker
+set channel [open $reports/crc_route_released.rpt w]
+foreach name [lsort [dict keys $held_released]] {
+  puts $channel $name
+}
+close $channel
+puts "nets routed by this stage: [dict size $routed_here]; start nets released from the hold: [dict size $held_released]"
 
 global_connect
 check_supplies
