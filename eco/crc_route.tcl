@@ -75,28 +75,6 @@ proc write_open_guides {nets path} {
   close $channel
 }
 
-# Nets named in the router's markers; the report has a 'violation type'
-# line for each marker and a 'srcs:' line with its nets. Text that does not
-# parse so is an unread report.
-proc marker_nets {report} {
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set markers [regexp -all -line {^violation type: } $text]
-  set nets {}
-  foreach {match sources} [regexp -all -line -inline {^\s*srcs: (.*)$} $text] {
-    foreach source [regexp -all -inline {\S+} $sources] {
-      if {[string match net:* $source]} {
-        dict set nets [string range $source 4 end] 1
-      }
-    }
-  }
-  if {[string trim $text] ne "" && (!$markers || ![dict size $nets])} {
-    utl::error FLW 127 "$report: markers that could not be read"
-  }
-  return [list $markers [dict keys $nets]]
-}
-
 # Route the open nets in a scratch session that holds every other net's
 # wiring (crc_held.tcl), and encode the routes that it returns here. Where
 # markers are left, every net that they name is freed for the next pass:
@@ -154,10 +132,7 @@ proc held_route {label} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      encode_wire $net $ops
-      if {[wire_ops [$net getWire]] ne $ops} {
-        utl::error FLW 137 "$name: the wire of $net_name reads back other than it was routed"
-      }
+      encode_checked $net $ops
       incr count
     }
     close $channel

@@ -1,11 +1,13 @@
 # ==============================================================================
-# crc_wires.tcl -- shapes and opcodes of a routed net's wire
+# crc_wires.tcl -- shapes and opcodes of a routed net's wire, router markers
 # ==============================================================================
 #
 # Shared by the frame CRC ECO's stages: crc_eco.tcl finds the held Metal2
 # from the shapes, crc_held.tcl turns held wires into special wires and
 # writes the routed nets' opcodes, and crc_route.tcl encodes those opcodes
-# in the ECO's database and reads them back to compare.
+# in the ECO's database, reads them back to compare, and reads the router's
+# markers. tests/cases/eco/wires_selftest.tcl shows the two checks failing
+# on bad inputs.
 
 # A patch's corners, relative to the path's point, are the rectangle
 # opcode's value and the three operands after it (dbWireDecoder::getRect
@@ -187,4 +189,47 @@ proc encode_wire {net ops} {
   }
   $encoder end
   $encoder -delete
+}
+
+# Encode a net's wire and read it back: the opcodes must come back as they
+# were given, junction ids included.
+proc encode_checked {net ops} {
+  encode_wire $net $ops
+  if {[wire_ops [$net getWire]] ne $ops} {
+    utl::error FLW 137 "the wire of [$net getName] reads back other than it was routed"
+  }
+}
+
+# Nets named in the router's markers. Each marker is a 'violation type:'
+# line, a 'srcs:' line naming its nets (net:NAME) and other objects, and a
+# 'bbox =' line; any other line, or a marker without its 'srcs:' line, is an
+# unread report. Gives the marker count and the nets.
+proc marker_nets {report} {
+  set channel [open $report]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set markers 0
+  set sources 0
+  set nets {}
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    } elseif {[string match "violation type: *" $line]} {
+      incr markers
+    } elseif {[string match "srcs: *" $line]} {
+      incr sources
+      foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
+        if {[string match net:* $source]} {
+          dict set nets [string range $source 4 end] 1
+        }
+      }
+    } elseif {![string match "bbox = *" $line] && ![string match "congestion information:*" $line]} {
+      utl::error FLW 127 "$report: a line that is not a marker's: $line"
+    }
+  }
+  if {$sources != $markers} {
+    utl::error FLW 127 "$report: $markers markers and $sources source lines"
+  }
+  return [list $markers [dict keys $nets]]
 }

@@ -8,7 +8,8 @@ ECO_FLOW    := $(ECO_BUILD)/flow
 ECO_CONFIG  := signoff/brambling_crc.toml
 ECO_SIGNOFF := signoff run $(ECO_CONFIG)
 
-.PHONY: eco-src eco-synth eco-function eco-mutants eco-coverage eco-route eco-final eco-timing eco-handoff signoff-crc
+.PHONY: eco-src eco-synth eco-function eco-mutants eco-coverage eco-route eco-final eco-timing eco-handoff signoff-crc \
+        eco-wires-selftest
 
 eco-src:   $(ECO_BUILD)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
@@ -65,6 +66,14 @@ eco-mutants: $(ECO_BUILD)/design.json
 
 eco-coverage: $(ECO_BUILD)/design.json
 	$(ECO_SIGNOFF) --only coverage --out build/signoff/crc_coverage
+
+# The routing stage's wire read-back and marker checks on bad inputs
+eco-wires-selftest:
+	mkdir -p $(ECO_BUILD)/logs
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_init -no_splash -exit \
+	  tests/cases/eco/wires_selftest.tcl > $(ECO_BUILD)/logs/wires_selftest.log 2>&1 || \
+	  { cat $(ECO_BUILD)/logs/wires_selftest.log; exit 1; }
+	grep -E '^(PASS|FAIL)' $(ECO_BUILD)/logs/wires_selftest.log
 
 # ------------------------------------------------------------------------------
 # Synthesis of the patched copy
