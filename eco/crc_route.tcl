@@ -85,7 +85,7 @@ proc held_route {label} {
   global block build_dir held_released routed_here
   set folder $build_dir/held
   file mkdir $folder
-  set passes {12 12 30}
+  set passes {12 12 12 12 30}
   set free {}
   for {set pass 1} {$pass <= [llength $passes]} {incr pass} {
     set name ${label}_$pass
