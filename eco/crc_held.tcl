@@ -44,19 +44,38 @@ source $::env(ECO_DIR)/crc_wires.tcl
 
 # Each segment becomes the rectangle of its wire shape (the end extensions
 # included), each via a via of the special wire at its point, and each patch
-# its rectangle.
-proc held_segment {swire layer x1 y1 x2 y2} {
-  odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+# its rectangle. A net with a non-default rule (the clock tree's) keeps its
+# rule's wider spacing from the new wires, which the router checks only
+# against a net that it routes: on each layer where the rule's spacing
+# exceeds the layer's, the net's shapes and via pads grow by the difference,
+# so that the layer's spacing from the grown shape is the rule's from the
+# wire. The grown shapes stand only in this session.
+proc held_segment {swire grow layer x1 y1 x2 y2} {
+  set g [expr {[dict exists $grow [$layer getName]] ? [dict get $grow [$layer getName]] : 0}]
+  odb::dbSBox_create $swire $layer [expr {$x1 - $g}] [expr {$y1 - $g}] [expr {$x2 + $g}] [expr {$y2 + $g}] NONE
   incr ::shapes
 }
-proc held_via {swire via x y} {
+proc held_via {swire grow via x y} {
   odb::dbSBox_create $swire $via $x $y NONE
   incr ::shapes
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[dict exists $grow [$layer getName]]} {
+      set g [dict get $grow [$layer getName]]
+      odb::dbSBox_create $swire $layer [expr {$x + [$box xMin] - $g}] [expr {$y + [$box yMin] - $g}] \
+        [expr {$x + [$box xMax] + $g}] [expr {$y + [$box yMax] + $g}] NONE
+      incr ::grown
+    }
+  }
 }
 proc hold_net {net} {
   set wire  [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
-  wire_shapes $wire [list held_segment $swire] [list held_via $swire]
+  set grow  [rule_growth $net]
+  if {[dict size $grow]} {
+    incr ::ruled
+  }
+  wire_shapes $wire [list held_segment $swire $grow] [list held_via $swire $grow]
   odb::dbWire_destroy $wire
   $net setSpecial
 }
@@ -76,6 +95,8 @@ close $channel
 
 set held 0
 set shapes 0
+set grown 0
+set ruled 0
 set open {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -90,7 +111,7 @@ foreach net [$block getNets] {
     lappend open $net
   }
 }
-puts "held nets: $held with $shapes shapes; nets to route: [llength $open], [dict size $free] of them with wires"
+puts "held nets: $held with $shapes shapes, $ruled with a non-default rule and $grown grown via pads; nets to route: [llength $open], [dict size $free] of them with wires"
 if {![llength $open]} {
   utl::error FLW 132 "no net to route"
 }

@@ -83,6 +83,28 @@ proc wire_shapes {wire segment_cmd via_cmd} {
   $decoder -delete
 }
 
+# Growth of a net's shapes that keeps its non-default rule's spacing: on
+# each routing layer where the rule's spacing exceeds the layer's, the
+# difference (none for a net without a rule). The layer's spacing from a
+# shape so grown is the rule's from the wire.
+proc rule_growth {net} {
+  set grow {}
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    return $grow
+  }
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > [$layer getSpacing]} {
+      dict set grow [$layer getName] [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+    }
+  }
+  return $grow
+}
+
 # A wire as a list of opcodes: {P layer type ?rule?}, {J junction layer type
 # ?rule?}, {p x y id}, {e x y ext id}, {v via id}, {t via id} and
 # {r dx1 dy1 dx2 dy2}. Ids are the decoder's junction ids.
