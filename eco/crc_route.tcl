@@ -142,10 +142,25 @@ proc held_route {label} {
     lassign [marker_nets $::env(HELD_REPORT)] markers marked
     puts "$name: $count nets routed around the held wiring, $markers markers left"
     if {!$markers} {
-      return
+      # The router's checker then runs on the whole die here, where every
+      # net is a net of its own again, as sign-off's routing check runs it.
+      set die [$block getDieArea]
+      set report $build_dir/reports/${name}_check.rpt
+      drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $report \
+        -marker_name $name
+      lassign [marker_nets $report] markers marked
+      set category [$block findMarkerCategory $name]
+      if {$category eq "NULL" || [$category getMarkerCount] != $markers} {
+        utl::error FLW 140 "$name: the checker's report and its markers disagree"
+      }
+      odb::dbMarkerCategory_destroy $category
+      puts "$name: the router's checker finds $markers markers on the whole die"
+      if {!$markers} {
+        return
+      }
     }
     if {$pass == [llength $passes]} {
-      utl::error FLW 127 "$name: $markers detailed route markers left, see $::env(HELD_REPORT)"
+      utl::error FLW 127 "$name: $markers detailed route markers left, see $build_dir/reports"
     }
     set freed 0
     foreach net_name $marked {
