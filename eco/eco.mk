@@ -117,7 +117,7 @@ eco-route: $(ECO_FLOW)/crc_route.odb
 eco-final: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds $(ECO_FLOW)/crc_map.png
 
 $(ECO_FLOW)/crc_eco.odb: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v $(ECO_BUILD)/synth.v eco/crc_eco.tcl \
-                         eco/crc_wires.tcl $(wildcard eco/crc_cone.py) $(ECO_COMMON)
+                         eco/crc_wires.tcl eco/crc_access.tcl $(wildcard eco/crc_cone.py) $(ECO_COMMON)
 	$(call eco_stage,crc_eco)
 
 $(ECO_FLOW)/crc_route.odb: $(ECO_FLOW)/crc_eco.odb eco/crc_route.tcl eco/crc_held.tcl eco/crc_wires.tcl \
