@@ -163,6 +163,7 @@ proc held_route {label} {
       utl::error FLW 127 "$name: $markers detailed route markers left, see $build_dir/reports"
     }
     set freed 0
+    set added 0
     foreach net_name $marked {
       set net [$block findNet $net_name]
       if {$net eq "NULL"} {
@@ -172,12 +173,58 @@ proc held_route {label} {
         continue
       }
       dict set free $net_name 1
+      incr added
       if {![dict exists $routed_here $net_name]} {
         incr freed
       }
     }
     puts "$name: [llength $marked] nets in markers free for the next pass, $freed of them held until now"
+    # Markers that name no net left to free (a supply wire and a freed net)
+    # need room: the held nets with a shape within 1 um of them are freed.
+    if {!$freed && $added == 0} {
+      set report $::env(HELD_REPORT)
+      if {[file size $report] == 0} {
+        set report $build_dir/reports/${name}_check.rpt
+      }
+      set near [held_nets_near [marker_boxes $report [$block getDbUnitsPerMicron]] 1000 $free]
+      foreach net_name $near {
+        dict set free $net_name 1
+      }
+      puts "$name: [llength $near] held nets within 1 um of the markers freed"
+    }
   }
+}
+
+# Held nets (with wires, not free yet) that have a shape within a margin of
+# any of the boxes
+proc held_nets_near {boxes margin free} {
+  set ::near_boxes [lmap box $boxes {
+    lassign $box x1 y1 x2 y2
+    list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]
+  }]
+  set near {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $free [$net getName]]} {
+      continue
+    }
+    set ::near_hit 0
+    wire_shapes [$net getWire] near_segment near_via
+    if {$::near_hit} {
+      lappend near [$net getName]
+    }
+  }
+  return $near
+}
+proc near_segment {layer x1 y1 x2 y2} {
+  foreach box $::near_boxes {
+    lassign $box a1 b1 a2 b2
+    if {$x1 < $a2 && $x2 > $a1 && $y1 < $b2 && $y2 > $b1} {
+      set ::near_hit 1
+    }
+  }
+}
+proc near_via {via x y} {
+  near_segment {} $x $y $x $y
 }
 
 # Detailed route, then antenna rounds until none is left (at most three).

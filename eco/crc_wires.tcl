@@ -255,3 +255,17 @@ proc marker_nets {report} {
   }
   return [list $markers [dict keys $nets]]
 }
+
+# Boxes of the router's markers in database units, from their 'bbox =' lines
+proc marker_boxes {report dbu} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set boxes {}
+  foreach {match x1 y1 x2 y2} [regexp -all -line -inline \
+      {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+  }
+  return $boxes
+}
+
