@@ -25,8 +25,9 @@ The cases are listed in the table below. Rows DR1 to DR9 were found on the
 first architecture, rows C1 to C7 on the revised design, rows C8 to C13 in
 its layout, rows C14 to C24 in the closure runs, row C25 in the
 hand-off views, rows E1 to E8 in the plan of the release 1.1 frame-CRC
-change (Brambling specification, section 4), row E9 in its bench and row
-E10 in its sign-off.
+change (Brambling specification, section 4), row E9 in its bench, row
+E10 in its sign-off and rows E11 to E14 in the routing that holds release
+1.0's wiring (run m5-06).
 
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | ID   | Failing case                         | Severity | Fix                                  | Covered by               | Status                 |
@@ -407,16 +408,49 @@ E10 in its sign-off.
 |      | Brambling interface, section 6.2     |          |                                      |                          |                        |
 |      | requires.                            |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E10  | The goal on nets_rerouted (1,000)    | low      | None in this release: the goal stays | Sign-off goals of        | failed (runs m5-03 and |
-|      | was set from the 802 nets that the   |          | at 1,000 and the miss stands in      | release 1.1;             | m5-04: 2,275 nets, of  |
-|      | first routing stage destroyed and    |          | signoff/pending with its figure.     | eco/crc_net_diff.py      | which 1,387 with       |
-|      | routed again. Sign-off counts every  |          | Holding release 1.0's other wires    |                          | unchanged pins)        |
-|      | net whose wiring differs from        |          | while the changed nets are routed is |                          |                        |
-|      | release 1.0, and the incremental     |          | left to the next ECO.                |                          |                        |
-|      | detailed route rewires neighbouring  |          |                                      |                          |                        |
-|      | nets of release 1.0, clock nets      |          |                                      |                          |                        |
-|      | among them, whose pins do not        |          |                                      |                          |                        |
-|      | change.                              |          |                                      |                          |                        |
+| E10  | The goal on nets_rerouted (1,000)    | high     | The routing stage holds release      | Sign-off goals of        | open (run m5-04: 2,275 |
+|      | was set from the 802 nets that the   |          | 1.0's wiring: in a scratch session   | release 1.1              | with the incremental   |
+|      | first routing stage destroyed and    |          | every other routed net is a special  | (nets_rerouted);         | route of the record;   |
+|      | routed again. Sign-off counts every  |          | net of fixed shapes, only the open   | eco/crc_net_diff.py;     | run m5-07: the routing |
+|      | net whose wiring differs from        |          | nets are routed, and the routes are  | make eco-wires-selftest  | that holds release     |
+|      | release 1.0, and the incremental     |          | encoded back and read back           |                          | 1.0's wiring did not   |
+|      | detailed route rewired 1,387 nets of |          | (Brambling specification, section    |                          | yet finish a clean     |
+|      | release 1.0, 105 of them clock nets, |          | 4.3). Start nets freed for a marker  |                          | route)                 |
+|      | whose pins did not change (runs      |          | are counted in                       |                          |                        |
+|      | m5-03 and m5-04: 2,275 nets).        |          | crc_route_released.rpt.              |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| E11  | With release 1.0's wiring held, the  | high     | New cells move to the nearest place  | Routing stage markers    | open (run m5-07: 676   |
+|      | router reaches each pin at the       |          | where every access point is clear of | and its whole-die run of | cells moved, 50 left;  |
+|      | access point that it chose for the   |          | held Metal2 and has an exit; a cell  | the router's checker;    | five passes left one   |
+|      | master and orientation, blind to     |          | with no such place goes where the    | sign-off routing check   | marker)                |
+|      | wires: 1,139 pins of 660 new cells   |          | fewest held nets cover it, and the   |                          |                        |
+|      | lay under held Metal2, and the route |          | nets of markers left after a pass    |                          |                        |
+|      | stalled at 2,576 markers (run        |          | are freed for the next one (five     |                          |                        |
+|      | m5-06).                              |          | passes at most).                     |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| E12  | The scratch session's special wires  | medium   | In the scratch session a held net    | Routing stage's          | not yet run (the       |
+|      | carry no non-default rule, so new    |          | with a non-default rule grows by the | whole-die run of the     | routing stage's        |
+|      | wires could pass the held clock nets |          | rule's extra spacing on each layer,  | router's checker;        | checker run was not    |
+|      | at the default spacing. A detailed   |          | and the ECO stage's access point     | sign-off routing check   | reached in run m5-07)  |
+|      | route of the spliced result in one   |          | check grows it alike.                |                          |                        |
+|      | session kept 1,353 spacing markers   |          |                                      |                          |                        |
+|      | (Metal1 348, Metal4 628) that it did |          |                                      |                          |                        |
+|      | not reduce, where the router's       |          |                                      |                          |                        |
+|      | checker alone found one, a supply    |          |                                      |                          |                        |
+|      | short (run m5-06).                   |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| E13  | The supply grid's via stacks on the  | medium   | The ECO stage counts the supply      | Routing stage markers;   | open (run m5-07: two   |
+|      | rails are fixed: a tie cell under a  |          | grid's Metal2 and Metal3 a micron    | sign-off routing check   | markers at rail via    |
+|      | stack passed the access point rules, |          | wider; markers that name no net left |                          | stacks in pass 4;      |
+|      | and freed nets' Metal2 wires crossed |          | to free free the held nets within 1  |                          | neighbours freed in    |
+|      | stack pads through the last passes   |          | um of them.                          |                          | pass 5, one marker     |
+|      | (run m5-06).                         |          |                                      |                          | left)                  |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| E14  | The router's pin access writes its   | high     | The pin access runs in a scratch     | ECO stage log (nets      | passed (run m5-07: 897 |
+|      | state back to the database that it   |          | session on a copy of the database    | without wires: 897)      | nets without wires     |
+|      | runs on and clears every wire: run   |          | (eco/crc_access.tcl); the ECO stage  |                          | after the ECO stage,   |
+|      | in the ECO stage's session it left   |          | prints the nets left without wires.  |                          | as before)             |
+|      | 63,271 nets to route (run m5-06).    |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 
 2. Status
@@ -451,6 +485,6 @@ checks passed on the final netlist of both. The statuses in the table are
 those of run m2-07 where it ran the check, and of run m2-05 otherwise, except
 rows C13 to C17, which give run m3-01, rows C18, C20 and C22, which give
 run m3-03, rows C19, C23 and C24, which give run m3-04, row C25, which gives
-run m4-01, and rows E1 to E10, which give the run named in each. Run m5-02
+run m4-01, and rows E1 to E14, which give the run named in each. Run m5-02
 was made on a first version of the ECO stage, which the committed stage
 changed after it (Brambling specification, section 4).

@@ -21,7 +21,10 @@ the layout of release 1.0, as an ECO on release 1.0's routed database with
 56 clusters of spare cells for later metal-only fixes (Brambling
 specification, section 4; Brambling floorplan, section 11). Outline, pads,
 ports and every cell of release 1.0 are kept in place. The record of the
-release is run m5-04.
+release is run m5-04. ``make signoff-crc`` builds it with the ECO's
+incremental detailed route (``ECO_ROUTE=incremental``, the default); a
+route that holds release 1.0's wiring, to meet the ``nets_rerouted`` goal,
+is in development (section 1.6).
 
 1.1 Commit and build
 --------------------
@@ -168,12 +171,45 @@ hand-off views of release 1.1        built by ``make eco-handoff`` on the build 
                                      1.2); not run again after them
 stricter antenna deck                not run on release 1.1's GDS
 metal-only use of the spare cells    not tried: no fix has yet been made with them
+routing that holds release 1.0's     not signed off: its routing stage has not yet finished a clean
+wiring (``ECO_ROUTE=held``)          route (section 1.6)
 ATPG, IDDQ, at-speed capture,        not run, as for release 1.0 (section 2.5); the chains of
 gate-level timing simulation,        release 1.1 are flushed on its routed netlist only
 dynamic IR drop
 silicon, package, board              none
 ===================================  ==============================================================
 
+
+1.6 Routing that holds release 1.0's wiring (in development)
+------------------------------------------------------------
+
+The goal on ``nets_rerouted`` is missed because the incremental detailed
+route rewires release 1.0's nets beside the new ones (section 1.3).
+``ECO_ROUTE=held`` selects a routing stage that holds them: the ECO stage
+first moves new cells whose router access points lie under held wiring
+(``eco/crc_pins.tcl``), and the routing stage routes only the open nets in a
+scratch session where every other net is fixed, freeing the nets of markers
+left after each pass (``eco/crc_held.tcl``, ``eco/crc_wires.tcl``; Brambling
+specification, section 4.3). Its outputs go to ``build/eco/flow_held``,
+which the sign-off configuration does not read.
+
+=============================  ==================================================================
+Run                            Result
+=============================  ==================================================================
+m5-06 (development)            held routing without the cell moves stalled at 2,576 markers;
+                               the access point, non-default spacing, supply grid and pin
+                               access findings of Brambling design review, rows E11 to E14
+m5-07 (clean clone, commit     ECO stage: 676 new cells moved (17.9 um on average), 50 left
+``9041df1``)                   covered by 66 held nets; routing passes left 170, 24, 4, 2 and
+                               1 markers, freeing 88, 18, 1, 0 and 10 held nets; the stage
+                               stopped on the last marker (FLW 127), so no layout and no
+                               sign-off came of it
+=============================  ==================================================================
+
+No sign-off run has been made on the held routing, and its figure of
+``nets_rerouted`` is not known: the held nets freed so far (117) come on top
+of the 897 open nets, and only those whose wiring the router changes are
+counted.
 2. Release 1.0
 ==============
 

@@ -883,7 +883,7 @@ to the nearest free place where they are clear (within 30 um and six rows,
 then within 80 um and 20 rows); the supply grid's via stacks count as held.
 A cell with no such place goes where the fewest held nets cover its pins. A
 net named by a router marker left after a pass is freed, with its wire, for
-the next pass (five passes at most), and the release 1.0 nets so freed are
+the next pass (eight passes at most), and the release 1.0 nets so freed are
 counted (run m5-06). Antennas are repaired, and fill and the seal ring are
 added as in release 1.0.
 

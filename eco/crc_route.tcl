@@ -85,7 +85,7 @@ proc held_route {label} {
   global block build_dir held_released routed_here
   set folder $build_dir/held
   file mkdir $folder
-  set passes {12 12 12 12 30}
+  set passes {12 12 12 12 12 12 12 30}
   set free {}
   for {set pass 1} {$pass <= [llength $passes]} {incr pass} {
     set name ${label}_$pass
@@ -275,8 +275,28 @@ proc eco_snapshot_without {insts} {
 # made it give up
 set routed_here {}
 set held_released {}
-puts "nets to route: [llength [open_nets]]"
-held_eco_route crc_route
+# ECO_ROUTE selects the detailed route: 'incremental' (the detailed router
+# on the whole database, which may rewire release 1.0's nets beside the new
+# ones; runs m5-03 and m5-04) or 'held' (the passes above, which keep
+# release 1.0's wiring; runs m5-06 and m5-07, not yet converged).
+if {$::env(ECO_ROUTE) eq "held"} {
+  puts "nets to route: [llength [open_nets]]"
+  held_eco_route crc_route
+} else {
+  # The incremental global route ran in the ECO stage's own session, where it
+  # saw the netlist change, and its guides come with the database.
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] > 1} {
+      incr unrouted
+      if {![llength [$net getGuides]]} {
+        utl::error FLW 121 "[$net getName] has neither wires nor guides"
+      }
+    }
+  }
+  puts "nets to route: $unrouted"
+  eco_route crc_route
+}
 
 # ------------------------------------------------------------------------------
 # Repair on the extraction
@@ -302,7 +322,11 @@ if {[electrical_violators crc_route_check]} {
   }
   eco_place_and_unroute $placed {} crc_route_repair
   global_route -end_incremental -congestion_report_file $reports/crc_route_repair_congestion.rpt
-  held_eco_route crc_route_repair
+  if {$::env(ECO_ROUTE) eq "held"} {
+    held_eco_route crc_route_repair
+  } else {
+    eco_route crc_route_repair
+  }
   extract_corners crc_route_repaired
   electrical_violators crc_route_repaired
 }

@@ -3,8 +3,21 @@
 # ==============================================================================
 
 ECO_BUILD   := build/eco
+
+# Detailed route of the ECO: 'incremental' (release 1.1's record, run m5-04)
+# or 'held', which keeps release 1.0's wiring and is still in development
+# (runs m5-06 and m5-07). The mode is part of the stage folder's name, so that
+# the two never share stage outputs; the sign-off configuration reads the
+# incremental one.
+ECO_ROUTE   ?= incremental
+ifneq ($(filter-out incremental held,$(ECO_ROUTE)),)
+  $(error ECO_ROUTE is '$(ECO_ROUTE)', neither 'incremental' nor 'held')
+endif
+ifeq ($(ECO_ROUTE)$(filter signoff-crc,$(MAKECMDGOALS)),heldsignoff-crc)
+  $(error signoff-crc: the sign-off configuration reads the incremental route's stages; build ECO_ROUTE=held with eco-final)
+endif
 ECO_SRC     := $(ECO_BUILD)/src
-ECO_FLOW    := $(ECO_BUILD)/flow
+ECO_FLOW    := $(ECO_BUILD)/flow$(if $(filter held,$(ECO_ROUTE)),_held)
 ECO_CONFIG  := signoff/brambling_crc.toml
 ECO_SIGNOFF := signoff run $(ECO_CONFIG)
 
@@ -99,7 +112,7 @@ $(ECO_BUILD)/synth.v: $(ECO_RTL_STAMP) $(FLOW_SOURCE)/config.mk $(FLOW_SOURCE)/c
 # folder, which must not see these rules a second time.
 ifneq ($(FLOW_BUILD),$(ECO_FLOW))
 
-ECO_ENV      = FLOW_DIR=$(abspath $(FLOW_SOURCE)) BUILD_DIR=$(abspath $(ECO_FLOW)) ECO_DIR=$(abspath eco) \
+ECO_ENV      = FLOW_DIR=$(abspath $(FLOW_SOURCE)) BUILD_DIR=$(abspath $(ECO_FLOW)) ECO_DIR=$(abspath eco) ECO_ROUTE=$(ECO_ROUTE) \
                ECO_START=$(abspath $(FLOW_BUILD)/final.odb) ECO_NETLIST=$(abspath $(ECO_BUILD)/synth.v) \
                ECO_BASE_NETLIST=$(abspath $(FLOW_BUILD)/final.v) \
                ECO_CHAINS=$(abspath $(FLOW_BUILD)/reports/scan_chains.rpt) \
@@ -117,7 +130,8 @@ eco-route: $(ECO_FLOW)/crc_route.odb
 eco-final: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds $(ECO_FLOW)/crc_map.png
 
 $(ECO_FLOW)/crc_eco.odb: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v $(ECO_BUILD)/synth.v eco/crc_eco.tcl \
-                         eco/crc_wires.tcl eco/crc_access.tcl $(wildcard eco/crc_cone.py) $(ECO_COMMON)
+                         eco/crc_wires.tcl eco/crc_access.tcl eco/crc_pins.tcl $(wildcard eco/crc_cone.py) \
+                         $(ECO_COMMON)
 	$(call eco_stage,crc_eco)
 
 $(ECO_FLOW)/crc_route.odb: $(ECO_FLOW)/crc_eco.odb eco/crc_route.tcl eco/crc_held.tcl eco/crc_wires.tcl \

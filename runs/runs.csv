@@ -24,3 +24,4 @@ m5-03,1536,release run (--release) of the third ECO version in the development b
 m5-05,1536,make signoff of release 1.0 at commit 312c7e8 (sign-off stage and own checks; flow stages equal to a clean rebuild),0.132,0.000,0.063,not run,0 router markers; kit deck none outside black boxes,2350.08 x 3144.96,1.191,51.85,runs/m5/m5-05.rst
 m5-04,1536,make signoff-crc from a clean clone (every stage of releases 1.0 and 1.1; --record),0.130,0.000,0.074,not run,0 router markers; kit deck none outside black boxes,2350.08 x 3144.96,1.213,52.78,runs/m5/m5-04.rst
 m5-06,1536,ECO routing stage versions that hold release 1.0's wiring (development; routing stage only; stopped before a clean route),not run,not run,not run,not run,"3,012 (A), 2,576 (B), 892 (C), 10 (D) router markers when stopped",2350.08 x 3144.96,not run,not run,runs/m5/m5-06.rst
+m5-07,1536,make signoff-crc at commit 9041df1 with the routing that holds release 1.0's wiring (clean clone of run m5-04; stopped in the routing stage),not run,not run,not run,not run,"1 router marker left after five held passes (FLW 127)",2350.08 x 3144.96,not run,not run,runs/m5/m5-07.rst

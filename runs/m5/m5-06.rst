@@ -12,11 +12,11 @@ whose pins did not change. This run developed a routing stage that holds
 those wires. It ran the routing stage's versions on copies of the ECO
 stage's database of the development build (the build of run m5-03, equal to
 run m5-04's), at 8 threads, each in a folder of its own, and then the first
-committed versions in the clean clone of run m5-04 (sections 4 to 6); none
+committed versions in the clean clone of run m5-04 (sections 4 to 7); none
 went on to sign-off. Their results decided the
 committed ``eco/crc_held.tcl``, ``eco/crc_route.tcl`` and the placement
 section "Pins clear of the held wiring" of ``eco/crc_eco.tcl`` (commits
-459de47, db81e0f, e2e1696, 17f2d9a, 6297537, 0a34d67 and 67f2361). The run of the
+459de47, db81e0f, e2e1696, 17f2d9a, 6297537, 0a34d67, 67f2361 and 9041df1). The run of the
 committed stages is run m5-07.
 
 1. Method
@@ -155,3 +155,18 @@ pass 5. Commit ``67f2361`` counts the supply grid's shapes a micron wider
 in the ECO stage, so that new cells keep off the via stacks: 676 cells
 moved, 50 left, covered by 66 held nets, 4 of them within the grid's
 margin (development build).
+
+7. Markers at the supply grid's via stacks
+==========================================
+
+The clean clone at ``67f2361`` ran the ECO stage (676 cells moved, 50 left,
+4 of them within the supply grid's margin) and the routing stage's passes:
+pass 1 left 170 markers (88 held nets freed), pass 2 freed 41 nets (18 held
+until then), pass 3 left 4 markers (one more held net freed), and pass 4
+two shorts, each a freed net's Metal2 wire across a supply via stack's pad
+on a rail: ``VSS`` and ``spare_53_low_0`` at 2,589.86 um across and
+2,626.955 um up, and ``VDD`` and ``_070949_`` at 1,656.86 and 922.175 um.
+Neither marker named a net left to free, so pass 5 would have met them as
+pass 4 had; the run was stopped. Commit ``9041df1`` frees, for such
+markers, the held nets within 1 um of them, so that the router has room to
+go round the stack.

@@ -28,7 +28,11 @@ The routing item is release 1.0's `tool:` row (the signal ports on their
 TopMetal2 bond pads). The goals item is a miss of the project's own target:
 the ECO rewired 2,275 nets of release 1.0's layout against a goal of 1,000,
 1,387 of them nets whose pins did not change (Brambling design review, row
-E10). Both stand in `signoff/pending` with their figures. Every other check
+E10). Both stand in `signoff/pending` with their figures. A routing stage
+that holds release 1.0's wiring is in development (`make eco-final
+ECO_ROUTE=held`, runs m5-06 and m5-07): it has not yet finished a clean
+route, and the default stays the incremental route of the record (Brambling
+release notes, section 1.6). Every other check
 and every own check passed on the same run. The `lock` check had nothing to
 compare in a clone made outside this checkout's folder; it passed in runs
 m5-03 and m5-05. The release run (`signoff run --release`, run m5-03), made
