@@ -352,6 +352,26 @@ proc place_free {y x1 x2} {
   return 1
 }
 
+# Places near a cell's corner in order of distance (rows first, then x, among
+# equal ones): x steps of a site up to the reach, and rows up to the given
+# count away, each with whether the cell is mirrored there (a row of the
+# other orientation). Each is {distance x y mirror}.
+proc nearby_places {x0 y0 site reach row_reach} {
+  global rows row_height
+  set candidates {}
+  for {set dr -$row_reach} {$dr <= $row_reach} {incr dr} {
+    set y [expr {$y0 + $dr * $row_height}]
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    set mirror [expr {$dr % 2 != 0}]
+    for {set ds [expr {-$reach / $site}]} {$ds <= $reach / $site} {incr ds} {
+      lappend candidates [list [expr {abs($ds * $site) + abs($dr * $row_height)}] [expr {$x0 + $ds * $site}] $y $mirror]
+    }
+  }
+  return [lsort -integer -index 0 $candidates]
+}
+
 # Move a cell whose pins are covered to the nearest place, x steps of a site
 # up to the reach and rows up to the given count away, where they are
 # clear; in a row of the other orientation the cell is mirrored. Gives the
@@ -369,20 +389,9 @@ proc clear_place {inst reach row_reach} {
   set site [lindex [lindex [dict get $rows $y0] 0] 3]
   set flipped [dict get {R0 MX MX R0 MY R180 R180 MY} [$inst getOrient]]
   set flipped_pins [cell_pins $inst $flipped]
-  set candidates {}
-  for {set dr -$row_reach} {$dr <= $row_reach} {incr dr} {
-    set y [expr {$y0 + $dr * $row_height}]
-    if {![dict exists $rows $y]} {
-      continue
-    }
-    set mirror [expr {$dr % 2 != 0}]
-    for {set ds [expr {-$reach / $site}]} {$ds <= $reach / $site} {incr ds} {
-      lappend candidates [list [expr {abs($ds * $site) + abs($dr * $row_height)}] [expr {$x0 + $ds * $site}] $y $mirror]
-    }
-  }
   occupy $inst -1
   set moved -1
-  foreach candidate [lsort -integer -index 0 $candidates] {
+  foreach candidate [nearby_places $x0 $y0 $site $reach $row_reach] {
     lassign $candidate distance x y mirror
     if {![place_free $y $x [expr {$x + $width}]]} {
       continue
@@ -428,24 +437,16 @@ proc fewest_place {inst reach row_reach} {
   set pin_sets [list 0 [cell_pins $inst $orient] 1 [cell_pins $inst $flipped]]
   occupy $inst -1
   set best [list [pins_cover [dict get $pin_sets 0] $x0 $y0] 0 $x0 $y0 0]
-  for {set dr -$row_reach} {$dr <= $row_reach} {incr dr} {
-    set y [expr {$y0 + $dr * $row_height}]
-    if {![dict exists $rows $y]} {
+  foreach candidate [nearby_places $x0 $y0 $site $reach $row_reach] {
+    lassign $candidate distance x y mirror
+    if {![place_free $y $x [expr {$x + $width}]]} {
       continue
     }
-    set mirror [expr {$dr % 2 != 0}]
-    for {set ds [expr {-$reach / $site}]} {$ds <= $reach / $site} {incr ds} {
-      set x [expr {$x0 + $ds * $site}]
-      if {![place_free $y $x [expr {$x + $width}]]} {
-        continue
-      }
-      set distance [expr {abs($ds * $site) + abs($dr * $row_height)}]
-      set covers [pins_cover [dict get $pin_sets $mirror] $x $y]
-      lassign $best best_covers best_distance
-      if {[cover_cost $covers] < [cover_cost $best_covers] ||
-          ([cover_cost $covers] == [cover_cost $best_covers] && $distance < $best_distance)} {
-        set best [list $covers $distance $x $y $mirror]
-      }
+    set covers [pins_cover [dict get $pin_sets $mirror] $x $y]
+    lassign $best best_covers best_distance
+    if {[cover_cost $covers] < [cover_cost $best_covers] ||
+        ([cover_cost $covers] == [cover_cost $best_covers] && $distance < $best_distance)} {
+      set best [list $covers $distance $x $y $mirror]
     }
   }
   lassign $best covers distance x y mirror
