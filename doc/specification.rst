@@ -870,22 +870,25 @@ where none has room. In release 1.0, 84 of the 86 leaf nets of the
 ``beam_clk`` flip-flops need new leaves. The setup and hold of both modes are
 then repaired on the new nets alone, and the clock tree check is run again.
 
-The nets of new and changed pins are routed around release 1.0's wiring,
-which is held: in a scratch session every other routed net becomes a special
-net whose shapes the router treats as fixed, and the routes are encoded back
-into the database and read back to compare. A held clock net keeps its
-non-default spacing from the new wires, since its shapes grow there by the
-rule's extra spacing. The router reaches a pin at the access point that it
-chose for the cell's master and orientation, without regard to wires. Before
-routing, each new cell whose access points lie under held Metal2, or have no
-exit (a via to clear Metal3, or a micron of clear Metal2), therefore moves
-to the nearest free place where they are clear (within 30 um and six rows,
-then within 80 um and 20 rows); the supply grid's via stacks count as held.
-A cell with no such place goes where the fewest held nets cover its pins. A
-net named by a router marker left after a pass is freed, with its wire, for
-the next pass (eight passes at most), and the release 1.0 nets so freed are
-counted (run m5-06). Antennas are repaired, and fill and the seal ring are
-added as in release 1.0.
+In release 1.1's record (run m5-04) the nets of new and changed pins are
+routed incrementally by the detailed router on the whole database, which also
+rewires neighbouring nets of release 1.0 (section 4.6). A second mode, in
+development and not yet converged (runs m5-06 and m5-07), routes them around
+release 1.0's wiring, which is held: in a scratch session every other routed
+net becomes a special net whose shapes the router treats as fixed, and the
+routes are encoded back into the database and read back to compare. A held
+clock net keeps its non-default spacing from the new wires, since its shapes
+grow there by the rule's extra spacing. The router reaches a pin at the access
+point that it chose for the cell's master and orientation, without regard to
+wires. Before routing, each new cell whose access points lie under held
+Metal2, or have no exit (a via to clear Metal3, or a micron of clear Metal2),
+therefore moves to the nearest free place where they are clear (within 30 um
+and six rows, then within 80 um and 20 rows); the supply grid's via stacks
+count as held, with a margin of 1 um. A cell with no such place goes where the
+fewest held nets cover its pins. A net named by a router marker left after a
+pass is freed, with its wire, for the next pass (eight passes at most), and
+the release 1.0 nets so freed are counted (run m5-06). Antennas are repaired,
+and fill and the seal ring are added as in release 1.0.
 
 4.4 Scan
 --------

@@ -73,9 +73,16 @@ on the extraction. 117 held nets had been freed by then.
 4. After the run
 ================
 
-Two runs were started on copies after this one, in this session: the
-routing stage with eight passes on this run's ECO-stage database
-(``ECO_ROUTE=held``), and the incremental routing stage of the default
-``ECO_ROUTE=incremental`` with its ECO stage, which must rebuild release
-1.1's record of run m5-04. Their results, where they finished before the
-session's end, are in section 5.
+Three runs followed on copies, in this session:
+
+- The routing stage with eight passes (``ECO_ROUTE=held``) on this run's
+  ECO-stage database. Its first pass went from 2,861 to 171 markers in 12
+  iterations; it was stopped there to free the machine for the runs below,
+  so the eight passes have not been tried to the end.
+- The ECO stage in held mode after ``eco/crc_pins.tcl`` took one procedure
+  for both of its place searches (commit ``650a1de``): its database's DEF
+  equals this run's byte for byte.
+- The default ``ECO_ROUTE=incremental``: its ECO stage's DEF equals that of
+  the development build of runs m5-03 and m5-04 byte for byte (the ``.odb``
+  files differ in 532 bytes), and its routing stage started with the 7,909
+  markers of run m5-04's first iteration. Its result is in section 5.
