@@ -206,6 +206,10 @@ m5-07 (clean clone, commit     ECO stage: 676 new cells moved (17.9 um on averag
                                sign-off came of it
 =============================  ==================================================================
 
+The default mode's ECO stage gives the DEF of run m5-04's development build
+byte for byte, and its routing stage repeated run m5-04's figures line for
+line as far as it ran in the session of run m5-07 (its section 5).
+
 No sign-off run has been made on the held routing, and its figure of
 ``nets_rerouted`` is not known: the held nets freed so far (117) come on top
 of the 897 open nets, and only those whose wiring the router changes are

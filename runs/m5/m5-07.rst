@@ -86,3 +86,15 @@ Three runs followed on copies, in this session:
   the development build of runs m5-03 and m5-04 byte for byte (the ``.odb``
   files differ in 532 bytes), and its routing stage started with the 7,909
   markers of run m5-04's first iteration. Its result is in section 5.
+
+5. The default route rebuilds the record
+========================================
+
+With ``ECO_ROUTE=incremental`` at commit ``65c9c2c``, the routing stage on
+the ECO stage's database above gave the figures of the development build
+of runs m5-03 and m5-04 line for line as far as it ran in this session:
+router markers 7,909, 4,040, 4,120, 330, 35 and 0 in the first route and
+389 in the first antenna round, no antenna left after one round, three pins
+over their slew or load limit on the extraction, and nine repair cells. The
+stage was still in its repair round when the session ended, so its routed
+database, ``crc_final`` and the stream were not compared with run m5-04's.
