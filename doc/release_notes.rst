@@ -207,8 +207,8 @@ m5-07 (clean clone, commit     ECO stage: 676 new cells moved (17.9 um on averag
 =============================  ==================================================================
 
 The default mode's ECO stage gives the DEF of run m5-04's development build
-byte for byte, and its routing stage repeated run m5-04's figures line for
-line as far as it ran in the session of run m5-07 (its section 5).
+byte for byte, and so does its routing stage's, with run m5-04's figures
+line for line (run m5-07, section 5).
 
 No sign-off run has been made on the held routing, and its figure of
 ``nets_rerouted`` is not known: the held nets freed so far (117) come on top

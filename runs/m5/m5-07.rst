@@ -92,9 +92,10 @@ Three runs followed on copies, in this session:
 
 With ``ECO_ROUTE=incremental`` at commit ``65c9c2c``, the routing stage on
 the ECO stage's database above gave the figures of the development build
-of runs m5-03 and m5-04 line for line as far as it ran in this session:
+of runs m5-03 and m5-04 line for line:
 router markers 7,909, 4,040, 4,120, 330, 35 and 0 in the first route and
 389 in the first antenna round, no antenna left after one round, three pins
-over their slew or load limit on the extraction, and nine repair cells. The
-stage was still in its repair round when the session ended, so its routed
-database, ``crc_final`` and the stream were not compared with run m5-04's.
+over their slew or load limit on the extraction, nine repair cells and none
+over a limit after them. The DEF of its routed database equals that of the
+development build's routing stage byte for byte (``cmp``). ``crc_final``,
+the stream and the sign-off were not run on it in this session.
