@@ -461,7 +461,11 @@ proc fewest_place {inst reach row_reach} {
 }
 
 # First within 30 um and six rows; the cells left over within 80 um and 20
-# rows, and then where the fewest held nets cover them
+# rows; combinational cells still left within 120 um and 30 rows (flip-flops
+# stay within 80 um of the clock leaf that they joined above); and then
+# where the fewest held nets cover them. Each held net that still covers a
+# pin is a net that the routing stage frees (run m5-07: 50 cells left,
+# covered by 66 held nets).
 set movable {}
 foreach inst [$block getInsts] {
   if {![dict exists $placed [$inst getName]] && [string match {CORE*} [[$inst getMaster] getType]]} {
@@ -470,9 +474,13 @@ foreach inst [$block getInsts] {
 }
 set moved_cells 0
 set moved_distance 0
-foreach {reach row_reach} {30000 6 80000 20} {
+foreach {reach row_reach flops} {30000 6 1 80000 20 1 120000 30 0} {
   set stuck_cells {}
   foreach inst $movable {
+    if {!$flops && [regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]]} {
+      lappend stuck_cells $inst
+      continue
+    }
     set distance [clear_place $inst $reach $row_reach]
     if {$distance > 0} {
       incr moved_cells

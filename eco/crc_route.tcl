@@ -77,16 +77,20 @@ proc write_open_guides {nets path} {
 
 # Route the open nets in a scratch session that holds every other net's
 # wiring (crc_held.tcl), and encode the routes that it returns here. Where
-# markers are left, every net that they name is freed for the next pass:
-# it keeps its wire, but the router may change it, the routes just made and
-# any held net alike. The last pass must leave no marker. Freed start nets
-# are counted.
+# markers are left, the nets that they name are freed for the next pass:
+# each keeps its wire, but the router may change it. A net that this stage
+# routed is freed at once; a held net only when a marker names it a second
+# time, or when a pass has no other net to free, since every held net freed
+# counts against the ECO's nets_rerouted goal (run m5-07 freed 117, 88 of
+# them after the first pass). The last pass must leave no marker. Freed
+# start nets are counted.
 proc held_route {label} {
   global block build_dir held_released routed_here
   set folder $build_dir/held
   file mkdir $folder
-  set passes {12 12 12 12 12 12 12 30}
+  set passes {12 12 12 12 12 12 12 12 12 30}
   set free {}
+  set named {}
   for {set pass 1} {$pass <= [llength $passes]} {incr pass} {
     set name ${label}_$pass
     set nets [concat [open_nets] [lmap net_name [dict keys $free] {$block findNet $net_name}]]
@@ -164,6 +168,7 @@ proc held_route {label} {
     }
     set freed 0
     set added 0
+    set deferred {}
     foreach net_name $marked {
       set net [$block findNet $net_name]
       if {$net eq "NULL"} {
@@ -172,13 +177,27 @@ proc held_route {label} {
       if {[$net isSpecial] || [dict exists $free $net_name]} {
         continue
       }
+      if {![dict exists $routed_here $net_name] && ![dict exists $named $net_name]} {
+        dict set named $net_name 1
+        lappend deferred $net_name
+        continue
+      }
       dict set free $net_name 1
       incr added
       if {![dict exists $routed_here $net_name]} {
         incr freed
       }
     }
-    puts "$name: [llength $marked] nets in markers free for the next pass, $freed of them held until now"
+    if {$added == 0} {
+      foreach net_name $deferred {
+        dict set free $net_name 1
+        incr added
+        incr freed
+      }
+      set deferred {}
+    }
+    puts "$name: [llength $marked] nets in markers, $added free for the next pass, $freed of them held until now;\
+          [llength $deferred] held nets named for the first time stay held"
     # Markers that name no net left to free (a supply wire and a freed net)
     # need room: the held nets with a shape within 1 um of them are freed.
     if {!$freed && $added == 0} {

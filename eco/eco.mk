@@ -4,20 +4,21 @@
 
 ECO_BUILD   := build/eco
 
-# Detailed route of the ECO: 'incremental' (release 1.1's record, run m5-04)
-# or 'held', which keeps release 1.0's wiring and is still in development
-# (runs m5-06 and m5-07). The mode is part of the stage folder's name, so that
-# the two never share stage outputs; the sign-off configuration reads the
-# incremental one.
-ECO_ROUTE   ?= incremental
+# Detailed route of the ECO: 'held' keeps release 1.0's wiring and routes
+# the new and changed nets around it (specification section 4.3);
+# 'incremental' runs the detailed router on the whole database, as release
+# 1.1's first record did (run m5-04), and rewires start nets beside the new
+# ones. The mode is part of the stage folder's name, so that the two never
+# share stage outputs; the sign-off configuration reads the held one.
+ECO_ROUTE   ?= held
 ifneq ($(filter-out incremental held,$(ECO_ROUTE)),)
   $(error ECO_ROUTE is '$(ECO_ROUTE)', neither 'incremental' nor 'held')
 endif
-ifeq ($(ECO_ROUTE)$(filter signoff-crc,$(MAKECMDGOALS)),heldsignoff-crc)
-  $(error signoff-crc: the sign-off configuration reads the incremental route's stages; build ECO_ROUTE=held with eco-final)
+ifeq ($(ECO_ROUTE)$(filter signoff-crc,$(MAKECMDGOALS)),incrementalsignoff-crc)
+  $(error signoff-crc: the sign-off configuration reads the held route's stages; build ECO_ROUTE=incremental with eco-final)
 endif
 ECO_SRC     := $(ECO_BUILD)/src
-ECO_FLOW    := $(ECO_BUILD)/flow$(if $(filter held,$(ECO_ROUTE)),_held)
+ECO_FLOW    := $(ECO_BUILD)/flow$(if $(filter incremental,$(ECO_ROUTE)),_incremental)
 ECO_CONFIG  := signoff/brambling_crc.toml
 ECO_SIGNOFF := signoff run $(ECO_CONFIG)
 
