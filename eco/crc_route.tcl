@@ -146,18 +146,28 @@ proc held_route {label} {
     lassign [marker_nets $::env(HELD_REPORT)] markers marked
     puts "$name: $count nets routed around the held wiring, $markers markers left"
     if {!$markers} {
-      # The router's checker then runs on the whole die here, where every
-      # net is a net of its own again, as sign-off's routing check runs it.
-      set die [$block getDieArea]
+      # The router's checker then runs on the whole die, where every net is
+      # a net of its own again, as sign-off's routing check runs it; in a
+      # session of its own (eco/crc_check.tcl), since the router's checker
+      # keeps the design that it read first in a session.
       set report $build_dir/reports/${name}_check.rpt
-      drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $report \
-        -marker_name $name
-      lassign [marker_nets $report] markers marked
-      set category [$block findMarkerCategory $name]
-      if {$category eq "NULL" || [$category getMarkerCount] != $markers} {
-        utl::error FLW 140 "$name: the checker's report and its markers disagree"
+      set ::env(CHECK_ODB)    $folder/${name}_check.odb
+      set ::env(CHECK_REPORT) $report
+      set ::env(CHECK_COUNT)  $folder/${name}_check.count
+      file delete $report $::env(CHECK_COUNT)
+      write_db $::env(CHECK_ODB)
+      if {[catch {exec openroad -no_init -no_splash -exit -threads 8 $::env(ECO_DIR)/crc_check.tcl \
+                    >& $build_dir/logs/${name}_check.log} message]} {
+        utl::error FLW 146 "$name: the whole-die check failed ($message); see $build_dir/logs/${name}_check.log"
       }
-      odb::dbMarkerCategory_destroy $category
+      file delete $::env(CHECK_ODB)
+      lassign [marker_nets $report] markers marked
+      set channel [open $::env(CHECK_COUNT)]
+      set made [string trim [read $channel]]
+      close $channel
+      if {![string is integer -strict $made] || $made != $markers} {
+        utl::error FLW 140 "$name: the checker's report ($markers markers) and its count ($made) disagree"
+      }
       puts "$name: the router's checker finds $markers markers on the whole die"
       if {!$markers} {
         return

@@ -135,7 +135,7 @@ $(ECO_FLOW)/crc_eco.odb: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v $(ECO_BUI
                          $(ECO_COMMON)
 	$(call eco_stage,crc_eco)
 
-$(ECO_FLOW)/crc_route.odb: $(ECO_FLOW)/crc_eco.odb eco/crc_route.tcl eco/crc_held.tcl eco/crc_wires.tcl \
+$(ECO_FLOW)/crc_route.odb: $(ECO_FLOW)/crc_eco.odb eco/crc_route.tcl eco/crc_held.tcl eco/crc_check.tcl eco/crc_wires.tcl \
                            $(FLOW_SOURCE)/scripts/clock_balance.tcl $(ECO_COMMON)
 	$(call eco_stage,crc_route)
 
