@@ -139,7 +139,12 @@ $(ECO_FLOW)/crc_route.odb: $(ECO_FLOW)/crc_eco.odb eco/crc_route.tcl eco/crc_hel
                            $(FLOW_SOURCE)/scripts/clock_balance.tcl $(ECO_COMMON)
 	$(call eco_stage,crc_route)
 
-$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v &: $(ECO_FLOW)/crc_route.odb eco/crc_final.tcl \
+# Pins left over their limit by the routing stage's repair (run m5-09)
+$(ECO_FLOW)/crc_fix.odb: $(ECO_FLOW)/crc_route.odb eco/crc_fix.tcl eco/crc_route.tcl eco/crc_held.tcl eco/crc_check.tcl \
+                         eco/crc_wires.tcl $(FLOW_SOURCE)/scripts/clock_balance.tcl $(ECO_COMMON)
+	$(call eco_stage,crc_fix)
+
+$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v &: $(ECO_FLOW)/crc_fix.odb eco/crc_final.tcl \
                                                                $(ECO_COMMON)
 	$(call eco_stage,crc_final)
 
