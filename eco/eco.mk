@@ -171,8 +171,12 @@ $(ECO_FLOW)/crc_map.png: $(FLOW_BUILD)/final.def $(ECO_FLOW)/final.def eco/crc_m
 eco-handoff: $(ECO_FLOW)/final.odb
 	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FLOW)/final.odb handoff
 
-# Release 1.0's stream rule, seal ring and fill, on the ECO's DEF
+# Release 1.0's stream rule, seal ring and fill, on the ECO's DEF. The
+# inner make takes the DEF as old (-o), so that it leaves the ECO's DEF to
+# these rules, and would then judge an existing GDS up to date: the GDS is
+# removed first (run m5-10 first signed off the GDS of run m5-09 so).
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def $(GDS_SCRIPTS) $(FLOW_SOURCE)/gds.mk
+	rm -f $@
 	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FLOW)/final.def $@
 
 endif
