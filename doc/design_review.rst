@@ -26,8 +26,8 @@ first architecture, rows C1 to C7 on the revised design, rows C8 to C13 in
 its layout, rows C14 to C24 in the closure runs, row C25 in the
 hand-off views, rows E1 to E8 in the plan of the release 1.1 frame-CRC
 change (Brambling specification, section 4), row E9 in its bench, row
-E10 in its sign-off and rows E11 to E14 in the routing that holds release
-1.0's wiring (run m5-06).
+E10 in its sign-off and rows E11 to E17 in the routing that holds release
+1.0's wiring (runs m5-06 to m5-10).
 
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | ID   | Failing case                         | Severity | Fix                                  | Covered by               | Status                 |
@@ -408,49 +408,81 @@ E10 in its sign-off and rows E11 to E14 in the routing that holds release
 |      | Brambling interface, section 6.2     |          |                                      |                          |                        |
 |      | requires.                            |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E10  | The goal on nets_rerouted (1,000)    | high     | The routing stage holds release      | Sign-off goals of        | open (run m5-04: 2,275 |
-|      | was set from the 802 nets that the   |          | 1.0's wiring: in a scratch session   | release 1.1              | with the incremental   |
-|      | first routing stage destroyed and    |          | every other routed net is a special  | (nets_rerouted);         | route of the record;   |
-|      | routed again. Sign-off counts every  |          | net of fixed shapes, only the open   | eco/crc_net_diff.py;     | run m5-07: the routing |
-|      | net whose wiring differs from        |          | nets are routed, and the routes are  | make eco-wires-selftest  | that holds release     |
-|      | release 1.0, and the incremental     |          | encoded back and read back           |                          | 1.0's wiring did not   |
-|      | detailed route rewired 1,387 nets of |          | (Brambling specification, section    |                          | yet finish a clean     |
-|      | release 1.0, 105 of them clock nets, |          | 4.3). Start nets freed for a marker  |                          | route)                 |
-|      | whose pins did not change (runs      |          | are counted in                       |                          |                        |
-|      | m5-03 and m5-04: 2,275 nets).        |          | crc_route_released.rpt.              |                          |                        |
+| E10  | The goal on nets_rerouted (1,000)    | high     | The routing stage holds release      | Sign-off goals of        | passed (run m5-10: 998 |
+|      | was set from the 802 nets that the   |          | 1.0's wiring: in a scratch session   | release 1.1              | nets rerouted against  |
+|      | first routing stage destroyed and    |          | every other routed net is a special  | (nets_rerouted);         | 1,000 with the held    |
+|      | routed again. Sign-off counts every  |          | net of fixed shapes, only the open   | eco/crc_net_diff.py;     | routing; run m5-04:    |
+|      | net whose wiring differs from        |          | nets are routed, and the routes are  | make eco-wires-selftest  | 2,275 with the         |
+|      | release 1.0, and the incremental     |          | encoded back and read back           |                          | incremental route)     |
+|      | detailed route rewired 1,387 nets of |          | (Brambling specification, section    |                          |                        |
+|      | release 1.0, 105 of them clock nets, |          | 4.3). A held net is freed only when  |                          |                        |
+|      | whose pins did not change (runs      |          | a marker names it a second time.     |                          |                        |
+|      | m5-03 and m5-04: 2,275 nets).        |          | Start nets freed for a marker are    |                          |                        |
+|      |                                      |          | counted in crc_route_released.rpt.   |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E11  | With release 1.0's wiring held, the  | high     | New cells move to the nearest place  | Routing stage markers    | open (run m5-07: 676   |
-|      | router reaches each pin at the       |          | where every access point is clear of | and its whole-die run of | cells moved, 50 left;  |
-|      | access point that it chose for the   |          | held Metal2 and has an exit; a cell  | the router's checker;    | five passes left one   |
-|      | master and orientation, blind to     |          | with no such place goes where the    | sign-off routing check   | marker)                |
-|      | wires: 1,139 pins of 660 new cells   |          | fewest held nets cover it, and the   |                          |                        |
-|      | lay under held Metal2, and the route |          | nets of markers left after a pass    |                          |                        |
-|      | stalled at 2,576 markers (run        |          | are freed for the next one (five     |                          |                        |
-|      | m5-06).                              |          | passes at most).                     |                          |                        |
+| E11  | With release 1.0's wiring held, the  | high     | New cells move to the nearest place  | Routing stage markers    | passed (run m5-10: 683 |
+|      | router reaches each pin at the       |          | where every access point is clear of | and its whole-die run of | cells moved, 43 left;  |
+|      | access point that it chose for the   |          | held Metal2 and has an exit; a cell  | the router's checker;    | seven passes, no       |
+|      | master and orientation, blind to     |          | with no such place goes where the    | sign-off routing check   | marker; sign-off       |
+|      | wires: 1,139 pins of 660 new cells   |          | fewest held nets cover it, and the   |                          | routing check passed   |
+|      | lay under held Metal2, and the route |          | nets of markers left after a pass    |                          | but for the top-layer  |
+|      | stalled at 2,576 markers (run        |          | are freed for the next one (ten      |                          | tool row)              |
+|      | m5-06).                              |          | passes at most): a net of the change |                          |                        |
+|      |                                      |          | at once, a held net when a marker    |                          |                        |
+|      |                                      |          | names it a second time or no other   |                          |                        |
+|      |                                      |          | net is left to free.                 |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E12  | The scratch session's special wires  | medium   | In the scratch session a held net    | Routing stage's          | not yet run (the       |
-|      | carry no non-default rule, so new    |          | with a non-default rule grows by the | whole-die run of the     | routing stage's        |
-|      | wires could pass the held clock nets |          | rule's extra spacing on each layer,  | router's checker;        | checker run was not    |
-|      | at the default spacing. A detailed   |          | and the ECO stage's access point     | sign-off routing check   | reached in run m5-07)  |
-|      | route of the spliced result in one   |          | check grows it alike.                |                          |                        |
-|      | session kept 1,353 spacing markers   |          |                                      |                          |                        |
-|      | (Metal1 348, Metal4 628) that it did |          |                                      |                          |                        |
-|      | not reduce, where the router's       |          |                                      |                          |                        |
-|      | checker alone found one, a supply    |          |                                      |                          |                        |
-|      | short (run m5-06).                   |          |                                      |                          |                        |
+| E12  | The scratch session's special wires  | medium   | In the scratch session a held net    | Routing stage's          | passed (run m5-10:     |
+|      | carry no non-default rule, so new    |          | with a non-default rule grows by the | whole-die run of the     | whole-die checks in    |
+|      | wires could pass the held clock nets |          | rule's extra spacing on each layer,  | router's checker;        | their own sessions     |
+|      | at the default spacing: a route of   |          | and the ECO stage's access point     | sign-off routing check   | found no marker;       |
+|      | the spliced result in one session    |          | check grows it alike.                |                          | sign-off routing check |
+|      | left 1,353 spacing markers that it   |          |                                      |                          | as above)              |
+|      | did not reduce (run m5-06).          |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E13  | The supply grid's via stacks on the  | medium   | The ECO stage counts the supply      | Routing stage markers;   | open (run m5-07: two   |
-|      | rails are fixed: a tie cell under a  |          | grid's Metal2 and Metal3 a micron    | sign-off routing check   | markers at rail via    |
-|      | stack passed the access point rules, |          | wider; markers that name no net left |                          | stacks in pass 4;      |
-|      | and freed nets' Metal2 wires crossed |          | to free free the held nets within 1  |                          | neighbours freed in    |
-|      | stack pads through the last passes   |          | um of them.                          |                          | pass 5, one marker     |
-|      | (run m5-06).                         |          |                                      |                          | left)                  |
+| E13  | The supply grid's via stacks on the  | medium   | The ECO stage counts the supply      | Routing stage markers;   | passed (run m5-10: the |
+|      | rails are fixed: a tie cell under a  |          | grid's Metal2 and Metal3 a micron    | sign-off routing check   | marker beside the VSS  |
+|      | stack passed the access point rules, |          | wider; markers that name no net left |                          | stack cleared after    |
+|      | and freed nets' Metal2 wires crossed |          | to free free the held nets within 1  |                          | four neighbours were   |
+|      | stack pads through the last passes   |          | um of them.                          |                          | freed in passes 5 and  |
+|      | (run m5-06).                         |          |                                      |                          | 6)                     |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E14  | The router's pin access writes its   | high     | The pin access runs in a scratch     | ECO stage log (nets      | passed (run m5-07: 897 |
+| E14  | The router's pin access writes its   | high     | The pin access runs in a scratch     | ECO stage log (nets      | passed (run m5-10: 897 |
 |      | state back to the database that it   |          | session on a copy of the database    | without wires: 897)      | nets without wires     |
-|      | runs on and clears every wire: run   |          | (eco/crc_access.tcl); the ECO stage  |                          | after the ECO stage,   |
-|      | in the ECO stage's session it left   |          | prints the nets left without wires.  |                          | as before)             |
+|      | runs on and clears every wire: run   |          | (eco/crc_access.tcl); the ECO stage  |                          | after the ECO stage)   |
+|      | in the ECO stage's session it left   |          | prints the nets left without wires.  |                          |                        |
 |      | 63,271 nets to route (run m5-06).    |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| E15  | The router's checker keeps the       | high     | Each whole-die check runs in a       | Routing stage log;       | passed (run m5-10:     |
+|      | design that it read at its first     |          | session of its own on a copy of the  | sign-off routing check   | whole-die checks in    |
+|      | call in a session. Run in the        |          | database (eco/crc_check.tcl); the    |                          | their own sessions;    |
+|      | routing stage's own session after    |          | stage compares the report's markers  |                          | run m5-08 shows the    |
+|      | the repair round, the whole-die      |          | with the count that the checker made |                          | stale count)           |
+|      | check reported 183 markers on wires  |          | (FLW 140).                           |                          |                        |
+|      | that the passes had already          |          |                                      |                          |                        |
+|      | replaced, and the stage freed 787    |          |                                      |                          |                        |
+|      | held nets for them; the same check   |          |                                      |                          |                        |
+|      | in a fresh session found none (run   |          |                                      |                          |                        |
+|      | m5-08).                              |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| E16  | The routing stage's repair places    | high     | A stage of its own on the routed     | Sign-off electrical      | passed (run m5-10:     |
+|      | its SRAM slew buffer half way        |          | database (crc_fix) splits each SRAM  | check; crc_fix stage log | sign-off electrical    |
+|      | between driver and pin, and the      |          | input still over its limit once      |                          | check passed after     |
+|      | legalizer moved it 188 um off; after |          | more, routes it in the held passes,  |                          | crc_fix)               |
+|      | routing,                             |          | and fails if any pin off the pads    |                          |                        |
+|      | u_core.u_lst1.u_macro/A_DIN[29] read |          | stays over its limit (Brambling      |                          |                        |
+|      | 0.6375 ns against 0.5952 ns in       |          | specification, section 4.3).         |                          |                        |
+|      | sign-off's electrical check, and the |          |                                      |                          |                        |
+|      | stage only counts such a pin (run    |          |                                      |                          |                        |
+|      | m5-09).                              |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| E17  | The ECO's stream rule runs release   | medium   | The ECO's GDS is removed before the  | Record make of run m5-10 | passed (run m5-10: GDS |
+|      | 1.0's stream make with the ECO's DEF |          | inner make (eco/eco.mk).             | (GDS written after the   | written at 08:05 after |
+|      | taken as old, so that make judged an |          |                                      | DEF); sign-off lvs and   | the DEF at 07:58; lvs  |
+|      | existing GDS up to date beside a     |          |                                      | drc                      | and drc passed)        |
+|      | newer DEF, and a sign-off run        |          |                                      |                          |                        |
+|      | started on the GDS of the build      |          |                                      |                          |                        |
+|      | before (run m5-10, first start).     |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 
 2. Status
@@ -485,6 +517,6 @@ checks passed on the final netlist of both. The statuses in the table are
 those of run m2-07 where it ran the check, and of run m2-05 otherwise, except
 rows C13 to C17, which give run m3-01, rows C18, C20 and C22, which give
 run m3-03, rows C19, C23 and C24, which give run m3-04, row C25, which gives
-run m4-01, and rows E1 to E14, which give the run named in each. Run m5-02
+run m4-01, and rows E1 to E17, which give the run named in each. Row E4's status is that of runs m5-03 and m5-04; in run m5-10 its check, check_clock_ir, failed (14.40 mV at clkbuf_2_3_0_pad_clk_in, over the 1.2% limit below the printed digit), so the row is open for release 1.1's record. Run m5-02
 was made on a first version of the ECO stage, which the committed stage
 changed after it (Brambling specification, section 4).

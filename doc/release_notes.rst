@@ -20,11 +20,31 @@ each completed beam frame (Brambling interface, sections 2.3 and 10.5), to
 the layout of release 1.0, as an ECO on release 1.0's routed database with
 56 clusters of spare cells for later metal-only fixes (Brambling
 specification, section 4; Brambling floorplan, section 11). Outline, pads,
-ports and every cell of release 1.0 are kept in place. The record of the
-release is run m5-04. ``make signoff-crc`` builds it with the ECO's
-incremental detailed route (``ECO_ROUTE=incremental``, the default); a
-route that holds release 1.0's wiring, to meet the ``nets_rerouted`` goal,
-is in development (section 1.6).
+ports and every cell of release 1.0 are kept in place.
+
+The latest record is run m5-10 (commit ``176ccf5``), built with the routing
+that holds release 1.0's wiring (``ECO_ROUTE=held``, now the default of
+``make signoff-crc``; Brambling specification, section 4.3). Its sign-off
+run (``signoff run signoff/brambling_crc.toml --record -j 8``) printed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL brambling_crc (not signed off): 27 passed; failed: goals; open: routing; not applicable: lock, rebuilt, levels, faults, record
+
+Every goal was met: 998 nets rerouted (goal 1,000), 1,208 cells added (goal
+1,320), none moved or removed. The goals item failed only because
+``signoff/pending`` still held the ``nets_rerouted`` row, which the record's
+commit removes; the one open row left is release 1.0's ``tool:`` row
+``routing:top_layer``. No sign-off run and no ``--release`` run were made
+after the removal. Figures: setup +0.131 ns, hold +0.066 ns (``func``) and
++0.092 ns (``shift``), insertion 3.480 ns and skew 0.456 ns
+(``check_clock_tree``), 489.81 mW, static drop 7.72 mV, utilization 52.79%
+(``check_utilization``). Every own check passed but ``check_clock_ir``:
+14.40 mV at ``clkbuf_2_3_0_pad_clk_in``, over the 1.2% limit below the
+printed digit, a miss of this release (Brambling design review, row E4).
+The record's stages ran in three makes in one clean clone (run m5-10,
+section 1). Sections 1.1 to 1.6 below describe the earlier record, run
+m5-04, made with the incremental route.
 
 1.1 Commit and build
 --------------------

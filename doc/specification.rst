@@ -870,25 +870,42 @@ where none has room. In release 1.0, 84 of the 86 leaf nets of the
 ``beam_clk`` flip-flops need new leaves. The setup and hold of both modes are
 then repaired on the new nets alone, and the clock tree check is run again.
 
-In release 1.1's record (run m5-04) the nets of new and changed pins are
-routed incrementally by the detailed router on the whole database, which also
-rewires neighbouring nets of release 1.0 (section 4.6). A second mode, in
-development and not yet converged (runs m5-06 and m5-07), routes them around
-release 1.0's wiring, which is held: in a scratch session every other routed
-net becomes a special net whose shapes the router treats as fixed, and the
-routes are encoded back into the database and read back to compare. A held
-clock net keeps its non-default spacing from the new wires, since its shapes
-grow there by the rule's extra spacing. The router reaches a pin at the access
-point that it chose for the cell's master and orientation, without regard to
-wires. Before routing, each new cell whose access points lie under held
-Metal2, or have no exit (a via to clear Metal3, or a micron of clear Metal2),
-therefore moves to the nearest free place where they are clear (within 30 um
-and six rows, then within 80 um and 20 rows); the supply grid's via stacks
-count as held, with a margin of 1 um. A cell with no such place goes where the
-fewest held nets cover its pins. A net named by a router marker left after a
-pass is freed, with its wire, for the next pass (eight passes at most), and
-the release 1.0 nets so freed are counted (run m5-06). Antennas are repaired,
-and fill and the seal ring are added as in release 1.0.
+The nets of new and changed pins are routed around release 1.0's wiring,
+which is held (``ECO_ROUTE=held``, the default): in a scratch session every
+other routed net becomes a special net whose shapes the router treats as
+fixed, and the routes are encoded back into the database and read back to
+compare. A held clock net keeps its non-default spacing from the new wires,
+since its shapes grow there by the rule's extra spacing. The router reaches a
+pin at the access point that it chose for the cell's master and orientation,
+without regard to wires. Before routing, each new cell whose access points
+lie under held Metal2, or have no exit (a via to clear Metal3, or a micron of
+clear Metal2), therefore moves to the nearest free place where they are
+clear: within 30 um and six rows, then within 80 um and 20 rows, and a
+combinational cell then within 120 um and 30 rows (a flip-flop stays within
+80 um of the clock leaf that it joined). The supply grid's via stacks count
+as held, with a margin of 1 um. A cell with no such place goes where the
+fewest held nets cover its pins. After each pass the nets named by the
+router's markers are freed, with their wires, for the next pass (ten passes
+at most): a net of the change at once, a held net of release 1.0 only when a
+marker names it a second time or no other net is left to free, since each
+held net freed counts against the ``nets_rerouted`` goal. When a pass leaves
+no marker, the router's checker runs on the whole die in a session of its
+own, as sign-off's routing check runs it. The release 1.0 nets so freed are
+counted (runs m5-06 to m5-10). Antennas are repaired, and each pin over its
+slew or load limit on the routed patch's extraction is repaired once, and
+routed in the same passes. A stage of its own (``crc_fix``) then extracts
+the routed database again: an SRAM input still over its limit gets one more
+buffer half way, routed in the same passes, and the stage fails if any pin
+off the pads is then over its limit (run m5-09: the repair's buffer for
+``u_core.u_lst1.u_macro/A_DIN[29]`` was legalized 188 um from its place,
+and the pin read 0.6375 ns against 0.5952 ns). Fill and the seal ring are
+added as in release 1.0.
+
+The incremental mode (``ECO_ROUTE=incremental``, built into
+``build/eco/flow_incremental`` and not signed off by ``make signoff-crc``)
+runs the detailed router on the whole database, as release 1.1's first
+record did (run m5-04); it also rewires neighbouring nets of release 1.0
+(section 4.6).
 
 4.4 Scan
 --------

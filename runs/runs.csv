@@ -25,3 +25,6 @@ m5-05,1536,make signoff of release 1.0 at commit 312c7e8 (sign-off stage and own
 m5-04,1536,make signoff-crc from a clean clone (every stage of releases 1.0 and 1.1; --record),0.130,0.000,0.074,not run,0 router markers; kit deck none outside black boxes,2350.08 x 3144.96,1.213,52.78,runs/m5/m5-04.rst
 m5-06,1536,ECO routing stage versions that hold release 1.0's wiring (development; routing stage only; stopped before a clean route),not run,not run,not run,not run,"3,012 (A), 2,576 (B), 892 (C), 10 (D) router markers when stopped",2350.08 x 3144.96,not run,not run,runs/m5/m5-06.rst
 m5-07,1536,make signoff-crc at commit 9041df1 with the routing that holds release 1.0's wiring (clean clone of run m5-04; stopped in the routing stage),not run,not run,not run,not run,"1 router marker left after five held passes (FLW 127)",2350.08 x 3144.96,not run,not run,runs/m5/m5-07.rst
+m5-08,1536,make signoff-crc at commit a1453b0 with the held routing as default (clean clone; stopped in the routing stage's repair round),not run,not run,not run,not run,"0 router markers in a fresh session on the state after repair pass 4; 183 stale markers in the stage's own session",2350.08 x 3144.96,not run,not run,runs/m5/m5-08.rst
+m5-09,1536,make signoff-crc at commit a77867a (clean clone; ECO stages to the GDS; sign-off stopped after its electrical check failed),not run,not run,not run,not run,"0 router markers (whole-die check in its own session)",2350.08 x 3144.96,not run,not run,runs/m5/m5-09.rst
+m5-10,1536,make signoff-crc with the held routing (clean clone; record of release 1.1; --record),0.131,0.000,0.066,not run,0 router markers; kit deck none outside black boxes,2350.08 x 3144.96,1.213,52.79,runs/m5/m5-10.rst

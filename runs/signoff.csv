@@ -18,16 +18,16 @@ brambling,wire_length_um,4.85113e+06
 brambling_crc,bench_frame_latency_cycles,1672
 brambling_crc,bench_virus_from_ns,1.57756e+07
 brambling_crc,bench_virus_to_ns,1.57929e+07
-brambling_crc,cell_area_um2,1.21256e+06
+brambling_crc,cell_area_um2,1.21262e+06
 brambling_crc,core_area_um2,7.39091e+06
 brambling_crc,die_area_um2,1.21571e+07
-brambling_crc,excepted_endpoints,872
+brambling_crc,excepted_endpoints,870
 brambling_crc,exceptions,15
-brambling_crc,hold_slack_ns,0.074288
+brambling_crc,hold_slack_ns,0.065768
 brambling_crc,max_delays_ns,10
 brambling_crc,period_ns,10
-brambling_crc,power_mw,489.817
-brambling_crc,setup_slack_ns,0.129581
+brambling_crc,power_mw,489.813
+brambling_crc,setup_slack_ns,0.131149
 brambling_crc,synth_cells,94372
-brambling_crc,timed_endpoints,48048
-brambling_crc,wire_length_um,5.0305e+06
+brambling_crc,timed_endpoints,48047
+brambling_crc,wire_length_um,5.03965e+06

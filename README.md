@@ -10,7 +10,7 @@ emitter states to the LED driver ICs at 32 bits a cycle. The core runs at
 registers load over SPI, and the register `FRAME_CRC` returns the CRC-32 of
 each completed beam frame.
 
-![Release 1.1 layout, run m5-04: new cells red, spare cells blue](runs/m5/m5-04.png)
+![Release 1.1 layout, run m5-10: new cells red, spare cells blue](runs/m5/m5-10.png)
 
 ## Releases
 
@@ -18,28 +18,25 @@ each completed beam frame.
 `FRAME_CRC` (0x0C; Brambling interface, sections 2.3 and 10.5) added as an
 ECO on its routed database, with 56 clusters of spare cells for later
 metal-only fixes (Brambling specification, section 4; Brambling floorplan,
-section 11). It is not signed off. `make signoff-crc` from a clean clone of
-commit 31c6be2, brought to db84238 before its sign-off stage (run m5-04),
-gave
+section 11). It is not signed off. Its record is run m5-10 (commit
+176ccf5): `make signoff-crc` in a clean clone, whose ECO stages route the
+change around release 1.0's wiring, which they hold (`ECO_ROUTE=held`, the
+default; stages `eco/crc_eco.tcl`, `eco/crc_route.tcl`, `eco/crc_fix.tcl`,
+`eco/crc_final.tcl`). It gave
 
-    SIGNOFF OPEN brambling_crc (not signed off): 27 passed; open: routing, goals; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF FAIL brambling_crc (not signed off): 27 passed; failed: goals; open: routing; not applicable: lock, rebuilt, levels, faults, record
 
-The routing item is release 1.0's `tool:` row (the signal ports on their
-TopMetal2 bond pads). The goals item is a miss of the project's own target:
-the ECO rewired 2,275 nets of release 1.0's layout against a goal of 1,000,
-1,387 of them nets whose pins did not change (Brambling design review, row
-E10). Both stand in `signoff/pending` with their figures. A routing stage
-that holds release 1.0's wiring is in development (`make eco-final
-ECO_ROUTE=held`, runs m5-06 and m5-07): it has not yet finished a clean
-route, and the default stays the incremental route of the record (Brambling
-release notes, section 1.6). Every other check
-and every own check passed on the same run. The `lock` check had nothing to
-compare in a clone made outside this checkout's folder; it passed in runs
-m5-03 and m5-05. The release run (`signoff run --release`, run m5-03), made
-on a database equal byte for byte to run m5-04's before the record rows
-existed, gave `SIGNOFF FAIL brambling_crc (not signed off): 28 passed;
-failed: routing, goals, record; not applicable: rebuilt, levels, faults`.
-Release 1.1 is described in Brambling release notes, section 1.
+Every goal was met (998 nets rerouted against 1,000, 1,208 cells added, none
+moved or removed); the goals item failed only on the stale `nets_rerouted`
+row of `signoff/pending`, which the record's commit removes, leaving
+release 1.0's `tool:` row (`routing:top_layer`) as the only open item. No
+sign-off run was made after that removal, and no `--release` run on this
+build. The own check `check_clock_ir` failed on the same run: 14.40 mV at
+`clkbuf_2_3_0_pad_clk_in`, over the 1.2% limit below the printed digit
+(Brambling design review, row E4); every other own check passed. The run
+record says which stages ran in which make (run m5-10, section 1). The
+earlier record, run m5-04 (incremental route, 2,275 nets rerouted), is in
+Brambling release notes, section 1.
 
 **Release 1.0** (commit e4a283f, run m3-04) stays buildable: its RTL (commit
 77091d0) and flow scripts are frozen, and `make signoff` builds and signs it
@@ -59,7 +56,7 @@ Release 1.0 is described in Brambling release notes, section 2.
 The table lists each target of the specification against the figures of
 both releases. Release 1.0's are those of run m3-04 (`make signoff` from a
 clean checkout of commit e4a283f), release 1.1's those of run m5-04 (`make
-signoff-crc` from a clean clone, commit db84238). Both keep the outline that
+signoff-crc` from a clean clone, commit db84238; run m5-10's are in its record). Both keep the outline that
 the 52% rule fixed at RTL freeze. Run records are in [runs/](runs/).
 
 | Target                        | Specification                       | Release 1.0 (m3-04)                           | Release 1.1 (m5-04)           |
@@ -118,7 +115,7 @@ CI. Open items stand in `signoff/pending`.
 patched copy and its synthesis (`eco/eco.mk`), the ECO stages on release
 1.0's routed database (`eco/crc_eco.tcl`, `eco/crc_route.tcl` with the
 scratch routing session `eco/crc_held.tcl` that holds release 1.0's wiring,
-`eco/crc_final.tcl`), the stream with seal ring and fill, and
+`eco/crc_fix.tcl`, `eco/crc_final.tcl`), the stream with seal ring and fill, and
 `signoff run signoff/brambling_crc.toml`, whose mutation and coverage checks
 of the patched copy run only there. The own checks below run on the ECO's
 netlist, chains and layout, with the utilization held to the limit derived
