@@ -144,7 +144,11 @@ $(ECO_FLOW)/crc_fix.odb: $(ECO_FLOW)/crc_route.odb eco/crc_fix.tcl eco/crc_route
                          eco/crc_wires.tcl $(FLOW_SOURCE)/scripts/clock_balance.tcl $(ECO_COMMON)
 	$(call eco_stage,crc_fix)
 
-$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v &: $(ECO_FLOW)/crc_fix.odb eco/crc_final.tcl \
+# Rail via stacks beside the clock cells nearest the drop limit (run m5-10)
+$(ECO_FLOW)/crc_grid.odb: $(ECO_FLOW)/crc_fix.odb eco/crc_grid.tcl eco/crc_wires.tcl $(ECO_COMMON)
+	$(call eco_stage,crc_grid)
+
+$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v &: $(ECO_FLOW)/crc_grid.odb eco/crc_final.tcl \
                                                                $(ECO_COMMON)
 	$(call eco_stage,crc_final)
 
