@@ -172,7 +172,11 @@ $(ECO_FLOW)/crc_map.png: $(FLOW_BUILD)/final.def $(ECO_FLOW)/final.def eco/crc_m
 # Release 1.0's hand-off rule on the ECO's database: abstract, netlist,
 # constraints, and a timing model and parasitics for each corner, each corner
 # in a session of its own
+# As in the stream rule below, the inner make takes the database as old
+# (-o) and would judge earlier views up to date: the targets of its corner
+# sessions are removed first, so that each session writes its views again.
 eco-handoff: $(ECO_FLOW)/final.odb
+	rm -f $(foreach corner,slow typ fast,$(ECO_FLOW)/handoff/brambling_$(corner).lib)
 	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FLOW)/final.odb handoff
 
 # Release 1.0's stream rule, seal ring and fill, on the ECO's DEF. The
