@@ -26,7 +26,7 @@ include eco/eco.mk
 # mutants run in make signoff-crc.
 ci:
 	$(MAKE) cases-check docs
-	$(MAKE) function mutants coverage ci-flow early eco-function eco-wires-selftest
+	$(MAKE) function mutants coverage ci-flow early eco-function eco-wires-selftest eco-grid-selftest
 
 function:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/function -j 8

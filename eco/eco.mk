@@ -23,7 +23,7 @@ ECO_CONFIG  := signoff/brambling_crc.toml
 ECO_SIGNOFF := signoff run $(ECO_CONFIG)
 
 .PHONY: eco-src eco-synth eco-function eco-mutants eco-coverage eco-route eco-final eco-timing eco-handoff signoff-crc \
-        eco-wires-selftest
+        eco-wires-selftest eco-grid-selftest
 
 eco-src:   $(ECO_BUILD)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
@@ -88,6 +88,14 @@ eco-wires-selftest:
 	  tests/cases/eco/wires_selftest.tcl > $(ECO_BUILD)/logs/wires_selftest.log 2>&1 || \
 	  { cat $(ECO_BUILD)/logs/wires_selftest.log; exit 1; }
 	grep -E '^(PASS|FAIL)' $(ECO_BUILD)/logs/wires_selftest.log
+
+# The crc_grid stage's clearance and marker checks on bad inputs
+eco-grid-selftest:
+	mkdir -p $(ECO_BUILD)/logs
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_init -no_splash -exit \
+	  tests/cases/eco/grid_selftest.tcl > $(ECO_BUILD)/logs/grid_selftest.log 2>&1 || \
+	  { cat $(ECO_BUILD)/logs/grid_selftest.log; exit 1; }
+	grep -E '^(PASS|FAIL)' $(ECO_BUILD)/logs/grid_selftest.log
 
 # ------------------------------------------------------------------------------
 # Synthesis of the patched copy

@@ -101,8 +101,9 @@ scan targets (`scripts/check_floorplan.tcl`) and runs `signoff run --early`
 on it. Beside these it applies the patches of release 1.1 to a copy and runs
 `signoff run signoff/brambling_crc.toml --only lock,design,bench` on it
 (`make eco-function`), and shows the ECO routing stage's wire read-back and
-marker checks failing on bad inputs (`make eco-wires-selftest`, cases in
-`tests/cases/eco`). `.ci/run` installs what it needs and calls it. The
+marker checks failing on bad inputs (`make eco-wires-selftest`), and the
+`crc_grid` stage's clearance and marker checks alike (`make
+eco-grid-selftest`), with cases in `tests/cases/eco`. `.ci/run` installs what it needs and calls it. The
 run takes about 20 minutes.
 
 `make signoff` builds the design from a clean checkout to the GDS with seal
@@ -115,7 +116,7 @@ CI. Open items stand in `signoff/pending`.
 patched copy and its synthesis (`eco/eco.mk`), the ECO stages on release
 1.0's routed database (`eco/crc_eco.tcl`, `eco/crc_route.tcl` with the
 scratch routing session `eco/crc_held.tcl` that holds release 1.0's wiring,
-`eco/crc_fix.tcl`, `eco/crc_final.tcl`), the stream with seal ring and fill, and
+`eco/crc_fix.tcl`, `eco/crc_grid.tcl`, `eco/crc_final.tcl`), the stream with seal ring and fill, and
 `signoff run signoff/brambling_crc.toml`, whose mutation and coverage checks
 of the patched copy run only there. The own checks below run on the ECO's
 netlist, chains and layout, with the utilization held to the limit derived
