@@ -26,8 +26,9 @@ first architecture, rows C1 to C7 on the revised design, rows C8 to C13 in
 its layout, rows C14 to C24 in the closure runs, row C25 in the
 hand-off views, rows E1 to E8 in the plan of the release 1.1 frame-CRC
 change (Brambling specification, section 4), row E9 in its bench, row
-E10 in its sign-off and rows E11 to E17 in the routing that holds release
-1.0's wiring (runs m5-06 to m5-10).
+E10 in its sign-off, rows E11 to E17 in the routing that holds release
+1.0's wiring (runs m5-06 to m5-10) and row E18 in the clock-cell drop of
+that route's record (run m5-10).
 
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | ID   | Failing case                         | Severity | Fix                                  | Covered by               | Status                 |
@@ -344,16 +345,16 @@ E10 in its sign-off and rows E11 to E17 in the routing that holds release
 |      | outcome table did not give this      |          | section 10.5).                       |                          |                        |
 |      | case.                                |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E4   | The blockage was planned around the  | medium   | The plan names the cells at the      | Sign-off power and ir of | passed (runs m5-03 and |
-|      | clk tree's root buffers, but the     |          | limit, keeps new cells and spares    | release 1.1;             | m5-04: 14.40 mV, not   |
-|      | cell with 0.04 mV to spare is        |          | off their grid, and takes power, IR  | check_clock_ir           | above 14.4 mV; no      |
-|      | clkbuf_2_3_0_pad_clk_in, a           |          | and the clock-cell drop again on the |                          | margin left at the     |
-|      | second-level buffer 420 um from the  |          | ECO's layout (Brambling              |                          | check's 1 uV           |
-|      | root, and the drop rises with        |          | specification, section 4.3).         |                          | resolution)            |
-|      | current drawn anywhere on the shared |          |                                      |                          |                        |
-|      | grid. 0.04 mV is about 0.6 mW of     |          |                                      |                          |                        |
-|      | extra core power drawn like the      |          |                                      |                          |                        |
-|      | rest, and the CRC toggles at 50 MHz  |          |                                      |                          |                        |
+| E4   | The blockage was planned around the  | medium   | The plan names the cells at the      | Sign-off power and ir of | failed in run m5-10    |
+|      | clk tree's root buffers, but the     |          | limit, keeps new cells and spares    | release 1.1;             | (14.40 mV at a         |
+|      | cell with 0.04 mV to spare is        |          | off their grid, and takes power, IR  | check_clock_ir           | second-level clk       |
+|      | clkbuf_2_3_0_pad_clk_in, a           |          | and the clock-cell drop again on the |                          | buffer, over the limit |
+|      | second-level buffer 420 um from the  |          | ECO's layout (Brambling              |                          | below the printed      |
+|      | root, and the drop rises with        |          | specification, section 4.3). Where   |                          | digit); passed in run  |
+|      | current drawn anywhere on the shared |          | that is not enough, the grid is      |                          | m5-11 with the         |
+|      | grid. 0.04 mV is about 0.6 mW of     |          | strengthened there (row E18).        |                          | crc_grid stage of row  |
+|      | extra core power drawn like the      |          |                                      |                          | E18 (13.76 mV worst,   |
+|      | rest, and the CRC toggles at 50 MHz  |          |                                      |                          | 0.64 mV to spare)      |
 |      | in the virus run.                    |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | E5   | The spare cells had no pitch, mix or | medium   | Pitch, mix and area derived in       | Layout picture of        | passed (runs m5-02 to  |
@@ -484,6 +485,20 @@ E10 in its sign-off and rows E11 to E17 in the routing that holds release
 |      | started on the GDS of the build      |          |                                      |                          |                        |
 |      | before (run m5-10, first start).     |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| E18  | Keeping new cells off the clock      | high     | A stage on the routed database       | check_clock_ir; sign-off | passed (run m5-11:     |
+|      | cells' grid does not hold their      |          | (crc_grid) adds a Metal1 to          | ir, routing, drc and lvs | three stacks, no       |
+|      | drop: the change's 0.6 mW raised the |          | TopMetal1 via stack, the grid        | of release 1.1; crc_grid | marker round them;     |
+|      | drop by about 0.02 mV at every cell  |          | stage's own, on each rail of the     | stage log                | check_clock_ir 13.76   |
+|      | of the grid, and by 0.04 mV at       |          | three clock cells within 0.4 mV of   |                          | mV, down from 14.40;   |
+|      | clkbuf_2_3_0_pad_clk_in with no new  |          | the limit in release 1.0, under the  |                          | sign-off grid, ir, drc |
+|      | cell within 80 um of it (run m5-10:  |          | widened strap of the rail's net and  |                          | and lvs passed,        |
+|      | 14.40 mV). Most of that cell's drop  |          | clear of other nets' shapes by the   |                          | routing open only on   |
+|      | is its own current along Metal1      |          | LEF's spacing; the router's checker  |                          | its tool row)          |
+|      | rails whose via stacks stand 75.6 um |          | judges a box round each stack, and   |                          |                        |
+|      | apart.                               |          | the stage fails on a marker          |                          |                        |
+|      |                                      |          | (Brambling specification, section    |                          |                        |
+|      |                                      |          | 4.3).                                |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 
 2. Status
 =========
@@ -517,6 +532,6 @@ checks passed on the final netlist of both. The statuses in the table are
 those of run m2-07 where it ran the check, and of run m2-05 otherwise, except
 rows C13 to C17, which give run m3-01, rows C18, C20 and C22, which give
 run m3-03, rows C19, C23 and C24, which give run m3-04, row C25, which gives
-run m4-01, and rows E1 to E17, which give the run named in each. Row E4's status is that of runs m5-03 and m5-04; in run m5-10 its check, check_clock_ir, failed (14.40 mV at clkbuf_2_3_0_pad_clk_in, over the 1.2% limit below the printed digit), so the row is open for release 1.1's record. Run m5-02
+run m4-01, and rows E1 to E18, which give the run named in each. Run m5-02
 was made on a first version of the ECO stage, which the committed stage
 changed after it (Brambling specification, section 4).

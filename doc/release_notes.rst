@@ -20,31 +20,9 @@ each completed beam frame (Brambling interface, sections 2.3 and 10.5), to
 the layout of release 1.0, as an ECO on release 1.0's routed database with
 56 clusters of spare cells for later metal-only fixes (Brambling
 specification, section 4; Brambling floorplan, section 11). Outline, pads,
-ports and every cell of release 1.0 are kept in place.
-
-The latest record is run m5-10 (commit ``176ccf5``), built with the routing
-that holds release 1.0's wiring (``ECO_ROUTE=held``, now the default of
-``make signoff-crc``; Brambling specification, section 4.3). Its sign-off
-run (``signoff run signoff/brambling_crc.toml --record -j 8``) printed:
-
-.. code-block:: text
-
-   SIGNOFF FAIL brambling_crc (not signed off): 27 passed; failed: goals; open: routing; not applicable: lock, rebuilt, levels, faults, record
-
-Every goal was met: 998 nets rerouted (goal 1,000), 1,208 cells added (goal
-1,320), none moved or removed. The goals item failed only because
-``signoff/pending`` still held the ``nets_rerouted`` row, which the record's
-commit removes; the one open row left is release 1.0's ``tool:`` row
-``routing:top_layer``. No sign-off run and no ``--release`` run were made
-after the removal. Figures: setup +0.131 ns, hold +0.066 ns (``func``) and
-+0.092 ns (``shift``), insertion 3.480 ns and skew 0.456 ns
-(``check_clock_tree``), 489.81 mW, static drop 7.72 mV, utilization 52.79%
-(``check_utilization``). Every own check passed but ``check_clock_ir``:
-14.40 mV at ``clkbuf_2_3_0_pad_clk_in``, over the 1.2% limit below the
-printed digit, a miss of this release (Brambling design review, row E4).
-The record's stages ran in three makes in one clean clone (run m5-10,
-section 1). Sections 1.1 to 1.6 below describe the earlier record, run
-m5-04, made with the incremental route.
+ports and every cell of release 1.0 are kept in place. Its record is run
+m5-11. The earlier records, runs m5-04 (incremental route) and m5-10 (held
+route, before the ``crc_grid`` stage), are summarized in section 1.6.
 
 1.1 Commit and build
 --------------------
@@ -52,62 +30,68 @@ m5-04, made with the incremental route.
 =============================  ==================================================================
 Item                           Value
 =============================  ==================================================================
-commit                         ``db84238``, whose stages are those of ``31c6be2`` (section
-                               1.2)
-build                          ``make signoff-crc`` from a clean clone of main at ``31c6be2``
-                               with an empty build folder, every stage run (run m5-04); the
-                               clone was brought to ``db84238`` before the sign-off stage
-                               began, a change of ``signoff/pending`` and of the new
-                               ``eco/crc_net_diff.py``, which no stage reads
+commit                         ``1521772``
+build                          ``make signoff-crc`` in the clean clone of runs m5-04 to m5-10,
+                               with the ECO's folder (``build/eco``) and the sign-off folder
+                               of ``brambling_crc`` emptied first, at one commit: the first
+                               make ran the patched copy's synthesis, every ECO stage, the
+                               stream and the own checks beside the command, whose sign-off
+                               run the kernel killed for want of memory 15 minutes in, with
+                               a release run beside it; the second make ran the sign-off run
+                               and the own checks again on the same stage outputs (run
+                               m5-11, section 1). Release 1.0's stages were up to date in
+                               that clone from the make of run m5-04, from an empty build
+                               folder; no script that they read has changed since
+ECO route                      ``ECO_ROUTE=held`` (the default): release 1.0's wiring is held
+                               and the change is routed around it (Brambling specification,
+                               section 4.3)
 sign-off command               ``signoff`` 1.6d, ``signoff run signoff/brambling_crc.toml
                                --record -j 8`` inside ``make signoff-crc``
 frozen sources                 the RTL of release 1.0 (commit ``77091d0``) and its flow
                                scripts; the change is in the patches of ``eco/``, which
                                make applies to a copy
-hand-off views                 ``make eco-handoff`` on the same build (section 1.5)
 =============================  ==================================================================
 
 1.2 Verdicts
 ------------
 
-``make signoff-crc`` from the clean clone ended with the sign-off
-command's line below (``signoff run signoff/brambling_crc.toml --record -j
-8``, run m5-04), in 5 h 20 min, and with every own check passing:
+``make signoff-crc`` (run m5-11) ended with the sign-off command's line
+below (``signoff run signoff/brambling_crc.toml --record -j 8``), in its second make (6,212 s, exit status 0), with every own check passing:
 
 .. code-block:: text
 
-   SIGNOFF OPEN brambling_crc (not signed off): 27 passed; open: routing, goals; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF OPEN brambling_crc (not signed off): 28 passed; open: routing; not applicable: lock, rebuilt, levels, faults, record
 
-The two open items are the rows of section 1.3. The ``lock`` check had
-nothing to compare in a clone made outside the project's folder, and passed
-in runs m5-03 and m5-05. The ``record`` check wrote the 16 figures of
-``brambling_crc`` to ``runs/signoff.csv``, committed from this run.
+The one open item is the row of section 1.3. The ``lock`` check had nothing
+to compare in a clone made outside the project's folder. The ``record``
+check wrote the figures of ``brambling_crc`` to ``runs/signoff.csv``,
+committed from this run. Every goal is met: 1,208 cells added (goal 1,320),
+none moved or removed, and 1,000 nets rerouted, at the goal of 1,000 with
+none to spare, since the two supply nets that the ``crc_grid`` stage's via
+stacks change are counted beside the 998 signal nets.
 
 The release run, ``signoff run signoff/brambling_crc.toml --release --out
-build/signoff/release_crc -j 8``, was made at commit ``312c7e8`` on the
-development build, with no other sign-off run beside it (run m5-03). Its
-database equals run m5-04's byte for byte (``final.def``, ``final.v`` and the
-scan chains compared with ``cmp``), but ``runs/signoff.csv`` had no row for
-``brambling_crc`` yet. It printed:
+build/signoff/release_dev -j 4``, was made beside run m5-11, on the same
+stages run from run m5-10's ``crc_fix`` database in a development folder,
+whose ``final.odb`` and ``final.def`` equal run m5-11's byte for byte, and
+with run m5-10's record rows (run m5-11, section 6). It printed:
 
 .. code-block:: text
 
-   FAIL  routing      5 of 6 items passed, 1719 s
-           fail top_layer: 53 nets above Metal5: beam_clk on TopMetal2 at 105.000 1079.000 um, ... and 48 more [open: tool: ...]
-   FAIL  goals        5 of 6 items passed, 0 s
-           fail nets_rerouted: 2275 (at most 1000)
-   ERROR record       0 of 1 items passed, 0 s
-           error run: runs/signoff.csv has no row for brambling_crc: run once with --record, and commit it
-   SIGNOFF FAIL brambling_crc (not signed off): 28 passed; failed: routing, goals, record; not applicable: rebuilt, levels, faults
+   FAIL  routing      5 of 6 items passed, 2541 s
+           fail top_layer: 53 nets above Metal5: beam_clk on TopMetal2 at 105.000 1079.000 um, ... and 48 more
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL brambling_crc (not signed off): 29 passed; failed: routing; not applicable: lock, rebuilt, levels, faults
 
-No release run was made after the record rows were committed. Release 1.1 is
-not signed off: only ``SIGNOFF PASS`` is, and besides the ``tool:`` row of
-release 1.0 one of its own goals is missed.
+Every other check passed, DRC (the kit's main rules, as at every release of
+this size), LVS, the goals and the record among them. A release allows no
+open item, so the ``tool:`` row fails it, as it fails release 1.0's (section
+2.2). Release 1.1 is therefore not signed off: only ``SIGNOFF PASS`` is.
 
 1.3 Open items
 --------------
 
-``signoff/pending`` holds two rows for release 1.1:
+``signoff/pending`` holds one row for release 1.1:
 
 =======================================  ========================================================
 Row                                      Figure and cause
@@ -116,24 +100,14 @@ Row                                      Figure and cause
                                          signal ports stand on their TopMetal2 bond pads, and
                                          ``check_signal_layers`` finds every routed wire of
                                          release 1.1 on Metal1 to Metal5.
-``brambling_crc:goals:nets_rerouted``    2,275 nets rerouted against the goal of 1,000. The goal
-                                         was set from the 802 nets that the first ECO routing
-                                         stage destroyed and routed again (run m5-02); sign-off
-                                         counts every net whose wiring differs from release
-                                         1.0: 759 new nets, 149 release 1.0 nets whose pins
-                                         changed, and 1,387 release 1.0 nets with unchanged
-                                         pins, 105 of them clock nets, that the incremental
-                                         detailed route rewired (run m5-03). The goal was not
-                                         raised (Brambling design review, row E10).
 =======================================  ========================================================
 
-The second row is not a ``tool:`` row, so release 1.1 is not signed off even
-in the sense of release 1.0. Known weaknesses that no check fails on:
+Known weaknesses that no check fails on:
 
-- The clock-cell drop is 14.40 mV at ``clkbuf_2_3_0_pad_clk_in``, at its
-  1.2% limit to the check's 1 uV resolution (release 1.0: 14.36 mV). It
-  passes as not above the limit, with no margin (Brambling design review,
-  row E4).
+- The ``crc_grid`` stage found no room for a via stack on the VSS rail of
+  ``clkbuf_3_1_0_pad_clk_in_regs`` and ``clkbal_grt_18732926`` within
+  40 um: release 1.0's Metal2 wiring covers the rail there. Their drop is
+  lowered by the VDD stack alone (Brambling specification, section 4.3).
 - The mutation check's default draw catches 29 of 30 mutants and 18 of 20 in
   control logic, as for release 1.0; the draw of seed 1 catches 25 of 30, all
   survivors in release 1.0's register file (run m5-01).
@@ -142,36 +116,38 @@ in the sense of release 1.0. Known weaknesses that no check fails on:
 1.4 Figures before and after
 ----------------------------
 
-The figures below are those of run m3-04 for release 1.0 and of run m5-04 for
+The figures below are those of run m3-04 for release 1.0 and of run m5-11 for
 release 1.1, each on the sign-off extraction or from the own check named.
 
 ========================================  ==================================  ===================  ===================
-Target                                    Specification                       Release 1.0 (m3-04)  Release 1.1 (m5-04)
+Target                                    Specification                       Release 1.0 (m3-04)  Release 1.1 (m5-11)
 ========================================  ==================================  ===================  ===================
-core clock, slow corner, OCV              10 ns                               setup +0.132 ns      setup +0.130 ns
-hold, ``func``                            50 ps at every corner               +0.063 ns            +0.074 ns
+core clock, slow corner, OCV              10 ns                               setup +0.132 ns      setup +0.131 ns
+hold, ``func``                            50 ps at every corner               +0.063 ns            +0.066 ns
 hold, ``shift``                           50 ps at every corner               +0.095 ns            +0.092 ns
-clock insertion from the pad cell's       at most 3.5 ns                      3.453 ns             3.488 ns
+clock insertion from the pad cell's       at most 3.5 ns                      3.453 ns             3.480 ns
 input (``check_clock_tree``)
-clock insertion from the port             (reported)                          3.538 ns             3.565 ns
+clock insertion from the port             (reported)                          3.538 ns             3.559 ns
 (command's ``clock_latency_ns``)
-register skew                             at most 0.6 ns                      0.445 ns             0.458 ns
+register skew                             at most 0.6 ns                      0.445 ns             0.456 ns
 frame latency                             at most 4,096 cycles                1,672 cycles         1,672 cycles
-utilization on the frozen outline         52% at RTL freeze; 52.9% for the    51.85%               52.78%
+utilization on the frozen outline         52% at RTL freeze; 52.9% for the    51.85%               52.79%
                                           ECO (Brambling floorplan, 11)
-static IR drop at the virus power, VDD    1.6%                                0.64% (7.70 mV)      0.64% (7.72 mV)
-static IR drop at the virus power, VSS    1.6%                                0.56% (6.66 mV)      0.56% (6.68 mV)
-drop at every clock cell                  1.2%, 14.4 mV (own check)           14.36 mV             14.40 mV
+static IR drop at the virus power, VDD    1.6%                                0.64% (7.70 mV)      0.62% (7.45 mV)
+static IR drop at the virus power, VSS    1.6%                                0.56% (6.66 mV)      0.56% (6.67 mV)
+drop at every clock cell                  1.2%, 14.4 mV (own check)           14.36 mV             13.76 mV
 power, virus workload                     reported                            489.2 mW             489.8 mW
-logic cells, placed cells                 reported                            42,867; 63,424       43,492; 64,641
-cells added, moved, removed               goals: 1,320, 0, 0                  -                    1,207, 0, 0
-nets rerouted                             goal: 1,000                         -                    2,275 (missed)
+logic cells, placed cells                 reported                            42,867; 63,424       43,492; 64,648
+cells added, moved, removed               goals: 1,320, 0, 0                  -                    1,208, 0, 0
+nets rerouted                             goal: 1,000                         -                    1,000 (998 signal
+                                                                                                   nets, ``VDD`` and
+                                                                                                   ``VSS``)
 DRC, kit deck                             clean                               no marker outside    no marker outside
                                                                               the black boxes      the black boxes
 LVS                                       clean                               26 of 26 items       26 of 26 items
 ========================================  ==================================  ===================  ===================
 
-The project's own checks passed on the build of run m5-04: the scan flush of
+The project's own checks passed on the build of run m5-11: the scan flush of
 the eight chains with the new lengths (1,211 and 1,179 flip-flops in chains 0
 and 2), both four-state reset runs, ``check_clock_tree``,
 ``check_clock_ir``, ``check_tm2_spacing``, ``check_utilization``,
@@ -184,56 +160,56 @@ that show each check failing on a bad input.
 ===================================  ==============================================================
 Item                                 Status
 ===================================  ==============================================================
-hand-off views of release 1.1        built by ``make eco-handoff`` on the build of run m5-04 (LEF,
-                                     netlist, SDC, and a timing model and SPEF for each corner,
-                                     each corner in a session of its own); not committed
-``signoff run --release``            run once, before the record rows existed (run m5-03, section
-                                     1.2); not run again after them
+``signoff run --release``            run on the development stages whose database equals run
+                                     m5-11's byte for byte, against run m5-10's record rows
+                                     (section 1.2); not run on run m5-11's own build after its
+                                     record rows were committed
+hand-off views of release 1.1        not built on the build of run m5-11; ``make eco-handoff``
+                                     built them on run m5-04's (LEF, netlist, SDC, and a timing
+                                     model and SPEF for each corner, each corner in a session of
+                                     its own); not committed
 stricter antenna deck                not run on release 1.1's GDS
 metal-only use of the spare cells    not tried: no fix has yet been made with them
-routing that holds release 1.0's     not signed off: its routing stage has not yet finished a clean
-wiring (``ECO_ROUTE=held``)          route (section 1.6)
+a make from an empty build folder    not run for release 1.1 with the ``crc_grid`` stage: release
+with release 1.0's stages            1.0's stages (about 2 h 30 min at 4 threads) and the ECO with
+                                     its sign-off (about 4 h) do not fit one working session; the
+                                     ECO part ran from an empty folder, in two makes (section
+                                     1.1)
 ATPG, IDDQ, at-speed capture,        not run, as for release 1.0 (section 2.5); the chains of
 gate-level timing simulation,        release 1.1 are flushed on its routed netlist only
 dynamic IR drop
 silicon, package, board              none
 ===================================  ==============================================================
 
-
-1.6 Routing that holds release 1.0's wiring (in development)
-------------------------------------------------------------
-
-The goal on ``nets_rerouted`` is missed because the incremental detailed
-route rewires release 1.0's nets beside the new ones (section 1.3).
-``ECO_ROUTE=held`` selects a routing stage that holds them: the ECO stage
-first moves new cells whose router access points lie under held wiring
-(``eco/crc_pins.tcl``), and the routing stage routes only the open nets in a
-scratch session where every other net is fixed, freeing the nets of markers
-left after each pass (``eco/crc_held.tcl``, ``eco/crc_wires.tcl``; Brambling
-specification, section 4.3). Its outputs go to ``build/eco/flow_held``,
-which the sign-off configuration does not read.
+1.6 Earlier records
+-------------------
 
 =============================  ==================================================================
 Run                            Result
 =============================  ==================================================================
-m5-06 (development)            held routing without the cell moves stalled at 2,576 markers;
-                               the access point, non-default spacing, supply grid and pin
-                               access findings of Brambling design review, rows E11 to E14
-m5-07 (clean clone, commit     ECO stage: 676 new cells moved (17.9 um on average), 50 left
-``9041df1``)                   covered by 66 held nets; routing passes left 170, 24, 4, 2 and
-                               1 markers, freeing 88, 18, 1, 0 and 10 held nets; the stage
-                               stopped on the last marker (FLW 127), so no layout and no
-                               sign-off came of it
+m5-04 (commit ``db84238``,     ``make signoff-crc`` from a clean clone with an empty build
+incremental route)             folder: ``SIGNOFF OPEN brambling_crc``, open on ``routing``
+                               (``tool:`` row) and ``goals``: the incremental detailed route
+                               rewired 1,387 release 1.0 nets whose pins did not change, and
+                               2,275 nets were rerouted against the goal of 1,000 (Brambling
+                               design review, row E10). Clock-cell drop 14.40 mV, passing as
+                               not above the limit. Its release run (run m5-03) failed on
+                               ``routing``, ``goals`` and ``record``
+m5-06 to m5-09 (held route,    development of the held route: access points, non-default
+development)                   spacing, supply grid, pin access, a stale checker and an SRAM
+                               input's slew (Brambling design review, rows E11 to E16)
+m5-10 (commit ``176ccf5``,     ``SIGNOFF FAIL brambling_crc``: every goal met (998 nets
+held route)                    rerouted, 1,208 cells added), the goals item failing only on a
+                               stale pending row, which was then removed; ``check_clock_ir``
+                               failed at 14.40 mV, over the limit below the printed digit
+                               (row E4), which led to the ``crc_grid`` stage (row E18). Its
+                               stages ran in three makes in one clone
 =============================  ==================================================================
 
-The default mode's ECO stage gives the DEF of run m5-04's development build
-byte for byte, and so does its routing stage's, with run m5-04's figures
-line for line (run m5-07, section 5).
+The incremental route (``ECO_ROUTE=incremental``) is still built by
+``make eco-final ECO_ROUTE=incremental`` into ``build/eco/flow_incremental``,
+and ``make signoff-crc`` refuses it.
 
-No sign-off run has been made on the held routing, and its figure of
-``nets_rerouted`` is not known: the held nets freed so far (117) come on top
-of the 897 open nets, and only those whose wiring the router changes are
-counted.
 2. Release 1.0
 ==============
 

@@ -901,6 +901,30 @@ off the pads is then over its limit (run m5-09: the repair's buffer for
 and the pin read 0.6375 ns against 0.5952 ns). Fill and the seal ring are
 added as in release 1.0.
 
+The blockage was not enough for the clock-cell drop. The change adds 0.6 mW
+over the whole die, and the drop rose by about 0.02 mV at every cell of the
+grid, by 0.04 mV at ``clkbuf_2_3_0_pad_clk_in``, where no new cell stands
+within 80 um: 14.40 mV, over the 1.2% limit (run m5-10). Most of that drop
+is the cell's own current along its Metal1 rails, since the rails' via
+stacks stand 75.6 um apart under the 2.2 um TopMetal1 straps and the
+``buf_16`` sits half way between two of them. A last stage on the routed
+database (``crc_grid``) therefore adds one via stack, Metal1 to TopMetal1,
+the grid stage's own, on each rail of the three clock cells that release 1.0
+left within 0.4 mV of the limit (``clkbuf_2_3_0_pad_clk_in``,
+``clkbuf_3_1_0_pad_clk_in_regs`` and ``clkbal_grt_18732926``: 14.36, 14.05
+and 14.04 mV). Each stack goes under the widened TopMetal1 strap of its
+rail's net, within 40 um of the cell, as near as the start wiring allows:
+no shape of another net may lie within the technology LEF's spacing of it
+on Metal2 to Metal5, nor any cut within 0.30 um. A stack already placed on
+the same rail within reach serves the next cell, and a rail with no room
+keeps its grid. The router's checker then judges a box round each stack,
+and the stage fails on any marker. No cell or signal wire changes. On run
+m5-10's routed database it placed three stacks (the VSS rail that the
+second and third cells share had no room) and the worst clock-cell drop fell
+to 13.76 mV (sign-off ``power`` and ``ir`` items on the stage's database,
+then ``check_clock_ir``). The supply nets' wiring changes, so sign-off counts
+``VDD`` and ``VSS`` among the nets rerouted (section 4.6).
+
 The incremental mode (``ECO_ROUTE=incremental``, built into
 ``build/eco/flow_incremental`` and not signed off by ``make signoff-crc``)
 runs the detailed router on the whole database, as release 1.1's first
@@ -929,9 +953,11 @@ derived in Brambling floorplan, section 11.
 4.6 Size of the change
 ----------------------
 
-The committed ECO stage (runs m5-03 and m5-04) added the cells listed in the
-table below and removed, moved and resized none. Run m5-02's first version
-added 1,098.
+The committed ECO stages (record run m5-11, held route; run m5-10 gave the
+same cells) added the cells listed in the table below and removed, moved and
+resized none; the counts are read from the names of the cells that are in
+the ECO's DEF and not in release 1.0's, fill left out. Run m5-02's first
+version of the ECO stage added 1,098.
 
 ===========================================  =====  =====================================
 Cells                                        Count  Kind
@@ -950,11 +976,17 @@ reset and scan-enable buffers                3      ``sg13g2_buf_2``
 repair buffers on the new nets               136    new wires cut at 400 um
 spare cells and their ties                   616    56 clusters (Brambling floorplan,
                                                     section 11)
-routing stage: antenna diodes, repair        18     10 diodes, 8 buffers
+routing stage: antenna diodes                16     ``sg13g2_antennanp``
+routing and ``crc_fix`` stages: repair       10     5 load, 3 wire and 2 SRAM slew buffers
 ===========================================  =====  =====================================
 
-The sign-off command counts 1,207 cells added against the goal of 1,320, and
-2,275 nets rerouted against the goal of 1,000: besides the 759 new nets and
-the 149 release 1.0 nets whose pins changed, the incremental detailed route
-rewired 1,387 release 1.0 nets whose pins did not change (run m5-03;
-Brambling design review, row E10).
+These are 1,224 cells. The sign-off command counts 1,208 cells added against
+the goal of 1,320, that total less the 16 diodes, and 998 nets rerouted
+against the goal of 1,000: 760 new nets, 148 release 1.0 nets whose pins
+changed, and 90 release 1.0 nets whose pins did not change but whose wiring
+did, among the 94 held nets freed for router markers (runs m5-10 and m5-11,
+``eco/crc_net_diff.py``). The ``crc_grid`` stage adds via
+stacks to the supply nets and no cell. The incremental route of run m5-04
+added 1,207 cells in the command's count and rerouted 2,275 nets, 1,387 of
+them release 1.0 nets whose pins did not change (run m5-03; Brambling design
+review, row E10).

@@ -28,3 +28,4 @@ m5-07,1536,make signoff-crc at commit 9041df1 with the routing that holds releas
 m5-08,1536,make signoff-crc at commit a1453b0 with the held routing as default (clean clone; stopped in the routing stage's repair round),not run,not run,not run,not run,"0 router markers in a fresh session on the state after repair pass 4; 183 stale markers in the stage's own session",2350.08 x 3144.96,not run,not run,runs/m5/m5-08.rst
 m5-09,1536,make signoff-crc at commit a77867a (clean clone; ECO stages to the GDS; sign-off stopped after its electrical check failed),not run,not run,not run,not run,"0 router markers (whole-die check in its own session)",2350.08 x 3144.96,not run,not run,runs/m5/m5-09.rst
 m5-10,1536,make signoff-crc with the held routing (clean clone; record of release 1.1; --record),0.131,0.000,0.066,not run,0 router markers; kit deck none outside black boxes,2350.08 x 3144.96,1.213,52.79,runs/m5/m5-10.rst
+m5-11,1536,make signoff-crc with the crc_grid stage (clean clone; record of release 1.1; --record; ECO folder emptied; sign-off run in a second make after an out-of-memory kill),0.131,0.000,0.066,not run,0 router markers; kit deck none outside black boxes,2350.08 x 3144.96,1.213,52.79,runs/m5/m5-11.rst

@@ -27,7 +27,7 @@ brambling_crc,hold_slack_ns,0.065768
 brambling_crc,max_delays_ns,10
 brambling_crc,period_ns,10
 brambling_crc,power_mw,489.813
-brambling_crc,setup_slack_ns,0.131149
+brambling_crc,setup_slack_ns,0.131091
 brambling_crc,synth_cells,94372
 brambling_crc,timed_endpoints,48047
 brambling_crc,wire_length_um,5.03965e+06

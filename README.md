@@ -10,7 +10,7 @@ emitter states to the LED driver ICs at 32 bits a cycle. The core runs at
 registers load over SPI, and the register `FRAME_CRC` returns the CRC-32 of
 each completed beam frame.
 
-![Release 1.1 layout, run m5-10: new cells red, spare cells blue](runs/m5/m5-10.png)
+![Release 1.1 layout, run m5-11: new cells red, spare cells blue](runs/m5/m5-11.png)
 
 ## Releases
 
@@ -18,25 +18,26 @@ each completed beam frame.
 `FRAME_CRC` (0x0C; Brambling interface, sections 2.3 and 10.5) added as an
 ECO on its routed database, with 56 clusters of spare cells for later
 metal-only fixes (Brambling specification, section 4; Brambling floorplan,
-section 11). It is not signed off. Its record is run m5-10 (commit
-176ccf5): `make signoff-crc` in a clean clone, whose ECO stages route the
-change around release 1.0's wiring, which they hold (`ECO_ROUTE=held`, the
-default; stages `eco/crc_eco.tcl`, `eco/crc_route.tcl`, `eco/crc_fix.tcl`,
+section 11). It is not signed off. Its record is run m5-11 (commit
+1521772): `make signoff-crc` in a clean clone with the ECO's folder emptied,
+whose ECO stages route the change around release 1.0's wiring, which they
+hold (`ECO_ROUTE=held`, the default), and add via stacks on the rails of the
+clock cells nearest the drop limit (stages `eco/crc_eco.tcl`,
+`eco/crc_route.tcl`, `eco/crc_fix.tcl`, `eco/crc_grid.tcl`,
 `eco/crc_final.tcl`). It gave
 
-    SIGNOFF FAIL brambling_crc (not signed off): 27 passed; failed: goals; open: routing; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF OPEN brambling_crc (not signed off): 28 passed; open: routing; not applicable: lock, rebuilt, levels, faults, record
 
-Every goal was met (998 nets rerouted against 1,000, 1,208 cells added, none
-moved or removed); the goals item failed only on the stale `nets_rerouted`
-row of `signoff/pending`, which the record's commit removes, leaving
-release 1.0's `tool:` row (`routing:top_layer`) as the only open item. No
-sign-off run was made after that removal, and no `--release` run on this
-build. The own check `check_clock_ir` failed on the same run: 14.40 mV at
-`clkbuf_2_3_0_pad_clk_in`, over the 1.2% limit below the printed digit
-(Brambling design review, row E4); every other own check passed. The run
-record says which stages ran in which make (run m5-10, section 1). The
-earlier record, run m5-04 (incremental route, 2,275 nets rerouted), is in
-Brambling release notes, section 1.
+The one open item is release 1.0's `tool:` row (`routing:top_layer`, tried
+again with `signoff` 1.6d). Every goal is met: 1,208 cells added, none moved
+or removed, and 1,000 nets rerouted, at the goal of 1,000 with none to spare
+(998 signal nets and the two supply nets). Every own check passed,
+`check_clock_ir` at 13.76 mV against 14.4 mV (Brambling design review, rows
+E4 and E18). The release run on the same database (`--release`, run m5-11,
+section 6) failed on the `tool:` row alone, every other check passing, the
+record among them. The record rows of `brambling_crc` in `runs/signoff.csv` are this run's. The earlier records, runs m5-04
+(incremental route, 2,275 nets rerouted) and m5-10 (held route, clock-cell
+drop 14.40 mV), are in Brambling release notes, section 1.6.
 
 **Release 1.0** (commit e4a283f, run m3-04) stays buildable: its RTL (commit
 77091d0) and flow scripts are frozen, and `make signoff` builds and signs it
@@ -55,29 +56,29 @@ Release 1.0 is described in Brambling release notes, section 2.
 
 The table lists each target of the specification against the figures of
 both releases. Release 1.0's are those of run m3-04 (`make signoff` from a
-clean checkout of commit e4a283f), release 1.1's those of run m5-04 (`make
-signoff-crc` from a clean clone, commit db84238; run m5-10's are in its record). Both keep the outline that
+clean checkout of commit e4a283f), release 1.1's those of run m5-11 (`make
+signoff-crc` in a clean clone, commit 1521772). Both keep the outline that
 the 52% rule fixed at RTL freeze. Run records are in [runs/](runs/).
 
-| Target                        | Specification                       | Release 1.0 (m3-04)                           | Release 1.1 (m5-04)           |
+| Target                        | Specification                       | Release 1.0 (m3-04)                           | Release 1.1 (m5-11)           |
 |-------------------------------|-------------------------------------|-----------------------------------------------|-------------------------------|
 | Emitters                      | 1,536 to 2,048                      | 1,536 (`EMITTERS`, run m1-02)                 | 1,536                         |
-| Instances                     | about 32,000 (estimate)             | 42,867 logic cells, 63,424 placed cells       | 43,492 logic cells, 64,641 placed cells |
-| Core clock, slow corner, OCV  | 10 ns                               | WNS +0.132 ns (sign-off extraction)           | WNS +0.130 ns                 |
-| Hold                          | 50 ps at every corner               | met in `func` (+0.063 ns) and `shift` (+0.095 ns) | met in `func` (+0.074 ns) and `shift` (+0.092 ns) |
-| Core clock insertion          | at most 3.5 ns from the pad         | 3.453 ns from the pad cell's input (slow); 3.538 ns from the port through the SDC's driving cell | 3.488 ns from the pad cell's input; 3.565 ns from the port |
-| Core clock skew               | at most 0.6 ns                      | 0.445 ns between registers                    | 0.458 ns                       |
+| Instances                     | about 32,000 (estimate)             | 42,867 logic cells, 63,424 placed cells       | 43,492 logic cells, 64,648 placed cells |
+| Core clock, slow corner, OCV  | 10 ns                               | WNS +0.132 ns (sign-off extraction)           | WNS +0.131 ns                 |
+| Hold                          | 50 ps at every corner               | met in `func` (+0.063 ns) and `shift` (+0.095 ns) | met in `func` (+0.066 ns) and `shift` (+0.092 ns) |
+| Core clock insertion          | at most 3.5 ns from the pad         | 3.453 ns from the pad cell's input (slow); 3.538 ns from the port through the SDC's driving cell | 3.480 ns from the pad cell's input; 3.559 ns from the port |
+| Core clock skew               | at most 0.6 ns                      | 0.445 ns between registers                    | 0.456 ns                       |
 | Frame latency                 | at most 4,096 cycles                | 1,672 cycles (virus workload)                 | 1,672 cycles                  |
-| Utilization (52% rule)        | 52% of the free area at RTL freeze  | 51.85%                                        | 52.78% on the same outline (ECO limit 52.9%) |
+| Utilization (52% rule)        | 52% of the free area at RTL freeze  | 51.85%                                        | 52.79% on the same outline (ECO limit 52.9%) |
 | Core bounding box, die        | fixed at RTL freeze by the 52% rule | 2350.08 x 3144.96 um, die 3110.40 x 3908.52 um | unchanged (`frozen` outline) |
 | Global route                  | no overflow                         | no overflow (route of run m3-03, kept)        | incremental, within the ECO stage; not reported |
 | Power, virus workload         | (reported)                          | 489.2 mW, 220.0 mW without the pads           | 489.8 mW, 220.6 mW without the pads |
-| Static IR drop                | 1.6% at the virus power             | VDD 0.64%, VSS 0.56%                          | VDD 0.64%, VSS 0.56%          |
-| IR drop at clock cells        | 1.2% (own check)                    | 1.20% worst (14.36 mV, VDD and VSS together)  | 1.20% worst (14.40 mV, no margin left) |
+| Static IR drop                | 1.6% at the virus power             | VDD 0.64%, VSS 0.56%                          | VDD 0.62%, VSS 0.56%          |
+| IR drop at clock cells        | 1.2% (own check)                    | 1.20% worst (14.36 mV, VDD and VSS together)  | 1.15% worst (13.76 mV, after the `crc_grid` stacks) |
 | Router markers, antenna       | none                                | none after the `eco_shift` stage              | none                          |
 | DRC (kit deck)                | clean                               | pass: no marker outside the black boxes (1,047 Pad.fR inside them, not counted) | pass: no marker outside the black boxes |
 | LVS                           | clean                               | clean (26 of 26 items of the check pass)      | clean (26 of 26) |
-| ECO goals (own targets)       | cells added 1,320, nets rerouted 1,000, none moved or removed | -                  | 1,207 added, none moved or removed; 2,275 nets rerouted (missed) |
+| ECO goals (own targets)       | cells added 1,320, nets rerouted 1,000, none moved or removed | -                  | 1,208 added, none moved or removed; 1,000 nets rerouted (met, none to spare) |
 
 The RTL of release 1.0 is frozen at commit 77091d0, the last one to change
 `rtl/`; release 1.1 changes it only through the patches in `eco/`. The clock
