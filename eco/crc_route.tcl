@@ -307,7 +307,8 @@ set held_released {}
 # ECO_ROUTE selects the detailed route: 'incremental' (the detailed router
 # on the whole database, which may rewire release 1.0's nets beside the new
 # ones; runs m5-03 and m5-04) or 'held' (the passes above, which keep
-# release 1.0's wiring; runs m5-06 and m5-07, not yet converged).
+# release 1.0's wiring; developed in runs m5-06 and m5-07, the default since
+# run m5-08, and the route of the release 1.1 records m5-10 and m5-11).
 if {$::env(ECO_ROUTE) eq "held"} {
   puts "nets to route: [llength [open_nets]]"
   held_eco_route crc_route
