@@ -315,9 +315,9 @@ that route's record (run m5-10).
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | E1   | The 52% rule cannot hold after the   | high     | The 52% rule sized the outline at    | check_utilization on the | passed (run m5-02:     |
 |      | change. Release 1.0 takes 1,191,150  |          | RTL freeze, and the ECO keeps that   | ECO database; goals      | 52.71%; runs m5-03 and |
-|      | of 2,297,170 um2 (51.85%) and leaves |          | outline. The ECO's utilization is    | cells_added              | m5-04: 52.78%, limit   |
-|      | 3,378 um2 under 52%, room for 53     |          | held to release 1.0's cell area plus |                          | 52.9%)                 |
-|      | scan flip-flops (sg13g2_sdfrbpq_1,   |          | the planned additions, bounded by    |                          |                        |
+|      | of 2,297,170 um2 (51.85%) and leaves |          | outline. The ECO's utilization is    | cells_added              | m5-04: 52.78%; run     |
+|      | 3,378 um2 under 52%, room for 53     |          | held to release 1.0's cell area plus |                          | m5-11: 52.79%, limit   |
+|      | scan flip-flops (sg13g2_sdfrbpq_1,   |          | the planned additions, bounded by    |                          | 52.9%)                 |
 |      | 63.5 um2). The change adds 96 of     |          | its cells_added goal (Brambling      |                          |                        |
 |      | them (6,096 um2), 274 cells of CRC   |          | floorplan, section 11), and reported |                          |                        |
 |      | logic (3,398 um2), 32 a21o cells     |          | beside 51.85%.                       |                          |                        |
@@ -359,8 +359,8 @@ that route's record (run m5-10).
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | E5   | The spare cells had no pitch, mix or | medium   | Pitch, mix and area derived in       | Layout picture of        | passed (runs m5-02 to  |
 |      | area, and their flip-flops would be  |          | Brambling floorplan, section 11;     | release 1.1;             | m5-04: 56 clusters,    |
-|      | plain flops, which the floorplan     |          | spare flip-flops are scan            | check_utilization        | 52.78%)                |
-|      | check rejects outside the scan       |          | flip-flops, off the chains, with     |                          |                        |
+|      | plain flops, which the floorplan     |          | spare flip-flops are scan            | check_utilization        | 52.78%; run m5-11: 56  |
+|      | check rejects outside the scan       |          | flip-flops, off the chains, with     |                          | clusters, 52.79%)      |
 |      | chains.                              |          | every input tied.                    |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | E6   | When RX_RESET takes effect on the    | low      | The interface states the case        | Bench conflicts, reset   | passed (run m5-01:     |
@@ -409,17 +409,18 @@ that route's record (run m5-10).
 |      | Brambling interface, section 6.2     |          |                                      |                          |                        |
 |      | requires.                            |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E10  | The goal on nets_rerouted (1,000)    | high     | The routing stage holds release      | Sign-off goals of        | passed (run m5-10: 998 |
-|      | was set from the 802 nets that the   |          | 1.0's wiring: in a scratch session   | release 1.1              | nets rerouted against  |
-|      | first routing stage destroyed and    |          | every other routed net is a special  | (nets_rerouted);         | 1,000 with the held    |
-|      | routed again. Sign-off counts every  |          | net of fixed shapes, only the open   | eco/crc_net_diff.py;     | routing; run m5-04:    |
-|      | net whose wiring differs from        |          | nets are routed, and the routes are  | make eco-wires-selftest  | 2,275 with the         |
-|      | release 1.0, and the incremental     |          | encoded back and read back           |                          | incremental route)     |
-|      | detailed route rewired 1,387 nets of |          | (Brambling specification, section    |                          |                        |
-|      | release 1.0, 105 of them clock nets, |          | 4.3). A held net is freed only when  |                          |                        |
-|      | whose pins did not change (runs      |          | a marker names it a second time.     |                          |                        |
-|      | m5-03 and m5-04: 2,275 nets).        |          | Start nets freed for a marker are    |                          |                        |
-|      |                                      |          | counted in crc_route_released.rpt.   |                          |                        |
+| E10  | The goal on nets_rerouted (1,000)    | high     | The routing stage holds release      | Sign-off goals of        | passed (run m5-11:     |
+|      | was set from the 802 nets that the   |          | 1.0's wiring: in a scratch session   | release 1.1              | 1,000 nets rerouted    |
+|      | first routing stage destroyed and    |          | every other routed net is a special  | (nets_rerouted);         | against 1,000 with the |
+|      | routed again. Sign-off counts every  |          | net of fixed shapes, only the open   | eco/crc_net_diff.py;     | held routing, 998      |
+|      | net whose wiring differs from        |          | nets are routed, and the routes are  | make eco-wires-selftest  | signal nets and VDD,   |
+|      | release 1.0, and the incremental     |          | encoded back and read back           |                          | VSS; run m5-04: 2,275  |
+|      | detailed route rewired 1,387 nets of |          | (Brambling specification, section    |                          | with the incremental   |
+|      | release 1.0, 105 of them clock nets, |          | 4.3). A held net is freed only when  |                          | route)                 |
+|      | whose pins did not change (runs      |          | a marker names it a second time or   |                          |                        |
+|      | m5-03 and m5-04: 2,275 nets).        |          | no other net is left to free. Start  |                          |                        |
+|      |                                      |          | nets freed for a marker are counted  |                          |                        |
+|      |                                      |          | in crc_route_released.rpt.           |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | E11  | With release 1.0's wiring held, the  | high     | New cells move to the nearest place  | Routing stage markers    | passed (run m5-10: 683 |
 |      | router reaches each pin at the       |          | where every access point is clear of | and its whole-die run of | cells moved, 43 left;  |
@@ -488,15 +489,15 @@ that route's record (run m5-10).
 | E18  | Keeping new cells off the clock      | high     | A stage on the routed database       | check_clock_ir; sign-off | passed (run m5-11:     |
 |      | cells' grid does not hold their      |          | (crc_grid) adds a Metal1 to          | ir, routing, drc and lvs | three stacks, no       |
 |      | drop: the change's 0.6 mW raised the |          | TopMetal1 via stack, the grid        | of release 1.1; crc_grid | marker round them;     |
-|      | drop by about 0.02 mV at every cell  |          | stage's own, on each rail of the     | stage log                | check_clock_ir 13.76   |
-|      | of the grid, and by 0.04 mV at       |          | three clock cells within 0.4 mV of   |                          | mV, down from 14.40;   |
-|      | clkbuf_2_3_0_pad_clk_in with no new  |          | the limit in release 1.0, under the  |                          | sign-off grid, ir, drc |
-|      | cell within 80 um of it (run m5-10:  |          | widened strap of the rail's net and  |                          | and lvs passed,        |
-|      | 14.40 mV). Most of that cell's drop  |          | clear of other nets' shapes by the   |                          | routing open only on   |
-|      | is its own current along Metal1      |          | LEF's spacing; the router's checker  |                          | its tool row)          |
-|      | rails whose via stacks stand 75.6 um |          | judges a box round each stack, and   |                          |                        |
-|      | apart.                               |          | the stage fails on a marker          |                          |                        |
-|      |                                      |          | (Brambling specification, section    |                          |                        |
+|      | drop at the clock cells by 0.03 mV   |          | stage's own, on each rail of the     | stage log                | check_clock_ir 13.76   |
+|      | (median), by up to 0.45 mV beside    |          | three clock cells within 0.4 mV of   |                          | mV, down from 14.40;   |
+|      | new cells, and by 0.04 mV at         |          | the limit in release 1.0, under the  |                          | sign-off grid, ir, drc |
+|      | clkbuf_2_3_0_pad_clk_in with no new  |          | widened strap of the rail's net and  |                          | and lvs passed,        |
+|      | cell within 80 um of it (run m5-10:  |          | clear of other nets' shapes by the   |                          | routing open only on   |
+|      | 14.40 mV). Most of that cell's drop  |          | LEF's spacing; the router's checker  |                          | its tool row)          |
+|      | is its own current along Metal1      |          | judges a box round each stack, and   |                          |                        |
+|      | rails whose via stacks stand 75.6 um |          | the stage fails on a marker          |                          |                        |
+|      | apart.                               |          | (Brambling specification, section    |                          |                        |
 |      |                                      |          | 4.3).                                |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 

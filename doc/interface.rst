@@ -539,11 +539,13 @@ Event during a frame        Outcome
                             and the next frame taken after a ``beam_sync``
                             gives its own CRC
 ``CORE_RESET`` set          as ``RX_RESET``
-``RX_RESET`` or             the frame is counted with its CRC when its last
-``CORE_RESET`` set within   word completed it in ``fb_ctrl`` no later than the
-a few cycles after the      ``clk`` edge on which ``CTRL`` took the write, and is
-last pixel                  lost otherwise; ``FRAMES`` and ``FRAME_CRC`` are
-                            loaded together or not at all
+reset at the last pixel     ``RX_RESET`` or ``CORE_RESET`` set within a few
+                            cycles after the last pixel: the frame is counted
+                            with its CRC when its last word completed it in
+                            ``fb_ctrl`` no later than the ``clk`` edge on which
+                            ``CTRL`` took the write, and is lost otherwise;
+                            ``FRAMES`` and ``FRAME_CRC`` are loaded together or
+                            not at all
 ``RX_EN`` cleared           the frame completes and its CRC is taken as usual;
                             no frame starts until ``RX_EN`` is set again
 ==========================  =================================================

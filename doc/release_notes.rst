@@ -106,8 +106,9 @@ Known weaknesses that no check fails on:
 
 - The ``crc_grid`` stage found no room for a via stack on the VSS rail of
   ``clkbuf_3_1_0_pad_clk_in_regs`` and ``clkbal_grt_18732926`` within
-  40 um: release 1.0's Metal2 wiring covers the rail there. Their drop is
-  lowered by the VDD stack alone (Brambling specification, section 4.3).
+  40 um: at each place under a VSS strap there, release 1.0's Metal2
+  signal wiring or the grid's own Via1 cuts lie within the stack's spacing.
+  Their drop is lowered by the VDD stack alone (Brambling specification, section 4.3).
 - The mutation check's default draw catches 29 of 30 mutants and 18 of 20 in
   control logic, as for release 1.0; the draw of seed 1 catches 25 of 30, all
   survivors in release 1.0's register file (run m5-01).
@@ -125,15 +126,14 @@ Target                                    Specification                       Re
 core clock, slow corner, OCV              10 ns                               setup +0.132 ns      setup +0.131 ns
 hold, ``func``                            50 ps at every corner               +0.063 ns            +0.066 ns
 hold, ``shift``                           50 ps at every corner               +0.095 ns            +0.092 ns
-clock insertion from the pad cell's       at most 3.5 ns                      3.453 ns             3.480 ns
-input (``check_clock_tree``)
-clock insertion from the port             (reported)                          3.538 ns             3.559 ns
-(command's ``clock_latency_ns``)
+insertion at the pad cell's input         at most 3.5 ns (own check)          3.453 ns             3.480 ns
+insertion from the port                   reported (``clock_latency_ns``)     3.538 ns             3.559 ns
 register skew                             at most 0.6 ns                      0.445 ns             0.456 ns
 frame latency                             at most 4,096 cycles                1,672 cycles         1,672 cycles
 utilization on the frozen outline         52% at RTL freeze; 52.9% for the    51.85%               52.79%
-                                          ECO (Brambling floorplan, 11)
-static IR drop at the virus power, VDD    1.6%                                0.64% (7.70 mV)      0.62% (7.45 mV)
+                                          ECO (Brambling floorplan, section
+                                          11)
+static IR drop at the virus power, VDD    1.6%                                0.64% (7.69 mV)      0.62% (7.45 mV)
 static IR drop at the virus power, VSS    1.6%                                0.56% (6.66 mV)      0.56% (6.67 mV)
 drop at every clock cell                  1.2%, 14.4 mV (own check)           14.36 mV             13.76 mV
 power, virus workload                     reported                            489.2 mW             489.8 mW
@@ -175,36 +175,41 @@ with release 1.0's stages            1.0's stages (about 2 h 30 min at 4 threads
                                      its sign-off (about 4 h) do not fit one working session; the
                                      ECO part ran from an empty folder, in two makes (section
                                      1.1)
-ATPG, IDDQ, at-speed capture,        not run, as for release 1.0 (section 2.5); the chains of
-gate-level timing simulation,        release 1.1 are flushed on its routed netlist only
-dynamic IR drop
+ATPG, IDDQ, at-speed capture         not run, as for release 1.0 (section 2.5); the chains of
+                                     release 1.1 are flushed on its routed netlist only
+gate-level timing simulation         not run, as for release 1.0
+dynamic IR drop                      not run, as for release 1.0
 silicon, package, board              none
 ===================================  ==============================================================
 
 1.6 Earlier records
 -------------------
 
-=============================  ==================================================================
-Run                            Result
-=============================  ==================================================================
-m5-04 (commit ``db84238``,     ``make signoff-crc`` from a clean clone with an empty build
-incremental route)             folder: ``SIGNOFF OPEN brambling_crc``, open on ``routing``
-                               (``tool:`` row) and ``goals``: the incremental detailed route
-                               rewired 1,387 release 1.0 nets whose pins did not change, and
-                               2,275 nets were rerouted against the goal of 1,000 (Brambling
-                               design review, row E10). Clock-cell drop 14.40 mV, passing as
-                               not above the limit. Its release run (run m5-03) failed on
-                               ``routing``, ``goals`` and ``record``
-m5-06 to m5-09 (held route,    development of the held route: access points, non-default
-development)                   spacing, supply grid, pin access, a stale checker and an SRAM
-                               input's slew (Brambling design review, rows E11 to E16)
-m5-10 (commit ``176ccf5``,     ``SIGNOFF FAIL brambling_crc``: every goal met (998 nets
-held route)                    rerouted, 1,208 cells added), the goals item failing only on a
-                               stale pending row, which was then removed; ``check_clock_ir``
-                               failed at 14.40 mV, over the limit below the printed digit
-                               (row E4), which led to the ``crc_grid`` stage (row E18). Its
-                               stages ran in three makes in one clone
-=============================  ==================================================================
+==============  ===========  ============  ====================================================
+Run             Commit       Route         Result
+==============  ===========  ============  ====================================================
+m5-04           ``db84238``  incremental   ``make signoff-crc`` from a clean clone with an
+                                           empty build folder: ``SIGNOFF OPEN
+                                           brambling_crc``, open on ``routing`` (``tool:``
+                                           row) and ``goals``. The incremental detailed route
+                                           rewired 1,387 release 1.0 nets whose pins did not
+                                           change, and 2,275 nets were rerouted against the
+                                           goal of 1,000 (Brambling design review, row E10).
+                                           Clock-cell drop 14.40 mV, passing as not above the
+                                           limit. Its release run (run m5-03) failed on
+                                           ``routing``, ``goals`` and ``record``
+m5-06 to m5-09  -            held          development of the held route: access points,
+                                           non-default spacing, supply grid, pin access, a
+                                           stale checker and an SRAM input's slew (Brambling
+                                           design review, rows E11 to E16)
+m5-10           ``176ccf5``  held          ``SIGNOFF FAIL brambling_crc`` with every goal met
+                                           (998 nets rerouted, 1,208 cells added), the goals
+                                           item failing only on a stale pending row, which
+                                           was then removed. ``check_clock_ir`` failed at
+                                           14.40 mV, over the limit below the printed digit
+                                           (row E4), which led to the ``crc_grid`` stage (row
+                                           E18). Its stages ran in three makes in one clone
+==============  ===========  ============  ====================================================
 
 The incremental route (``ECO_ROUTE=incremental``) is still built by
 ``make eco-final ECO_ROUTE=incremental`` into ``build/eco/flow_incremental``,

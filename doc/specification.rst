@@ -723,10 +723,12 @@ clock buffers, per rail     1.5% (18.0 mV)    1.2% (14.4 mV)    project script o
 ==========================  ================  ================  =================================
 
 The tighter limit at the clock buffers applies because a drop there slows the
-buffers and appears as skew. Hot spots are cleared with added straps and vias,
-and by spreading clock buffers, after which timing must still close. The IR
-drop has not been analysed yet, because it needs the routed design and the
-power of the virus.
+buffers and appears as skew. The project script holds the VDD drop and the
+VSS rise at each clock cell, added together, to this limit, which is stricter
+than holding each rail to it. Hot spots are cleared with added straps and
+vias, and by spreading clock buffers, after which timing must still close.
+The drop is analysed on the routed design at the power of the virus
+(Brambling power notes, section 5).
 
 3.5 Power virus
 ---------------
@@ -902,9 +904,11 @@ and the pin read 0.6375 ns against 0.5952 ns). Fill and the seal ring are
 added as in release 1.0.
 
 The blockage was not enough for the clock-cell drop. The change adds 0.6 mW
-over the whole die, and the drop rose by about 0.02 mV at every cell of the
-grid, by 0.04 mV at ``clkbuf_2_3_0_pad_clk_in``, where no new cell stands
-within 80 um: 14.40 mV, over the 1.2% limit (run m5-10). Most of that drop
+over the whole die. Against release 1.0, the drop at the clock cells rose by
+0.03 mV (median of 3,214 cells) and by up to 0.45 mV at leaf cells beside new
+cells, by 0.11 mV at ``clkbuf_3_1_0_pad_clk_in_regs`` (14.16 mV) and by
+0.04 mV at ``clkbuf_2_3_0_pad_clk_in``, where no new cell stands within
+80 um. That buffer read 14.40 mV, over the 1.2% limit (run m5-10). Most of that drop
 is the cell's own current along its Metal1 rails, since the rails' via
 stacks stand 75.6 um apart under the 2.2 um TopMetal1 straps and the
 ``buf_16`` sits half way between two of them. A last stage on the routed
@@ -981,12 +985,13 @@ routing and ``crc_fix`` stages: repair       10     5 load, 3 wire and 2 SRAM sl
 ===========================================  =====  =====================================
 
 These are 1,224 cells. The sign-off command counts 1,208 cells added against
-the goal of 1,320, that total less the 16 diodes, and 998 nets rerouted
-against the goal of 1,000: 760 new nets, 148 release 1.0 nets whose pins
-changed, and 90 release 1.0 nets whose pins did not change but whose wiring
-did, among the 94 held nets freed for router markers (runs m5-10 and m5-11,
-``eco/crc_net_diff.py``). The ``crc_grid`` stage adds via
-stacks to the supply nets and no cell. The incremental route of run m5-04
-added 1,207 cells in the command's count and rerouted 2,275 nets, 1,387 of
-them release 1.0 nets whose pins did not change (run m5-03; Brambling design
-review, row E10).
+the goal of 1,320, that total less the 16 diodes. It counts 1,000 nets
+rerouted against the goal of 1,000, with none to spare. They are 760 new
+nets, 148 release 1.0 nets whose pins changed, 90 release 1.0 nets whose pins
+did not change but whose wiring did, among the 94 held nets freed for router
+markers (runs m5-10 and m5-11, ``eco/crc_net_diff.py``), and the supply nets
+``VDD`` and ``VSS``, to which the ``crc_grid`` stage adds via stacks and no
+cell (run m5-10, before that stage, counted 998). The incremental route of
+run m5-04 added 1,207 cells in the command's count and rerouted 2,275 nets,
+1,387 of them release 1.0 nets whose pins did not change (runs m5-03 and
+m5-04; Brambling design review, row E10).

@@ -1,5 +1,5 @@
 # ==============================================================================
-# crc_eco.tcl -- frame CRC patch, spare cells and placement on release 1.0
+# crc_eco.tcl -- frame CRC patch, spare cells and placement
 # ==============================================================================
 
 source $::env(FLOW_DIR)/scripts/setup.tcl

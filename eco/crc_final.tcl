@@ -1,5 +1,5 @@
 # ==============================================================================
-# crc_final.tcl -- routed database, DEF, netlist and reports of the CRC ECO
+# crc_final.tcl -- routed database, DEF, netlist and reports of the ECO
 # ==============================================================================
 
 source $::env(FLOW_DIR)/scripts/setup.tcl

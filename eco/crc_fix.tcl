@@ -1,18 +1,11 @@
 # ==============================================================================
-# crc_fix.tcl -- last electrical fixes of the frame CRC ECO on its routed database
+# crc_fix.tcl -- last electrical fixes on the routed ECO database
 # ==============================================================================
-#
-# The routing stage repairs the pins over their slew or load limit once and
-# routes the repair; the repair's own wires can leave a pin over its limit
-# again. In run m5-09 the SRAM input u_core.u_lst1.u_macro/A_DIN[29], fed by
-# the repair's buf_8 over a route that held release 1.0's wiring made
-# longer, read 0.6375 ns against 0.5952 ns at the slow corner in sign-off's
-# electrical check. This stage extracts the routed database as sign-off
-# does, splits each SRAM input still over its limit with one more buffer
-# half way (repair_sram_input_slew, as in the routing stage; inputs between
-# 95% and 100% are left, since each split adds a net to the ECO), routes
-# the changed nets with the routing stage's procedures, and fails if any pin
-# off the pads is still over its limit. It changes nothing when none is.
+
+# The routing stage's repair wires can leave a pin over its limit again (run
+# m5-09: u_core.u_lst1.u_macro/A_DIN[29] at 0.6375 ns against 0.5952 ns).
+# SRAM inputs between 95% and 100% of the limit are left, since each split
+# adds a net to the ECO.
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
 

@@ -1,27 +1,6 @@
 # ==============================================================================
-# crc_grid.tcl -- rail via stacks beside the clock cells nearest the drop limit
+# crc_grid.tcl -- rail via stacks beside the worst clock cells
 # ==============================================================================
-#
-# Release 1.0 met the clock-cell drop limit (1.2% of the supply, Brambling
-# specification section 3.5) with 0.04 mV to spare at its worst clock cell,
-# clkbuf_2_3_0_pad_clk_in (14.36 mV). The ECO adds 0.6 mW over the whole die,
-# and the drop there rose by 0.04 mV to 14.40 mV with no new cell within
-# 80 um of it (run m5-10). Most of that drop is the cell's own current
-# along its Metal1 rails: the rail's via stacks stand under the 2.2 um
-# TopMetal1 straps, 75.6 um apart, and the buf_16 sits half way between two
-# of them, where the rails read 0.5 mV over the rails at the stacks.
-#
-# This stage adds one via stack, Metal1 to TopMetal1, on each rail of each
-# named cell, under the widened TopMetal1 strap of the rail's own net, as
-# near the cell as the wiring allows. The stack is the grid stage's own
-# (the same vias and the same Metal5 patch), so it keeps the grid's rules.
-# A stack goes only where no shape of another net, and no cut of its own
-# net, lies within the clearance below on the layers that it covers; the
-# start wiring and placement stay as they are. The router's checker then
-# judges a box round each stack, and the stage fails on any marker there.
-#
-#   CRC_GRID_CELLS   the cells (default: release 1.0's three clock cells
-#                    within 0.4 mV of the limit, 14.36, 14.05 and 14.04 mV)
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
 
@@ -35,6 +14,8 @@ set dbu     [$block getDbUnitsPerMicron]
 set reports $build_dir/reports
 source $::env(ECO_DIR)/crc_wires.tcl
 
+# Release 1.0's clock cells within 0.4 mV of the drop limit, unless
+# CRC_GRID_CELLS names others
 set cells [expr {[info exists ::env(CRC_GRID_CELLS)] && $::env(CRC_GRID_CELLS) ne "" ? $::env(CRC_GRID_CELLS) :
                  {clkbuf_2_3_0_pad_clk_in clkbuf_3_1_0_pad_clk_in_regs clkbal_grt_18732926}}]
 

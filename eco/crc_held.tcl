@@ -1,5 +1,5 @@
 # ==============================================================================
-# crc_held.tcl -- route the ECO's open nets around release 1.0's held wiring
+# crc_held.tcl -- route open nets around release 1.0's held wiring
 # ==============================================================================
 #
 # A scratch session, started by crc_route.tcl. The detailed router moves the

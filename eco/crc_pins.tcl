@@ -1,5 +1,5 @@
 # ==============================================================================
-# crc_pins.tcl -- new cells' pins clear of the held wiring (ECO stage part)
+# crc_pins.tcl -- new cells' pins clear of the held wiring
 # ==============================================================================
 #
 # Sourced by crc_eco.tcl at its top level when the routing stage holds

@@ -1,5 +1,5 @@
 # ==============================================================================
-# crc_route.tcl -- detailed route, antennas and fill of the frame CRC ECO
+# crc_route.tcl -- detailed route, antennas and fill of the ECO
 # ==============================================================================
 
 source $::env(FLOW_DIR)/scripts/setup.tcl

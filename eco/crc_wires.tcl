@@ -1,5 +1,5 @@
 # ==============================================================================
-# crc_wires.tcl -- shapes and opcodes of a routed net's wire, router markers
+# crc_wires.tcl -- routed wire shapes and router markers
 # ==============================================================================
 #
 # Shared by the frame CRC ECO's stages: crc_eco.tcl finds the held Metal2

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.mk -- release 1.1: frame-CRC ECO on the routed database of release 1.0
+# eco.mk -- release 1.1, the frame-CRC ECO on release 1.0
 # ==============================================================================
 
 ECO_BUILD   := build/eco

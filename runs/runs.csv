@@ -21,8 +21,8 @@ m4-02,1536,function checks (bench; coverage; mutants; gatesim) with the test_mod
 m5-01,1536,function checks of the release 1.1 patched copy (bench; coverage; mutants; reset-at-count sweep),not run,not run,not run,not run,not run,2350.08 x 3144.96,not run,not run,runs/m5/m5-01.rst
 m5-02,1536,first ECO stage of release 1.1 on the database of run m3-04; sign-off probe and own checks of its routed result,-1.810,-26.500,met (not recorded),not run,0 router markers; kit deck not finished,2350.08 x 3144.96,1.211,52.71,runs/m5/m5-02.rst
 m5-03,1536,release run (--release) of the third ECO version in the development build; own checks,0.130,0.000,0.074,not run,0 router markers; kit deck main rules none outside black boxes,2350.08 x 3144.96,1.213,52.78,runs/m5/m5-03.rst
-m5-05,1536,make signoff of release 1.0 at commit 312c7e8 (sign-off stage and own checks; flow stages equal to a clean rebuild),0.132,0.000,0.063,not run,0 router markers; kit deck none outside black boxes,2350.08 x 3144.96,1.191,51.85,runs/m5/m5-05.rst
 m5-04,1536,make signoff-crc from a clean clone (every stage of releases 1.0 and 1.1; --record),0.130,0.000,0.074,not run,0 router markers; kit deck none outside black boxes,2350.08 x 3144.96,1.213,52.78,runs/m5/m5-04.rst
+m5-05,1536,make signoff of release 1.0 at commit 312c7e8 (sign-off stage and own checks; flow stages equal to a clean rebuild),0.132,0.000,0.063,not run,0 router markers; kit deck none outside black boxes,2350.08 x 3144.96,1.191,51.85,runs/m5/m5-05.rst
 m5-06,1536,ECO routing stage versions that hold release 1.0's wiring (development; routing stage only; stopped before a clean route),not run,not run,not run,not run,"3,012 (A), 2,576 (B), 892 (C), 10 (D) router markers when stopped",2350.08 x 3144.96,not run,not run,runs/m5/m5-06.rst
 m5-07,1536,make signoff-crc at commit 9041df1 with the routing that holds release 1.0's wiring (clean clone of run m5-04; stopped in the routing stage),not run,not run,not run,not run,"1 router marker left after five held passes (FLW 127)",2350.08 x 3144.96,not run,not run,runs/m5/m5-07.rst
 m5-08,1536,make signoff-crc at commit a1453b0 with the held routing as default (clean clone; stopped in the routing stage's repair round),not run,not run,not run,not run,"0 router markers in a fresh session on the state after repair pass 4; 183 stale markers in the stage's own session",2350.08 x 3144.96,not run,not run,runs/m5/m5-08.rst

@@ -1,5 +1,5 @@
 # ==============================================================================
-# check_pad_straps.tcl -- each core supply pad joined to its own net only
+# check_pad_straps.tcl -- each core supply pad on its own net only
 # ==============================================================================
 
 # Usage: make check-pad-straps (scripts/layout_checks.mk), on LAYOUT_ODB; or

@@ -38,10 +38,10 @@ to     = ["u_core.u_regs.crc_value"]
 reason = "frame CRC held in beam_clk from the frame's last pixel, loaded in clk with the completion that the FIFO's synchronized pointer lets through"
 
 # ------------------------------------------------------------------------------
-# ECO size, set from the plan
+# ECO size goals
 # ------------------------------------------------------------------------------
 
-# The plan's 1,098 cells (patch and spares, Brambling floorplan, section 11)
+# Run m5-02's 1,098 cells (patch and spares, Brambling floorplan, section 11)
 # and the 802 nets that its first routing stage routed again, each with a
 # fifth more for the routing stage's antenna diodes and repair.
 

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. m2-02.rst -- global route with the clock tree and the scan chains
+.. m2-02.rst -- global route with clock tree and scan chains
 .. ==========================================================================
 
 ==================================================

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. m3-04.rst -- clock trim and SRAM input slew on the extraction, to sign-off
+.. m3-04.rst -- clock trim and SRAM input slew, to sign-off
 .. ==========================================================================
 
 =====================================================================

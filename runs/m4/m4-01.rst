@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. m4-01.rst -- release run and hand-off views of the run m3-04 build
+.. m4-01.rst -- release run and hand-off views on run m3-04
 .. ==========================================================================
 
 ===========================================================

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. m5-02.rst -- first ECO stage of release 1.1 and a sign-off probe
+.. m5-02.rst -- first ECO stage of release 1.1, sign-off probe
 .. ==========================================================================
 
 ==================================================================
@@ -67,10 +67,10 @@ frozen                          pass, 7 of 7: ports, pins, pin order, outline, p
 bench, coverage, mutants        pass (14 of 14, 3 of 3, 2 of 2)
 gatesim, rtl                    pass (18 of 18, 6 of 6)
 crossings                       pass, 11 of 11
-placement, antenna, grid,       pass
-macros, parasitics, corners
-clocks, sdc, constrained,       pass
-exceptions
+placement, antenna, grid        pass
+macros, parasitics, corners     pass
+clocks, sdc, constrained        pass
+exceptions                      pass
 power, ir                       pass
 routing, drc                    not finished: the probe's run had not ended these two
                                 checks after two hours, when the work was landed
@@ -84,8 +84,8 @@ check-clock-tree                pass: insertion 3.483 ns, skew 0.452 ns
 check-clock-ir                  fail: 14.40 mV at ``clkbuf_2_3_0_pad_clk_in`` against
                                 14.4 mV
 check-utilization               pass: 52.71% against the ECO's limit of 52.9%
-check-signal-layers,            pass
-check-pad-straps
+check-signal-layers             pass
+check-pad-straps                pass
 ==============================  ============================================================
 
 The worst setup path runs from ``host_addr[15]`` through release 1.0's read

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. m5-03.rst -- release run of the third ECO version of release 1.1
+.. m5-03.rst -- release run of the third ECO version
 .. ==========================================================================
 
 ================================================================
@@ -34,8 +34,8 @@ start nets whose wiring changed             2,275 (sign-off's
                                             ``nets_rerouted``)
 new nets                                    759
 release 1.0 nets whose pins changed         149
-release 1.0 nets with the same pins and     1,387, of which 105 are
-new wiring                                  clock nets
+release 1.0 nets rewired, pins unchanged    1,387, of which 105 are
+                                            clock nets
 signal wire length                          5,030,503 um (release 1.0:
                                             4,851,130 um)
 scan chains                                 chain 0: 1,211 flip-flops,

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. m5-04.rst -- make signoff-crc from a clean clone: record of release 1.1
+.. m5-04.rst -- release 1.1 record from a clean clone
 .. ==========================================================================
 
 ==================================================================
@@ -42,7 +42,7 @@ stage's report equals run m5-03's line for line.
            fail top_layer: 53 nets above Metal5: beam_clk on TopMetal2 at 105.000 1079.000 um, ... [open: tool: ...]
    FAIL  goals        5 of 6 items passed
            fail nets_rerouted: 2275 (at most 1000) [open: 2,275 nets rerouted against the goal of 1,000, ...]
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock folder beside the clone, so nothing was compared)
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN brambling_crc (not signed off): 27 passed; open: routing, goals; not applicable: lock, rebuilt, levels, faults, record
 

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. m5-05.rst -- make signoff of release 1.0 at the release 1.1 commits
+.. m5-05.rst -- release 1.0 sign-off at the release 1.1 commits
 .. ==========================================================================
 
 ================================================================

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. m5-10.rst -- make signoff-crc with the held routing: record of release 1.1
+.. m5-10.rst -- release 1.1 record with the held routing
 .. ==========================================================================
 
 ==========================================================================
@@ -144,7 +144,8 @@ flip-flops), both ``reset_x`` runs, ``gate_sims_selftest``,
 
 The clock-cell drop at the tree's second-level buffer is over its 1.2%
 limit below the printed digit (run m5-04: 14.40 mV, passing). It is a miss
-of release 1.1 (Brambling design review, row E4); no fix was made.
+of release 1.1 (Brambling design review, row E4); no fix was made in this
+run. The ``crc_grid`` stage of run m5-11 followed (row E18).
 
 6. Not run
 ==========

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. m5-11.rst -- make signoff-crc with the crc_grid stage: record of release 1.1
+.. m5-11.rst -- release 1.1 record with the crc_grid stage
 .. ==========================================================================
 
 ================================================================================
@@ -75,13 +75,15 @@ once more and left no pin off the pads over its limit.
    crc_grid: checker round the VSS stack of clkbuf_2_3_0_pad_clk_in: 0 markers
    crc_grid: checker round the VDD stack of clkbuf_3_1_0_pad_clk_in_regs: 0 markers
 
-Three stacks; the VSS rail that the second and third cells share has release 1.0's Metal2 within the stack's spacing at every
-place under a VSS strap within 40 um (the nearest places: a signal wire, and
-the grid's own stack under the 2.2 um strap). ``final.def`` and
+Three stacks were placed. On the VSS rail that the second and third cells
+share, every place under a VSS strap within 40 um has release 1.0's Metal2
+signal wiring or the grid's own Via1 cuts within the stack's spacing (the
+nearest places: the wire of ``_015440_``, and the grid's own stack under the
+strap's 2.2 um core). ``final.def`` and
 ``final.odb`` equal byte for byte those of the same stages run on run
 m5-10's ``crc_fix.odb`` in a development folder (section 6).
 
-While the stage was written, a version that took places under a strap up to
+A development version of the stage, which took places under a strap up to
 43 um from the cell, outside the window in which it gathered the wiring,
 put two stacks on release 1.0's Metal2 wires; the checker round the stacks
 gave 5 markers (4 shorts, 1 spacing) and the stage failed (FLW 155). Places are now kept within the
@@ -187,11 +189,13 @@ m5-11's byte for byte (``cmp``). Its items:
    SIGNOFF FAIL brambling_crc (not signed off): 29 passed; failed: routing; not applicable: lock, rebuilt, levels, faults
 
 The routing item fails only on release 1.0's ``tool:`` row, which a release
-run does not allow open. The record check compared the 18 figures with run
-m5-10's rows and found each within 2%. Its figures include
+run does not allow open. The record check's 18 items are two list checks
+and the 16 recorded figures, each within its tolerance of run m5-10's row
+(2% of most figures, 0.2 ns for a time, 0.02 for the exception counts). The run's other figures include
 ``nets_rerouted`` 1,000 (run m5-10: 998; the two supply nets that the
-stacks change are counted), ``cells_added`` 1,208, setup +0.131091 ns, hold
-+0.065768 ns, 489.81 mW and ``ir_drop_mv`` 7.451 (run m5-10: 7.719).
+stacks change are counted), ``cells_added`` 1,208 and ``ir_drop_mv`` 7.451
+(run m5-10: 7.719), beside setup +0.131091 ns, hold +0.065768 ns and
+489.81 mW.
 ``check_clock_ir`` on its IR files gave 13.76 mV at
 ``clkbuf_3_1_0_pad_clk_in_regs``. It ran beside run m5-11's first sign-off
 start, which the kernel killed for want of memory (section 1): the two
@@ -204,5 +208,5 @@ No ``--release`` run was made on run m5-11's own build with its record rows
 committed (section 6 gives the release run on the same database). The
 hand-off views (``make eco-handoff``) were not built on it. The make did not
 start from an empty build folder: release 1.0's stages came from run
-m5-04's make in the same clone, since they and the ECO with its sign-off
-(about 6 h 30 min) do not fit one working session.
+m5-04's make in the same clone, to leave time for the ECO and its sign-off
+in the same session.
