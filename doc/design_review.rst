@@ -350,12 +350,12 @@ that route's record (run m5-10).
 |      | cell with 0.04 mV to spare is        |          | off their grid, and takes power, IR  | check_clock_ir           | second-level clk       |
 |      | clkbuf_2_3_0_pad_clk_in, a           |          | and the clock-cell drop again on the |                          | buffer, over the limit |
 |      | second-level buffer 420 um from the  |          | ECO's layout (Brambling              |                          | below the printed      |
-|      | root, and the drop rises with        |          | specification, section 4.3). Where   |                          | digit); passed in run  |
-|      | current drawn anywhere on the shared |          | that is not enough, the grid is      |                          | m5-11 with the         |
-|      | grid. 0.04 mV is about 0.6 mW of     |          | strengthened there (row E18).        |                          | crc_grid stage of row  |
-|      | extra core power drawn like the      |          |                                      |                          | E18 (13.76 mV worst,   |
-|      | rest, and the CRC toggles at 50 MHz  |          |                                      |                          | 0.64 mV to spare)      |
-|      | in the virus run.                    |          |                                      |                          |                        |
+|      | root, and the drop rises with        |          | specification, section 4.3). Where   |                          | digit); passed in runs |
+|      | current drawn anywhere on the shared |          | that is not enough, the grid is      |                          | m5-11 and m5-12 with   |
+|      | grid. 0.04 mV is about 0.6 mW of     |          | strengthened there (row E18).        |                          | the crc_grid stage of  |
+|      | extra core power drawn like the      |          |                                      |                          | row E18 (13.76 mV      |
+|      | rest, and the CRC toggles at 50 MHz  |          |                                      |                          | worst, 0.64 mV to      |
+|      | in the virus run.                    |          |                                      |                          | spare)                 |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | E5   | The spare cells had no pitch, mix or | medium   | Pitch, mix and area derived in       | Layout picture of        | passed (runs m5-02 to  |
 |      | area, and their flip-flops would be  |          | Brambling floorplan, section 11;     | release 1.1;             | m5-04: 56 clusters,    |
@@ -409,14 +409,14 @@ that route's record (run m5-10).
 |      | Brambling interface, section 6.2     |          |                                      |                          |                        |
 |      | requires.                            |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E10  | The goal on nets_rerouted (1,000)    | high     | The routing stage holds release      | Sign-off goals of        | passed (run m5-11:     |
-|      | was set from the 802 nets that the   |          | 1.0's wiring: in a scratch session   | release 1.1              | 1,000 nets rerouted    |
-|      | first routing stage destroyed and    |          | every other routed net is a special  | (nets_rerouted);         | against 1,000 with the |
-|      | routed again. Sign-off counts every  |          | net of fixed shapes, only the open   | eco/crc_net_diff.py;     | held routing, 998      |
-|      | net whose wiring differs from        |          | nets are routed, and the routes are  | make eco-wires-selftest  | signal nets and VDD,   |
-|      | release 1.0, and the incremental     |          | encoded back and read back           |                          | VSS; run m5-04: 2,275  |
-|      | detailed route rewired 1,387 nets of |          | (Brambling specification, section    |                          | with the incremental   |
-|      | release 1.0, 105 of them clock nets, |          | 4.3). A held net is freed only when  |                          | route)                 |
+| E10  | The goal on nets_rerouted (1,000)    | high     | The routing stage holds release      | Sign-off goals of        | passed (runs m5-11 and |
+|      | was set from the 802 nets that the   |          | 1.0's wiring: in a scratch session   | release 1.1              | m5-12: 1,000 nets      |
+|      | first routing stage destroyed and    |          | every other routed net is a special  | (nets_rerouted);         | rerouted against 1,000 |
+|      | routed again. Sign-off counts every  |          | net of fixed shapes, only the open   | eco/crc_net_diff.py;     | with the held routing, |
+|      | net whose wiring differs from        |          | nets are routed, and the routes are  | make eco-wires-selftest  | 998 signal nets and    |
+|      | release 1.0, and the incremental     |          | encoded back and read back           |                          | VDD, VSS; run m5-04:   |
+|      | detailed route rewired 1,387 nets of |          | (Brambling specification, section    |                          | 2,275 with the         |
+|      | release 1.0, 105 of them clock nets, |          | 4.3). A held net is freed only when  |                          | incremental route)     |
 |      | whose pins did not change (runs      |          | a marker names it a second time or   |                          |                        |
 |      | m5-03 and m5-04: 2,275 nets).        |          | no other net is left to free. Start  |                          |                        |
 |      |                                      |          | nets freed for a marker are counted  |                          |                        |
@@ -486,9 +486,9 @@ that route's record (run m5-10).
 |      | started on the GDS of the build      |          |                                      |                          |                        |
 |      | before (run m5-10, first start).     |          |                                      |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
-| E18  | Keeping new cells off the clock      | high     | A stage on the routed database       | check_clock_ir; sign-off | passed (run m5-11:     |
-|      | cells' grid does not hold their      |          | (crc_grid) adds a Metal1 to          | ir, routing, drc and lvs | three stacks, no       |
-|      | drop: the change's 0.6 mW raised the |          | TopMetal1 via stack, the grid        | of release 1.1; crc_grid | marker round them;     |
+| E18  | Keeping new cells off the clock      | high     | A stage on the routed database       | check_clock_ir; sign-off | passed (runs m5-11 and |
+|      | cells' grid does not hold their      |          | (crc_grid) adds a Metal1 to          | ir, routing, drc and lvs | m5-12: three stacks,   |
+|      | drop: the change's 0.6 mW raised the |          | TopMetal1 via stack, the grid        | of release 1.1; crc_grid | no marker round them;  |
 |      | drop at the clock cells by 0.03 mV   |          | stage's own, on each rail of the     | stage log                | check_clock_ir 13.76   |
 |      | (median), by up to 0.45 mV beside    |          | three clock cells within 0.4 mV of   |                          | mV, down from 14.40;   |
 |      | new cells, and by 0.04 mV at         |          | the limit in release 1.0, under the  |                          | sign-off grid, ir, drc |

@@ -272,10 +272,11 @@ of both rails and of the clock cells are in the records of runs m3-01 and
 m3-03.
 
 Release 1.1 adds the frame CRC as an ECO (Brambling specification,
-section 4). On its record, run m5-11, the command gave 489.81 mW in all,
-220.57 mW without the pads and 34.11 mW of clock power, a drop of 7.45 mV
-(0.62%) on ``VDD`` and a rise of 6.67 mV (0.56%) on ``VSS``; the worst
-clock cell reads 13.76 mV, at ``clkbuf_3_1_0_pad_clk_in_regs``. Run m5-10,
+section 4). On its record, run m5-12 (the layout of run m5-11), the
+command gave 489.81 mW in all, 220.57 mW without the pads and 34.11 mW of
+clock power, a drop of 7.45 mV (0.62%) on ``VDD`` and a rise of 6.67 mV
+(0.56%) on ``VSS``. The worst clock cell reads 13.76 mV, at
+``clkbuf_3_1_0_pad_clk_in_regs``. Run m5-10,
 the same layout without the via stacks of the ``crc_grid`` stage, read
 14.40 mV at ``clkbuf_2_3_0_pad_clk_in``, over the limit, and 7.72 mV on
 ``VDD``, whose worst point was that buffer's rail.

@@ -6,11 +6,10 @@
 Brambling release notes
 =======================
 
-These notes give, for each release of Brambling, the commit, the verdicts,
-every open item, the figures and what was not run. Release 1.1 (section 1)
-adds the frame CRC to release 1.0 (section 2) as an ECO on its routed
-database. Each figure names the run that gave it; the runs are recorded in
-the repository's run records.
+Brambling is the pixel controller of a matrix LED headlamp, one flat chip on
+IHP SG13G2. Release 1.1 (section 1) adds the frame CRC to release 1.0
+(section 2) as an ECO on its routed database. Each figure names the run that
+gave it, and each run is recorded in the repository's run records.
 
 1. Release 1.1
 ==============
@@ -21,27 +20,26 @@ the layout of release 1.0, as an ECO on release 1.0's routed database with
 56 clusters of spare cells for later metal-only fixes (Brambling
 specification, section 4; Brambling floorplan, section 11). Outline, pads,
 ports and every cell of release 1.0 are kept in place. Its record is run
-m5-11. The earlier records, runs m5-04 (incremental route) and m5-10 (held
-route, before the ``crc_grid`` stage), are summarized in section 1.6.
+m5-12, one make from an empty build folder. The earlier records, runs m5-04
+(incremental route), m5-10 (held route, before the ``crc_grid`` stage) and
+m5-11 (the same layout as run m5-12), are summarized in section 1.6.
 
 1.1 Commit and build
 --------------------
 
+The record was built as the table below lists.
+
 =============================  ==================================================================
 Item                           Value
 =============================  ==================================================================
-commit                         ``1521772``
-build                          ``make signoff-crc`` in the clean clone of runs m5-04 to m5-10,
-                               with the ECO's folder (``build/eco``) and the sign-off folder
-                               of ``brambling_crc`` emptied first, at one commit: the first
-                               make ran the patched copy's synthesis, every ECO stage, the
-                               stream and the own checks beside the command, whose sign-off
-                               run the kernel killed for want of memory 15 minutes in, with
-                               a release run beside it; the second make ran the sign-off run
-                               and the own checks again on the same stage outputs (run
-                               m5-11, section 1). Release 1.0's stages were up to date in
-                               that clone from the make of run m5-04, from an empty build
-                               folder; no script that they read has changed since
+commit                         ``3e9185a``; later commits change documents, comments and
+                               the sign-off configuration's comments and pending reason only
+build                          ``make signoff-crc "ECO_SIGNOFF=signoff run
+                               signoff/brambling_crc.toml --record"`` in a clean clone with an
+                               empty build folder, once: release 1.0's stages (4 threads), the
+                               patched copy and its synthesis, every ECO stage (8 threads),
+                               the stream, the sign-off run and every own check, from 20:50
+                               to 02:14 (19,374 s, exit status 0; run m5-12)
 ECO route                      ``ECO_ROUTE=held`` (the default): release 1.0's wiring is held
                                and the change is routed around it (Brambling specification,
                                section 4.3)
@@ -55,38 +53,38 @@ frozen sources                 the RTL of release 1.0 (commit ``77091d0``) and i
 1.2 Verdicts
 ------------
 
-``make signoff-crc`` (run m5-11) ended with the sign-off command's line
-below (``signoff run signoff/brambling_crc.toml --record -j 8``), in its second make (6,212 s, exit status 0), with every own check passing:
+``make signoff-crc`` (run m5-12) ended with the sign-off command's line
+below, with every own check passing:
 
 .. code-block:: text
 
-   SIGNOFF OPEN brambling_crc (not signed off): 28 passed; open: routing; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF OPEN brambling_crc (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
 
-The one open item is the row of section 1.3. The ``lock`` check had nothing
-to compare in a clone made outside the project's folder. The ``record``
-check wrote the figures of ``brambling_crc`` to ``runs/signoff.csv``,
-committed from this run. Every goal is met: 1,208 cells added (goal 1,320),
-none moved or removed, and 1,000 nets rerouted, at the goal of 1,000 with
-none to spare, since the two supply nets that the ``crc_grid`` stage's via
-stacks change are counted beside the 998 signal nets.
+The one open item is the row of section 1.3. The ``record`` check wrote the
+figures of ``brambling_crc`` to ``runs/signoff.csv``, where they equal run
+m5-11's rows. Every goal is met: 1,208 cells added (goal 1,320), none moved
+or removed, and 1,000 nets rerouted, at the goal of 1,000 with none to
+spare, since the two supply nets that the ``crc_grid`` stage's via stacks
+change are counted beside the 998 signal nets.
 
-The release run, ``signoff run signoff/brambling_crc.toml --release --out
-build/signoff/release_dev -j 4``, was made beside run m5-11, on the same
-stages run from run m5-10's ``crc_fix`` database in a development folder,
-whose ``final.odb`` and ``final.def`` equal run m5-11's byte for byte, and
-with run m5-10's record rows (run m5-11, section 6). It printed:
+The release run, ``signoff run signoff/brambling_crc.toml --release -j 2``,
+was made on the build of run m5-11, whose ``final.def`` and routed netlist
+equal run m5-12's byte for byte, with run m5-11's record rows committed
+(run m5-13). It printed:
 
 .. code-block:: text
 
-   FAIL  routing      5 of 6 items passed, 2541 s
-           fail top_layer: 53 nets above Metal5: beam_clk on TopMetal2 at 105.000 1079.000 um, ... and 48 more
+   PASS  lock         1 of 1 items passed, 0 s
+   FAIL  routing      5 of 6 items passed, 3965 s
+           fail top_layer: 53 nets above Metal5: beam_clk on TopMetal2 at 105.000 1079.000 um, beam_data[0] on TopMetal2 at 105.000 495.000 um, ...
    PASS  record       18 of 18 items passed, 0 s
-   SIGNOFF FAIL brambling_crc (not signed off): 29 passed; failed: routing; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF FAIL brambling_crc (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults
 
 Every other check passed, DRC (the kit's main rules, as at every release of
-this size), LVS, the goals and the record among them. A release allows no
-open item, so the ``tool:`` row fails it, as it fails release 1.0's (section
-2.2). Release 1.1 is therefore not signed off: only ``SIGNOFF PASS`` is.
+this size), LVS, the goals, mutants and the record among them. A release
+allows no open item, so the ``tool:`` row fails it, as it fails release
+1.0's (section 2.2). Release 1.1 is therefore not signed off: only
+``SIGNOFF PASS`` is.
 
 1.3 Open items
 --------------
@@ -117,11 +115,11 @@ Known weaknesses that no check fails on:
 1.4 Figures before and after
 ----------------------------
 
-The figures below are those of run m3-04 for release 1.0 and of run m5-11 for
+The figures below are those of run m3-04 for release 1.0 and of run m5-12 for
 release 1.1, each on the sign-off extraction or from the own check named.
 
 ========================================  ==================================  ===================  ===================
-Target                                    Specification                       Release 1.0 (m3-04)  Release 1.1 (m5-11)
+Target                                    Specification                       Release 1.0 (m3-04)  Release 1.1 (m5-12)
 ========================================  ==================================  ===================  ===================
 core clock, slow corner, OCV              10 ns                               setup +0.132 ns      setup +0.131 ns
 hold, ``func``                            50 ps at every corner               +0.063 ns            +0.066 ns
@@ -147,7 +145,7 @@ DRC, kit deck                             clean                               no
 LVS                                       clean                               26 of 26 items       26 of 26 items
 ========================================  ==================================  ===================  ===================
 
-The project's own checks passed on the build of run m5-11: the scan flush of
+The project's own checks passed on the build of run m5-12: the scan flush of
 the eight chains with the new lengths (1,211 and 1,179 flip-flops in chains 0
 and 2), both four-state reset runs, ``check_clock_tree``,
 ``check_clock_ir``, ``check_tm2_spacing``, ``check_utilization``,
@@ -157,24 +155,19 @@ that show each check failing on a bad input.
 1.5 Not run
 -----------
 
+The items below were not run on release 1.1.
+
 ===================================  ==============================================================
 Item                                 Status
 ===================================  ==============================================================
-``signoff run --release``            run on the development stages whose database equals run
-                                     m5-11's byte for byte, against run m5-10's record rows
-                                     (section 1.2); not run on run m5-11's own build after its
-                                     record rows were committed
-hand-off views of release 1.1        not built on the build of run m5-11; ``make eco-handoff``
-                                     built them on run m5-04's (LEF, netlist, SDC, and a timing
-                                     model and SPEF for each corner, each corner in a session of
-                                     its own); not committed
+``signoff run --release``            not run on run m5-12's own build; run on run m5-11's, whose
+                                     layout is the same, with its record rows (section 1.2)
+hand-off views of release 1.1        built by ``make eco-handoff`` on run m5-11's build (run
+                                     m5-13; LEF, netlist, SDC, and a timing model and SPEF for each
+                                     corner, each corner in a session of its own), not on run
+                                     m5-12's; not committed
 stricter antenna deck                not run on release 1.1's GDS
 metal-only use of the spare cells    not tried: no fix has yet been made with them
-a make from an empty build folder    not run for release 1.1 with the ``crc_grid`` stage: release
-with release 1.0's stages            1.0's stages (about 2 h 30 min at 4 threads) and the ECO with
-                                     its sign-off (about 4 h) do not fit one working session; the
-                                     ECO part ran from an empty folder, in two makes (section
-                                     1.1)
 ATPG, IDDQ, at-speed capture         not run, as for release 1.0 (section 2.5); the chains of
                                      release 1.1 are flushed on its routed netlist only
 gate-level timing simulation         not run, as for release 1.0
@@ -209,6 +202,12 @@ m5-10           ``176ccf5``  held          ``SIGNOFF FAIL brambling_crc`` with e
                                            14.40 mV, over the limit below the printed digit
                                            (row E4), which led to the ``crc_grid`` stage (row
                                            E18). Its stages ran in three makes in one clone
+m5-11           ``1521772``  held          ``SIGNOFF OPEN brambling_crc``, open only on the
+                                           ``tool:`` row, with the ``crc_grid`` stage and every
+                                           own check passing: the layout of run m5-12. Release
+                                           1.0's stages came from run m5-04's make, and the
+                                           sign-off ran in a second make after the kernel
+                                           killed the first for want of memory
 ==============  ===========  ============  ====================================================
 
 The incremental route (``ECO_ROUTE=incremental``) is still built by
@@ -222,9 +221,8 @@ Release 1.0 of Brambling is the layout of run m3-04 on IHP SG13G2: a flat
 chip of 1,536 emitters with twelve single-port SRAMs inside a ring of 73
 pads, on a die of 3110.40 x 3908.52 um, with the core clock at 100 MHz.
 
-These sections give its commit, verdicts, open items, figures and what was
-not run. The run is recorded under run m3-04 in the repository's run
-records. Its verdict at the release 1.1 commits is that of run m5-05.
+The run is recorded under run m3-04 in the repository's run records. Its
+verdict at the release 1.1 commits is that of run m5-05.
 
 2.1 Commit and build
 --------------------

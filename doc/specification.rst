@@ -957,8 +957,8 @@ derived in Brambling floorplan, section 11.
 4.6 Size of the change
 ----------------------
 
-The committed ECO stages (record run m5-11, held route; run m5-10 gave the
-same cells) added the cells listed in the table below and removed, moved and
+The committed ECO stages (record run m5-12, held route; runs m5-10 and
+m5-11 gave the same cells) added the cells listed in the table below and removed, moved and
 resized none; the counts are read from the names of the cells that are in
 the ECO's DEF and not in release 1.0's, fill left out. Run m5-02's first
 version of the ECO stage added 1,098.

@@ -29,3 +29,5 @@ m5-08,1536,make signoff-crc at commit a1453b0 with the held routing as default (
 m5-09,1536,make signoff-crc at commit a77867a (clean clone; ECO stages to the GDS; sign-off stopped after its electrical check failed),not run,not run,not run,not run,"0 router markers (whole-die check in its own session)",2350.08 x 3144.96,not run,not run,runs/m5/m5-09.rst
 m5-10,1536,make signoff-crc with the held routing (clean clone; record of release 1.1; --record),0.131,0.000,0.066,not run,0 router markers; kit deck none outside black boxes,2350.08 x 3144.96,1.213,52.79,runs/m5/m5-10.rst
 m5-11,1536,make signoff-crc with the crc_grid stage (clean clone; record of release 1.1; --record; ECO folder emptied; sign-off run in a second make after an out-of-memory kill),0.131,0.000,0.066,not run,0 router markers; kit deck none outside black boxes,2350.08 x 3144.96,1.213,52.79,runs/m5/m5-11.rst
+m5-12,1536,make signoff-crc from an empty build folder (clean clone; every stage of releases 1.0 and 1.1; record of release 1.1; --record),0.131,0.000,0.066,not run,0 router markers; kit deck none outside black boxes,2350.08 x 3144.96,1.213,52.79,runs/m5/m5-12.rst
+m5-13,1536,release run (--release) on the build of run m5-11 with its record rows; hand-off views; new-logic timing,0.131,0.000,0.066,not run,0 router markers; kit deck none outside black boxes,2350.08 x 3144.96,1.213,52.79,runs/m5/m5-13.rst

@@ -10,7 +10,7 @@ emitter states to the LED driver ICs at 32 bits a cycle. The core runs at
 registers load over SPI, and the register `FRAME_CRC` returns the CRC-32 of
 each completed beam frame.
 
-![Release 1.1 layout, run m5-11: new cells red, spare cells blue](runs/m5/m5-11.png)
+![Release 1.1 layout, run m5-12: new cells red, spare cells blue](runs/m5/m5-12.png)
 
 ## Releases
 
@@ -18,26 +18,28 @@ each completed beam frame.
 `FRAME_CRC` (0x0C; Brambling interface, sections 2.3 and 10.5) added as an
 ECO on its routed database, with 56 clusters of spare cells for later
 metal-only fixes (Brambling specification, section 4; Brambling floorplan,
-section 11). It is not signed off. Its record is run m5-11 (commit
-1521772): `make signoff-crc` in a clean clone with the ECO's folder emptied,
-whose ECO stages route the change around release 1.0's wiring, which they
-hold (`ECO_ROUTE=held`, the default), and add via stacks on the rails of the
-clock cells nearest the drop limit (stages `eco/crc_eco.tcl`,
-`eco/crc_route.tcl`, `eco/crc_fix.tcl`, `eco/crc_grid.tcl`,
-`eco/crc_final.tcl`). It gave
+section 11). It is not signed off. Its record is run m5-12 (commit
+3e9185a): one `make signoff-crc` in a clean clone with an empty build
+folder, every stage run, release 1.0's first. Its ECO stages route the
+change around release 1.0's wiring, which they hold (`ECO_ROUTE=held`, the
+default), and add via stacks on the rails of the clock cells nearest the
+drop limit (stages `eco/crc_eco.tcl`, `eco/crc_route.tcl`,
+`eco/crc_fix.tcl`, `eco/crc_grid.tcl`, `eco/crc_final.tcl`). It gave
 
-    SIGNOFF OPEN brambling_crc (not signed off): 28 passed; open: routing; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF OPEN brambling_crc (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
 
-The one open item is release 1.0's `tool:` row (`routing:top_layer`, tried
-again with `signoff` 1.6d). Every goal is met: 1,208 cells added, none moved
-or removed, and 1,000 nets rerouted, at the goal of 1,000 with none to spare
-(998 signal nets and the two supply nets). Every own check passed,
-`check_clock_ir` at 13.76 mV against 14.4 mV (Brambling design review, rows
-E4 and E18). The release run on the same database (`--release`, run m5-11,
-section 6) failed on the `tool:` row alone, every other check passing, the
-record among them. The record rows of `brambling_crc` in `runs/signoff.csv` are this run's. The earlier records, runs m5-04
-(incremental route, 2,275 nets rerouted) and m5-10 (held route, clock-cell
-drop 14.40 mV), are in Brambling release notes, section 1.6.
+The one open item is release 1.0's `tool:` row (`routing:top_layer`).
+Every goal is met: 1,208 cells added, none moved or removed, and 1,000 nets
+rerouted, at the goal of 1,000 with none to spare (998 signal nets and the
+two supply nets). Every own check passed, `check_clock_ir` at 13.76 mV
+against 14.4 mV (Brambling design review, rows E4 and E18). The release run
+(`--release`, run m5-13) on the build of run m5-11, whose layout is the
+same, gave `SIGNOFF FAIL brambling_crc (not signed off): 30 passed; failed:
+routing; not applicable: rebuilt, levels, faults`, on the `tool:` row alone, every other check passing, the lock and
+the record among them. The record rows of `brambling_crc` in
+`runs/signoff.csv` are this layout's. The earlier records, runs m5-04
+(incremental route, 2,275 nets rerouted), m5-10 (held route, clock-cell
+drop 14.40 mV) and m5-11, are in Brambling release notes, section 1.6.
 
 **Release 1.0** (commit e4a283f, run m3-04) stays buildable: its RTL (commit
 77091d0) and flow scripts are frozen, and `make signoff` builds and signs it
@@ -56,11 +58,11 @@ Release 1.0 is described in Brambling release notes, section 2.
 
 The table lists each target of the specification against the figures of
 both releases. Release 1.0's are those of run m3-04 (`make signoff` from a
-clean checkout of commit e4a283f), release 1.1's those of run m5-11 (`make
-signoff-crc` in a clean clone, commit 1521772). Both keep the outline that
+clean checkout of commit e4a283f), release 1.1's those of run m5-12 (`make
+signoff-crc` from an empty build folder, commit 3e9185a). Both keep the outline that
 the 52% rule fixed at RTL freeze. Run records are in [runs/](runs/).
 
-| Target                        | Specification                       | Release 1.0 (m3-04)                           | Release 1.1 (m5-11)           |
+| Target                        | Specification                       | Release 1.0 (m3-04)                           | Release 1.1 (m5-12)           |
 |-------------------------------|-------------------------------------|-----------------------------------------------|-------------------------------|
 | Emitters                      | 1,536 to 2,048                      | 1,536 (`EMITTERS`, run m1-02)                 | 1,536                         |
 | Instances                     | about 32,000 (estimate)             | 42,867 logic cells, 63,424 placed cells       | 43,492 logic cells, 64,648 placed cells |
