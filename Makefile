@@ -16,6 +16,7 @@ include scripts/gate_sims.mk
 include scripts/layout_checks.mk
 include scripts/pinout.mk
 include eco/eco.mk
+include eco/counters.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

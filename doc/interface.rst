@@ -402,7 +402,9 @@ writes them with ``CTRL.RX_EN`` cleared or between frames.
 ============
 
 The registers are 32 bits wide or less and are listed in the table below.
-Event counters are 16 bits and wrap at 65,535. All counters are cleared only by ``rst_n``.
+Event counters are 16 bits. ``SYNC_RESTARTS`` and ``LIST_ERRORS`` saturate
+at 65,535 from release 1.2 (section 9.1); the other event counters wrap at
+65,535 in every release. All counters are cleared only by ``rst_n``.
 
 =======  ===================  ====  ==========  ===========================================
 Address  Name                 Type  Reset       Function
@@ -416,10 +418,12 @@ Address  Name                 Type  Reset       Function
                                                 bit 2 frame B playing, bit 3 a frame
                                                 playing, bit 4 walk busy
 0x04     ``FRAMES``           R     0           beam frames completed
-0x05     ``SYNC_RESTARTS``    R     0           frames restarted by ``beam_sync``
+0x05     ``SYNC_RESTARTS``    R     0           frames restarted by ``beam_sync``;
+                                                saturates at 65,535 (release 1.2)
 0x06     ``CONFLICT_STALLS``  R     0           bank-conflict stall cycles, all walks
 0x07     ``DARK``             R     0           emitters with ``D > 0`` placed dark
-0x08     ``LIST_ERRORS``      R     0           list format errors
+0x08     ``LIST_ERRORS``      R     0           list format errors; saturates at 65,535
+                                                (release 1.2)
 0x09     ``TIME``             R     0           core cycle count, 32 bits
 0x0A     ``READY_TIME``       R     0           ``TIME`` at the last frame-ready, 32 bits
 0x0B     ``SWITCHES``         R     0           frame switches of playback
@@ -453,6 +457,53 @@ to read-only registers are ignored. A register write and an internal update
 of the same register cannot meet, because the writable registers have no
 internal source. A read returns the
 value of the register in the cycle in which the core performs it.
+
+9.1 Saturating error counters
+-----------------------------
+
+The lamp ECU reads ``SYNC_RESTARTS`` and ``LIST_ERRORS`` seldom, for
+diagnostics. From release 1.2 these two counters saturate, so that a count
+that has passed 65,535 events cannot read low: each counts up to 65,535 and
+then holds until ``rst_n`` clears it. ``FRAMES``, ``CONFLICT_STALLS``,
+``DARK``, ``SWITCHES`` and the 32-bit activity counters keep wrapping.
+``FRAMES`` must wrap, since a host pairs ``FRAME_CRC`` with a frame by two
+reads of ``FRAMES`` (section 2.3), which a held count would make agree
+across frames.
+
+==========================  ==========================  ====================
+Event counter               Releases 1.0 and 1.1        Release 1.2
+==========================  ==========================  ====================
+``SYNC_RESTARTS`` (0x05)    wraps                       saturates
+``LIST_ERRORS`` (0x08)      wraps                       saturates
+the other four              wrap                        wrap
+==========================  ==========================  ====================
+
+Each event of a unit reaches its counter through one register stage, and
+the count takes it on the ``clk`` edge that ends the next cycle, so a read
+trails the event by one cycle. The table gives the outcome of one event at
+each count near the top.
+
+=====================  ===========================  ==========================
+Count at the event     Release 1.2                  Releases 1.0 and 1.1
+=====================  ===========================  ==========================
+65,533                 65,534                       65,534
+65,534                 65,535                       65,535
+65,535                 65,535: the event is not     0, and counting goes on
+                       counted, and the count       from there
+                       holds until ``rst_n``
+=====================  ===========================  ==========================
+
+The count takes 65,535 on a ``clk`` edge. A read that the core performs in
+the cycle that ends with that edge returns 65,534, as for any other
+increment, and every read after it returns 65,535 until ``rst_n`` is
+applied. Reads do not clear a count, and writes to these addresses are
+ignored. No register names the release, so a host that must tell a
+saturated count from a wrapped one takes the release from elsewhere.
+
+In test mode (section 11) the register file's clock gates are open and the
+counters load on every ``clk`` edge. The saturation acts through the
+counter's clock gate, so a saturating counter passes 65,535 and wraps
+there, as in releases 1.0 and 1.1.
 
 10. Resets
 ==========
@@ -554,6 +605,29 @@ The receiver's held result is cleared by no reset, and no read shows it
 before a completion loads it into ``FRAME_CRC``. A ``CTRL``
 reset that starts after a frame's completion has been counted in ``clk``
 therefore cannot change the CRC that ``FRAME_CRC`` takes with that count.
+
+10.6 Saturated counters and the resets
+--------------------------------------
+
+Only ``rst_n`` clears ``SYNC_RESTARTS`` and ``LIST_ERRORS`` (section 10.1).
+The table gives the outcome of each reset for a count that has saturated at
+65,535 in release 1.2.
+
+===================  =========================================================
+Reset                Outcome for a saturated count
+===================  =========================================================
+``rst_n`` low        cleared to 0 asynchronously; after the reset the counter
+                     counts from 0 again, so the first event reads 1
+``CTRL.RX_RESET``    holds 65,535; the frame that the reset cuts is lost and
+                     is not counted as a restart
+``CTRL.CORE_RESET``  holds 65,535; the walk that the reset stops counts no
+                     further errors, and later walks' errors are not counted
+``spi_cs_n`` high    holds 65,535; only the SPI bit counter and shift register
+                     are cleared, and a read that it cuts returns no data
+===================  =========================================================
+
+In releases 1.0 and 1.1 the same holds for any count: the three resets other
+than ``rst_n`` leave the counters as they are.
 
 11. Test modes
 ==============

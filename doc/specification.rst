@@ -995,3 +995,98 @@ cell (run m5-10, before that stage, counted 998). The incremental route of
 run m5-04 added 1,207 cells in the command's count and rerouted 2,275 nets,
 1,387 of them release 1.0 nets whose pins did not change (runs m5-03 and
 m5-04; Brambling design review, row E10).
+
+5. Release 1.2: saturating counters
+===================================
+
+Release 1.2 makes ``SYNC_RESTARTS`` and ``LIST_ERRORS`` saturate at 65,535
+(Brambling interface, section 9.1). It is a metal-only ECO on the routed
+database of release 1.1: every cell, its place and orientation, and the
+cell-level, Activ and GatPoly fill of release 1.1 are kept as fixed masks,
+and the change is made by rewiring spare cells and existing nets in Metal1
+to Metal5 and Via1 to Via4. The supply grid's layers above Metal5 stay as
+they are. The RTL, the reference model and the bench change by one patch
+each, applied after those of release 1.1.
+
+5.1 Logic
+---------
+
+Each event counter in ``regs`` counts on a clock gate whose enable is the
+counter's retimed event strobe. For the two saturating counters (event
+counters 1 and 4) the enable becomes
+
+    ``enable = strobe & ~(count == 0xFFFF)``
+
+so the gate stays closed once the count is all ones, and only ``rst_n``
+(``core_rst_n``) opens it again by clearing the count. The counter
+registers, the incrementer and the read multiplexer do not change. In test
+mode the gate's test enable opens it, as for every register-file gate.
+
+5.2 Netlist plan
+----------------
+
+The incrementer of each counter already holds ``NAND(count[14:0])``, its
+carry into bit 15, as the second input of the XNOR that gives bit 15 its
+next value. The stage taps that net and bit 15, so one counter needs three
+spare gates, one of each kind that a cluster holds once:
+
+==============  ==========================================  ==========================
+Spare           Inputs                                      Output net
+==============  ==========================================  ==========================
+``inv``         carry, ``NAND(count[14:0])``                ``low_ones``
+``nand2``       ``low_ones``, ``count[15]``                 ``not_full``
+``mux2``        ``S`` strobe, ``A1`` ``not_full``,          ``enable``, to the gate's
+                ``A0`` left on its tie net                  ``GATE`` pin
+==============  ==========================================  ==========================
+
+The nets of the change are listed in the table below. Each spare input that
+now reads a signal leaves its tie net, so the tie net loses its wire and is
+routed again. The plan has 16 nets, and the ``nets_rerouted`` goal allows
+four held nets more that router markers may free.
+
+========================  =====  ===========================================================
+Nets                      Count  Change
+========================  =====  ===========================================================
+new                       6      ``counters_restarts_*`` and ``counters_errors_*``:
+                                 ``low_ones``, ``not_full``, ``enable``
+cut                       2      the strobe net loses the gate's ``GATE`` pin and reaches
+                                 the mux's ``S`` (``u_core.u_regs.event_strobe[1]``, and
+                                 ``net32023`` behind the long-wire buffer of strobe 4)
+tapped                    4      the carry nets (``_015448_``, ``_046546_``) and bit 15 of
+                                 each counter gain one load
+spare tie nets            4      two ``tielo`` nets in each cluster
+========================  =====  ===========================================================
+
+The stage finds the nets by their structure, not by a list: the gate
+instance and bit 15 by name, the carry as the XNOR's other input, and the
+strobe through buffers back to its register. It proves the carry to be
+``NAND(count[14:0])`` over all 2^15 values and the rewired enable to be the
+formula of section 5.1 over all 2^17 values of strobe and count, before
+routing. The equivalence check of sign-off then proves the routed netlist
+against the resynthesized patched RTL.
+
+Of the 56 clusters, the stage takes the pair with the least new wire, each
+wire being within the unbuffered reach of 500 um (Brambling floorplan,
+section 11). A wire longer than that would need a buffer, which is a new
+cell, and the stage stops there with its length. The distances are given
+below, from each new pin to the nearest pin of the net that it joins.
+
+=================  ========  ===========  ==========  ============  =========  =========
+Counter            Cluster   Carry (um)   Bit 15      Strobe        Enable     Inside
+=================  ========  ===========  ==========  ============  =========  =========
+``SYNC_RESTARTS``  15        216.6        196.8       281.9         157.8      15.8, 42.5
+``LIST_ERRORS``    14        166.8        203.5       26.5          265.8      31.7, 51.1
+=================  ========  ===========  ==========  ============  =========  =========
+
+5.3 Routing and masks
+---------------------
+
+Only the changed nets are routed, around release 1.1's wiring, which is
+held, by the procedures of release 1.1's routing stage (section 4.3). A
+held net that a router marker names twice is freed and routed again, and is
+counted. The stage fails if a cell is added, removed, moved, turned or
+resized, and if ``check_antennas`` finds any net over its ratio after
+routing, since a diode would change the base layers. The stream of release
+1.0 then adds the seal ring and the fill from the new DEF. Its Activ and
+GatPoly fill follows the cell outlines alone and comes out as release
+1.1's, and its metal fill differs only around the new wires.
