@@ -27,7 +27,8 @@ include eco/counters.mk
 # mutants run in make signoff-crc.
 ci:
 	$(MAKE) cases-check docs
-	$(MAKE) function mutants coverage ci-flow early eco-function eco-wires-selftest eco-grid-selftest
+	$(MAKE) function mutants coverage ci-flow early eco-function eco-wires-selftest eco-grid-selftest \
+	  counters-selftest
 
 function:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/function -j 8

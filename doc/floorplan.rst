@@ -539,3 +539,22 @@ its limit is 52.9%. The ECO's ``cells_added`` goal bounds the count in the
 same way. The committed ECO stages, which also put tap buffers on release 1.0
 nets and cut new wires at 400 um, reach 52.78% with 1,207 cells added (run
 m5-03).
+
+Release 1.2 uses six of these cells, rewired in metal alone (Brambling
+specification, section 5): the inverter, the NAND and the mux of cluster 15
+for ``SYNC_RESTARTS`` and of cluster 14 for ``LIST_ERRORS``. The inventory
+after release 1.2 is given in the table below.
+
+==========================  ===========  ====================================================
+Cells                       Count        State after release 1.2
+==========================  ===========  ====================================================
+complete clusters           54           every cell spare, inputs tied
+clusters 14 and 15          2 x 5 cells  ``nor2``, ``xnor2``, ``a21oi``, ``o21ai`` and the
+                                         flip-flop spare; the mux's ``A0`` stays on its tie
+spare cells in all          442 of 448   54 inverters, NANDs and muxes, 56 of each other kind
+tie cells                   168          each cluster's three, two of them in clusters 14
+                                         and 15 with five inputs fewer
+==========================  ===========  ====================================================
+
+A later change of this kind has 54 clusters with every kind of gate, and
+the two used clusters can still give one register and four gates.

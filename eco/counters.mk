@@ -15,7 +15,7 @@ CNT_CONFIG  := signoff/brambling_counters.toml
 CNT_SIGNOFF := signoff run $(CNT_CONFIG)
 
 .PHONY: counters-src counters-synth counters-function counters-mutants counters-coverage counters-eco \
-        counters-final counters-timing signoff-counters
+        counters-final counters-timing counters-selftest signoff-counters
 
 counters-src:   $(CNT_BUILD)/design.json
 counters-synth: $(CNT_BUILD)/synth.v
@@ -74,6 +74,14 @@ counters-mutants: $(CNT_BUILD)/design.json
 counters-coverage: $(CNT_BUILD)/design.json
 	$(CNT_SIGNOFF) --only coverage --out build/signoff/counters_coverage
 
+# The stage's logic proofs on small cases, good and bad
+counters-selftest:
+	mkdir -p $(CNT_BUILD)/logs
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_init -no_splash -exit \
+	  tests/cases/eco/counters_selftest.tcl > $(CNT_BUILD)/logs/counters_selftest.log 2>&1 || \
+	  { cat $(CNT_BUILD)/logs/counters_selftest.log; exit 1; }
+	grep -E '^(PASS|FAIL)' $(CNT_BUILD)/logs/counters_selftest.log
+
 # ------------------------------------------------------------------------------
 # Synthesis of the patched copy
 # ------------------------------------------------------------------------------
@@ -112,8 +120,8 @@ counters-final: $(CNT_FLOW)/final.odb $(CNT_FLOW)/final.gds $(CNT_FLOW)/counters
 
 # Spare gates rewired and the changed nets routed around release 1.1's
 # wiring, which is held
-$(CNT_FLOW)/counters_eco.odb: $(ECO_FLOW)/final.odb eco/counters_eco.tcl eco/crc_route.tcl eco/crc_held.tcl \
-                              eco/crc_check.tcl eco/crc_wires.tcl $(ECO_COMMON)
+$(CNT_FLOW)/counters_eco.odb: $(ECO_FLOW)/final.odb eco/counters_eco.tcl eco/counters_logic.tcl eco/crc_route.tcl \
+                              eco/crc_held.tcl eco/crc_check.tcl eco/crc_wires.tcl $(ECO_COMMON)
 	$(call cnt_stage,counters_eco)
 
 $(CNT_FLOW)/final.odb $(CNT_FLOW)/final.def $(CNT_FLOW)/final.v &: $(CNT_FLOW)/counters_eco.odb \

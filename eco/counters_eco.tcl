@@ -22,6 +22,7 @@ set reports $build_dir/reports
 file mkdir $reports $build_dir/logs
 source $flow_dir/scripts/eco_common.tcl
 source $::env(ECO_DIR)/crc_wires.tcl
+source $::env(ECO_DIR)/counters_logic.tcl
 
 # The held route of release 1.1's routing stage. Its file also runs that
 # stage, so only its procedures are taken.
@@ -96,79 +97,6 @@ proc pin_net {inst pin} {
   return $net
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# Output pin functions of the library, as Tcl expressions on an array v
-set cell_functions {}
-proc cell_function {master} {
-  global cell_functions
-  if {![dict exists $cell_functions $master]} {
-    set output ""
-    foreach port [get_lib_pins -of_objects [lindex [get_lib_cells */$master] 0]] {
-      if {[get_property $port direction] eq "output" && [$port function] ne ""} {
-        set text [string map {* & + |} [$port function]]
-        regsub -all {\m([A-Z][A-Z0-9_]*)\M} $text {$v(\1)} text
-        set output [list [get_property $port name] $text]
-      }
-    }
-    dict set cell_functions $master $output
-  }
-  return [dict get $cell_functions $master]
-}
-
-# Value of a net with the leaf nets given: evaluated through combinational
-# cells, failing on a flip-flop or a cell without a function.
-proc net_value {net leaves} {
-  upvar #0 net_values values
-  set name [$net getName]
-  if {[dict exists $leaves $name]} {
-    return [dict get $leaves $name]
-  }
-  if {[info exists values($name)]} {
-    return $values($name)
-  }
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    utl::error FLW 205 "$name has no driver inside the cone"
-  }
-  set inst [$driver getInst]
-  lassign [cell_function [[$inst getMaster] getName]] output text
-  if {$output ne [[$driver getMTerm] getName]} {
-    utl::error FLW 205 "$name is driven by [$inst getName], which is no combinational cell"
-  }
-  array set v {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set v([[$iterm getMTerm] getName]) [net_value [$iterm getNet] $leaves]
-    }
-  }
-  set values($name) [expr [subst -nocommands -nobackslashes $text]]
-  return $values($name)
-}
-
-# Every value of a net over the leaf nets given, as one binary string
-proc truth_table {net leaf_nets} {
-  global net_values
-  set table ""
-  set width [llength $leaf_nets]
-  for {set vector 0} {$vector < (1 << $width)} {incr vector} {
-    array unset net_values
-    set leaves {}
-    for {set bit 0} {$bit < $width} {incr bit} {
-      dict set leaves [[lindex $leaf_nets $bit] getName] [expr {($vector >> $bit) & 1}]
-    }
-    append table [expr {[net_value $net $leaves] & 1}]
-  }
-  return $table
-}
-
 # ------------------------------------------------------------------------------
 # Nets of the counters
 # ------------------------------------------------------------------------------
@@ -199,9 +127,7 @@ dict for {label index} $counters {
     lappend bits [find_net "$prefix.count\\\[$bit\\\]"]
   }
 
-  # The carry must be NAND of bits 14 to 0, over all their values.
-  set expected [string repeat 1 [expr {(1 << 15) - 1}]]0
-  if {[truth_table $carry [lrange $bits 0 14]] ne $expected} {
+  if {![is_low_carry $carry $bits]} {
     utl::error FLW 207 "$label: [$carry getName] is not NAND(count\[14:0\])"
   }
 
@@ -415,11 +341,7 @@ dict for {label counter} $plan {
   $gate_pin connect $enable
   dict set changed [[dict get $counter strobe] getName] cut
 
-  # The new enable must be strobe & ~(count == 0xFFFF) over all values.
-  set leaves [concat [dict get $counter bits] [list [dict get $counter strobe]]]
-  set table [truth_table $enable $leaves]
-  set expected [string repeat 0 [expr {1 << 16}]][string repeat 1 [expr {(1 << 16) - 1}]]0
-  if {$table ne $expected} {
+  if {![is_saturating_enable $enable [dict get $counter bits] [dict get $counter strobe]]} {
     utl::error FLW 212 "$label: the rewired enable is not strobe & ~(count == 0xFFFF)"
   }
   puts "$label: spare cluster [dict get $counter cluster] rewired, enable proved over 2^17 values"

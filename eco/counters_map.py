@@ -4,7 +4,7 @@
 # ==============================================================================
 """Draws the die of release 1.2 at 5 um a pixel beside a view of the
 rewired spares at 1 um a pixel: cells grey, macros and pads dark grey,
-spare cells blue, the spare cells that the ECO used red, and the wires of
+spare cells blue, the spare cells that the ECO used green, and the wires of
 the changed nets (counters_nets.rpt) red, other than tie nets.
 Usage: counters_map.py START.def ECO.def NETS.rpt OUT.ppm LEF..."""
 
@@ -19,6 +19,7 @@ ZOOM_MARGIN_UM = 60.0
 GREY = bytes((200, 200, 200))
 DARK = bytes((110, 110, 110))
 RED = bytes((220, 0, 0))
+GREEN = bytes((0, 150, 0))
 BLUE = bytes((0, 60, 230))
 WHITE = bytes((255, 255, 255))
 BLACK = bytes((0, 0, 0))
@@ -117,7 +118,7 @@ def draw(picture, cells, sizes, used, wires):
             picture.line(*segment, RED, 0 if picture.scale > 2 else 1)
     for name, (master, x, y, orient) in cells.items():
         if name.startswith("spare_"):
-            picture.paint(x, y, RED if name in used else BLUE, mark)
+            picture.paint(x, y, GREEN if name in used else BLUE, mark + (1 if name in used else 0))
 
 
 def main():
