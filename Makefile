@@ -23,12 +23,12 @@ include eco/counters.mk
 # ------------------------------------------------------------------------------
 
 # The tables are checked before any run reads them. The function checks of
-# release 1.1 run on the patched copy beside those of release 1.0; its
-# mutants run in make signoff-crc.
+# releases 1.1 and 1.2 run on their patched copies beside those of release
+# 1.0; their mutants run in make signoff-crc and make signoff-counters.
 ci:
 	$(MAKE) cases-check docs
 	$(MAKE) function mutants coverage ci-flow early eco-function eco-wires-selftest eco-grid-selftest \
-	  counters-selftest
+	  counters-function counters-selftest
 
 function:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/function -j 8

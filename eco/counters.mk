@@ -74,13 +74,22 @@ counters-mutants: $(CNT_BUILD)/design.json
 counters-coverage: $(CNT_BUILD)/design.json
 	$(CNT_SIGNOFF) --only coverage --out build/signoff/counters_coverage
 
-# The stage's logic proofs on small cases, good and bad
+# The stage's logic proofs, the mask check and the antenna report's reader
+# on small cases, good and bad
+CNT_ANTENNA_CASES := tests/cases/eco/antenna
+CNT_ANTENNA_CASE   = $(CNT_ANTENNA_CASES)/case.def $(CNT_ANTENNA_CASES)/nets.rpt \
+                     $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
 counters-selftest:
 	mkdir -p $(CNT_BUILD)/logs
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_init -no_splash -exit \
 	  tests/cases/eco/counters_selftest.tcl > $(CNT_BUILD)/logs/counters_selftest.log 2>&1 || \
 	  { cat $(CNT_BUILD)/logs/counters_selftest.log; exit 1; }
 	grep -E '^(PASS|FAIL)' $(CNT_BUILD)/logs/counters_selftest.log
+	$(GDS_PYTHON) tests/cases/eco/base_layers_selftest.py $(CNT_BUILD)/base_layers_selftest
+	$(PYTHON) eco/antenna_strict.py $(CNT_ANTENNA_CASES)/below_bar.lyrdb $(CNT_ANTENNA_CASE)
+	! $(PYTHON) eco/antenna_strict.py $(CNT_ANTENNA_CASES)/over_bar.lyrdb $(CNT_ANTENNA_CASE)
+	! $(PYTHON) eco/antenna_strict.py $(CNT_ANTENNA_CASES)/changed_net.lyrdb $(CNT_ANTENNA_CASE)
 
 # ------------------------------------------------------------------------------
 # Synthesis of the patched copy
@@ -144,10 +153,18 @@ $(CNT_FLOW)/counters_map.png: $(ECO_FLOW)/final.def $(CNT_FLOW)/final.def eco/co
 
 # Release 1.0's stream rule, seal ring and fill, on this DEF, as release
 # 1.1's rule runs it (the GDS is removed first, since the inner make takes
-# the DEF as old)
-$(CNT_FLOW)/final.gds: $(CNT_FLOW)/final.def $(GDS_SCRIPTS) $(FLOW_SOURCE)/gds.mk
-	rm -f $@
+# the DEF as old). That rule keeps the Activ and GatPoly fill 1.2 um from
+# every via, so a new via beside a row moves it (run m6-02): release 1.1's
+# units of that fill then replace the stream's.
+$(CNT_FLOW)/final.gds: $(CNT_FLOW)/final.def $(ECO_FLOW)/final.gds $(GDS_SCRIPTS) $(FLOW_SOURCE)/gds.mk \
+                       eco/counters_fill.py
+	rm -f $@ $(CNT_FLOW)/gds/stream.gds
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CNT_FLOW) -o $(CNT_FLOW)/final.def $@
+	mv $@ $(CNT_FLOW)/gds/stream.gds
+	$(GDS_PYTHON) eco/counters_fill.py $(ECO_FLOW)/final.gds $(CNT_FLOW)/gds/stream.gds $(CNT_FLOW)/gds/filled.gds \
+	  > $(CNT_FLOW)/logs/counters_fill.log 2>&1 || { cat $(CNT_FLOW)/logs/counters_fill.log; exit 1; }
+	cat $(CNT_FLOW)/logs/counters_fill.log
+	mv $(CNT_FLOW)/gds/filled.gds $@
 
 endif
 
@@ -164,11 +181,12 @@ CNT_CHECK_VARS = NETLIST=$(CNT_FLOW)/final.v CHAINS=$(CNT_FLOW)/reports/scan_cha
                  LAYOUT_SIGNOFF=build/signoff/brambling_counters LAYOUT_CHECKS_DIR=$(CNT_BUILD)/layout_checks \
                  UTILIZATION_LIMIT=$(ECO_UTILIZATION_LIMIT)
 
-.PHONY: counters-command counters-own-beside counters-pinout counters-antenna
+.PHONY: counters-command counters-own-beside counters-pinout counters-antenna counters-base-layers
 
 signoff-counters: $(CNT_FLOW)/final.odb $(CNT_FLOW)/final.gds $(CNT_FLOW)/counters_map.png $(CNT_BUILD)/design.json
 	status=0; \
-	$(MAKE) -k -j 3 --output-sync=target counters-command counters-own-beside counters-antenna || status=1; \
+	$(MAKE) -k -j 4 --output-sync=target counters-command counters-own-beside counters-antenna \
+	  counters-base-layers || status=1; \
 	$(MAKE) -k $(CNT_CHECK_VARS) $(ECO_OWN_CHECKS_AFTER) || status=1; \
 	exit $$status
 
@@ -177,6 +195,14 @@ counters-command:
 
 counters-own-beside:
 	$(MAKE) -k $(CNT_CHECK_VARS) $(filter-out eco-pinout,$(ECO_OWN_CHECKS_BESIDE)) counters-pinout
+
+# Every mask but Metal1 to Metal5 and Via1 to Via4 as release 1.1's, and
+# those changed only within 10 um of the changed nets' wires
+counters-base-layers: $(CNT_FLOW)/final.gds $(ECO_FLOW)/final.gds eco/check_base_layers.py
+	mkdir -p $(CNT_BUILD)/layout_checks
+	set -o pipefail && $(GDS_PYTHON) eco/check_base_layers.py $(ECO_FLOW)/final.gds $(CNT_FLOW)/final.gds \
+	  $(ECO_FLOW)/final.def $(CNT_FLOW)/final.def $(CNT_FLOW)/reports/counters_nets.rpt 10 \
+	  | tee $(CNT_BUILD)/layout_checks/check_base_layers.rpt
 
 counters-pinout:
 	mkdir -p $(CNT_FLOW)/handoff $(CNT_FLOW)/logs
@@ -196,6 +222,7 @@ counters-antenna: $(CNT_FLOW)/final.gds eco/antenna_strict.py
 	klayout -b -r $(CNT_BUILD)/antenna/strict.drc -rd input=$(abspath $(CNT_FLOW)/final.gds) -rd topcell=brambling \
 	  -rd report=$(abspath $(CNT_BUILD)/antenna/antenna.lyrdb) > $(CNT_BUILD)/antenna/antenna.log 2>&1 || \
 	  { tail -n 20 $(CNT_BUILD)/antenna/antenna.log; exit 1; }
-	$(PYTHON) eco/antenna_strict.py $(CNT_BUILD)/antenna/antenna.lyrdb $(CNT_FLOW)/reports/counters_nets.rpt \
+	$(PYTHON) eco/antenna_strict.py $(CNT_BUILD)/antenna/antenna.lyrdb $(CNT_FLOW)/final.def \
+	  $(CNT_FLOW)/reports/counters_nets.rpt $(GDS_LEFS) \
 	  > $(CNT_FLOW)/reports/antenna_strict.rpt || { cat $(CNT_FLOW)/reports/antenna_strict.rpt; exit 1; }
 	cat $(CNT_FLOW)/reports/antenna_strict.rpt

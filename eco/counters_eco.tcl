@@ -222,10 +222,15 @@ proc wires_total {wires} {
   return [tcl::mathop::+ {*}[dict values $wires]]
 }
 
-# The pair of clusters with the least wire in all, each wire within the
-# unbuffered reach of Brambling floorplan, section 11
+# The pair of clusters with the least wire in all, among those whose every
+# wire is within the unbuffered reach of Brambling floorplan, section 11
 set reach_limit [expr {500 * $dbu}]
+proc within_reach {wires} {
+  global reach_limit
+  return [expr {[tcl::mathfunc::max {*}[dict values $wires]] <= $reach_limit}]
+}
 set best ""
+set nearest ""
 foreach first [dict keys $clusters] {
   set wires_first [cluster_wires [dict get $plan restarts] [dict get $clusters $first]]
   foreach second [dict keys $clusters] {
@@ -234,10 +239,20 @@ foreach first [dict keys $clusters] {
     }
     set wires_second [cluster_wires [dict get $plan errors] [dict get $clusters $second]]
     set total [expr {[wires_total $wires_first] + [wires_total $wires_second]}]
-    if {$best eq "" || $total < [lindex $best 0]} {
-      set best [list $total $first $second $wires_first $wires_second]
+    set pair [list $total $first $second $wires_first $wires_second]
+    if {$nearest eq "" || $total < [lindex $nearest 0]} {
+      set nearest $pair
+    }
+    if {[within_reach $wires_first] && [within_reach $wires_second] && ($best eq "" || $total < [lindex $best 0])} {
+      set best $pair
     }
   }
+}
+if {$best eq ""} {
+  lassign $nearest total first second wires_first wires_second
+  utl::error FLW 209 "no pair of spare clusters reaches both counters within 500 um: the nearest, $first and\
+    $second, need wires of up to [expr {max([tcl::mathfunc::max {*}[dict values $wires_first]],\
+    [tcl::mathfunc::max {*}[dict values $wires_second]]) / double($dbu)}] um"
 }
 lassign $best total first second wires_first wires_second
 dict set plan restarts cluster $first
@@ -254,14 +269,6 @@ dict for {label counter} $plan {
 }
 close $channel
 puts [exec cat $reports/counters_plan.rpt]
-dict for {label counter} $plan {
-  dict for {wire length} [dict get $counter wires] {
-    if {$length > $reach_limit} {
-      utl::error FLW 209 "$label: the $wire wire from spare cluster [dict get $counter cluster] needs\
-        [expr {$length / double($dbu)}] um, over the unbuffered reach of 500 um"
-    }
-  }
-}
 
 # ------------------------------------------------------------------------------
 # Rewiring
@@ -372,6 +379,27 @@ set violations [check_antennas -report_file $reports/counters_antennas.rpt]
 if {$violations > 0} {
   utl::error FLW 213 "$violations nets over the antenna ratio; a diode would change the base layers"
 }
+
+# Routed length of each net that this stage routed: the plan's distances
+# are estimates, and a net over the unbuffered reach would need a buffer.
+proc add_length {layer x1 y1 x2 y2} {
+  set ::routed_length [expr {$::routed_length + max($x2 - $x1, $y2 - $y1)}]
+}
+proc skip_via {via x y} {
+}
+set channel [open $reports/counters_lengths.rpt w]
+foreach name [lsort [dict keys $routed_here]] {
+  set net [$block findNet $name]
+  set ::routed_length 0
+  wire_shapes [$net getWire] add_length skip_via
+  puts $channel [format "%-48s %8.1f um" $name [expr {$::routed_length / double($dbu)}]]
+  if {$::routed_length > $reach_limit} {
+    close $channel
+    utl::error FLW 217 "$name is routed over [expr {$::routed_length / double($dbu)}] um, beyond the unbuffered reach"
+  }
+}
+close $channel
+puts [exec cat $reports/counters_lengths.rpt]
 
 # ------------------------------------------------------------------------------
 # Base layers

@@ -40,7 +40,7 @@ def changed_nets(path):
     return nets
 
 
-def net_wires(path, names):
+def net_wires(path, names, missing_ok=False):
     """Segments (x1, y1, x2, y2) in um of the routed nets named, and their pins."""
     with open(path) as handle:
         text = handle.read()
@@ -69,7 +69,7 @@ def net_wires(path, names):
             segments += [points[index] + points[index + 1] for index in range(len(points) - 1)]
         wires[name] = segments
     missing = set(names) - set(wires)
-    if missing:
+    if missing and not missing_ok:
         fail(f"{len(missing)} changed nets are not in {path}, first {sorted(missing)[0]}")
     return wires, pins
 

@@ -26,5 +26,20 @@ foreach kind {setup hold_fast hold_slow} {
   if {![llength $slacks]} {
     utl::error FLW 215 "no path into the rewired enables in the $kind report"
   }
-  puts "enable $kind: worst slack [lindex [lsort -real [lmap {match value} $slacks {set value}]] 0]"
+  set worst [lindex [lsort -real [lmap {match value} $slacks {set value}]] 0]
+  puts "enable $kind: worst slack $worst"
+  if {$worst < 0} {
+    utl::error FLW 218 "the rewired enables miss $kind by [expr {-$worst}] ns"
+  }
+}
+
+# The whole design as well: release 1.1's script only prints these.
+if {$violators} {
+  utl::error FLW 218 "$violators pins off the pads over their slew or capacitance limit"
+}
+foreach kind {max min} {
+  set worst [sta::worst_slack -$kind]
+  if {$worst < 0} {
+    utl::error FLW 218 "worst $kind slack $worst ns"
+  }
 }
