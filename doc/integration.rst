@@ -180,13 +180,16 @@ limit or be counted in ``LIST_ERRORS``.
 
 Zone temperatures and the cap may be written at any time. They are sampled
 when a walk starts, so a write applies from the next frame. The tables are
-changed with the receiver off, in the steps below.
+changed with the receiver held in reset, in the steps below.
 
-1. Write ``CTRL`` = 0 and wait until ``STATUS`` bit 4 (walk busy) reads 0.
+1. Write ``CTRL`` = 2 (``RX_RESET`` set, ``RX_EN`` clear), which drops a
+   frame in progress, and wait until ``STATUS`` bit 4 (walk busy) reads 0.
 2. Write the changed words of the list or gain table.
 3. Write ``CTRL`` = 1.
 
-No new frame is walked while ``RX_EN`` is clear. Playback takes a frame only
+A frame that completed by the ``clk`` edge on which ``CTRL`` took the write
+in step 1 is still walked, and the wait in step 1 covers that walk. After it
+no frame is walked while ``RX_RESET`` is set. Playback takes a frame only
 if it has become ready since the playing frame was taken, so the last frame
 taken keeps playing until new beam frames arrive.
 

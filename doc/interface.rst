@@ -31,7 +31,7 @@ Port                Dir    Width  Function
 ``rst_n``           in     1      chip reset, active low
 ``test_mode``       in     1      1 selects ``clk`` for every domain
 ``scan_en``         in     1      1 shifts the scan chains (with ``test_mode``)
-``beam_clk``        in     1      beam link clock, 50 MHz
+``beam_clk``        in     1      beam link clock, 50 MHz, within 100 ppm
 ``beam_sync``       in     1      high with pixel 0 of a beam frame
 ``beam_data``       in     8      pixel; scan inputs of chains 0 to 7 in shift
 ``spi_sclk``        in     1      SPI clock, mode 0, at most 10 MHz
@@ -58,6 +58,12 @@ IOVDD and IOVSS.
 continues with pixels 1 to 8,191 on the following 8,191 edges, in raster
 order. Pixel ``p`` is at ``x = p mod 128`` and ``y = p div 128``. After
 pixel 8,191 the receiver ignores ``beam_data`` until the next ``beam_sync``.
+
+``beam_clk`` may pause between any two edges, but after a frame's last pixel
+it must give one more rising edge, because the receiver acts on each pixel at
+the edge after the one that samples it. The frame completes with that edge.
+Until it comes the frame is neither counted nor walked, and the 4,096 cycles
+of section 7.1 hold only with it.
 
 A ``beam_sync`` during a frame ends that frame without completing it and
 starts a new one with the pixel sampled on the same edge. Each such restart
@@ -153,7 +159,8 @@ base pixel is ``(2*(e mod 64), 2*(e div 64))``. An entry addresses pixel
 
 Lane ``k`` (0 to 3) serves emitters ``4g+k`` for group ``g = 0`` to
 ``G-1`` in order. The walk reads list words from address 0 upwards, one a
-cycle when no stall applies. Each lane adds ``pixel * weight`` for each of its
+cycle when no stall applies. A walk can read up to four list words beyond the
+last word that it uses, below word 3,072, and ``ACCESS`` counts these reads. Each lane adds ``pixel * weight`` for each of its
 entries to its sum, which saturates at 2^24 - 1. A group ends on the first
 word in which any of the four entries has its end bit set. All four lanes
 then close their sums for the emitters of group ``g``, and the walk goes on to
@@ -303,7 +310,7 @@ stream starts with word 0 of slot 0 within 16 cycles of the release of the
 The frame that plays window ``w+1`` is decided in one cycle, ``W + 8``
 cycles before word 0 of slot ``32(w+1)`` is on ``drv_data``, from the ready
 flags as they stand in that cycle. A frame counts as ready there when its
-``READY_TIME`` is not later than the ``TIME`` of that cycle. Playback changes
+ready flag is set in that cycle. Playback changes
 to the other frame when the other frame is ready, has become ready since the
 playing frame was taken, and the playing frame has played at least 32 whole
 windows, window ``w`` included. A frame that playback has left is therefore
@@ -373,12 +380,15 @@ Field       Bits    Content
 command     8       bit 7: 1 read, 0 write; bits 1:0: space; others 0
 address     16      first word or register address
 dummy       8       reads only
-data        64 x n  one or more words; the address increments after each
+data        64 x n  one or more words; the 16-bit address increments after
+                    each word and wraps from 0xFFFF to 0x0000
 ==========  ======  =======================================================
 
 The spaces are 0 for registers, 1 for the list table and 2 for the gain table.
 Space 3 and addresses beyond a table are ignored on writes and read as 0.
-Register data is the low bits of the 64-bit word.
+A list burst of four words from 0xFFFE therefore ignores its first two words
+and writes list words 0 and 1. Register data is the low bits of the 64-bit
+word, and the other bits read 0.
 
 A write is performed when the last bit of each data word has been received.
 The core completes a table read within 32 ``clk`` cycles of the request,
@@ -389,6 +399,15 @@ of word ``n``. ``spi_miso`` is 0 outside the data words of a read. A transfer
 cut short by ``spi_cs_n`` rising discards the word in progress. Between
 transfers ``spi_cs_n`` must stay high for at least 100 ns.
 
+The host changes ``spi_mosi`` after each falling edge of ``spi_sclk``, and
+the new bit is valid within 40 ns. ``spi_miso`` is valid 35 ns before the
+next rising edge. ``spi_cs_n`` falls at least 50 ns before the first rising
+edge and rises after the last falling edge, with ``spi_sclk`` low. Each
+phase of ``spi_sclk`` lasts at least 50 ns and may be longer.
+
+The core performs a register access in the cycle that ends with the fourth
+or fifth rising ``clk`` edge after the ``spi_sclk`` edge that requests it.
+
 8.2 Table access and order
 --------------------------
 
@@ -396,7 +415,8 @@ An SPI access to a table memory takes one cycle of that memory, and the lanes
 or the gain stage stall for that cycle. The table data used by a walk that
 runs during an SPI write is not defined word by word: each word read by the
 walk is either the old or the new data. To load consistent tables, the host
-writes them with ``CTRL.RX_EN`` cleared or between frames.
+writes them with ``CTRL.RX_RESET`` set and no walk busy (Brambling
+integration notes, section 4.3).
 
 9. Registers
 ============
@@ -441,7 +461,8 @@ In every slot playback reads the rise and fall lists of the window that it
 prepares, ``ceil(n/4)`` words of a list of ``n`` events, and no other event
 words. ``BUSY_PLAYBACK`` therefore grows in each slot by the sum of these two
 figures for the window of the next slot, and ``ACCESS`` of an event memory by
-the same reads plus the scheduler's writes.
+the same reads plus the scheduler's writes. While no frame is playing,
+playback reads no event words.
 
 The memory index ``m`` of ``ACCESS`` runs over ``u_fb0`` to ``u_fb3``
 (0 to 3), ``u_lst0`` to ``u_lst2`` (4 to 6), ``u_gain`` (7), ``u_evr0``,
@@ -516,8 +537,10 @@ The table below gives each reset, what it clears and its minimum length.
 ====================  ======================================================  ============
 Reset                 Clears                                                  Minimum
 ====================  ======================================================  ============
-``rst_n`` low         everything, asynchronously; released in ``clk`` and     100 ns
-                      ``beam_clk`` through two-flop synchronizers
+``rst_n`` low         everything except the memory contents and the SPI bit   100 ns
+                      counter and shift register, asynchronously; released
+                      in ``clk`` and ``beam_clk`` through two-flop
+                      synchronizers
 ``CTRL.RX_RESET``     receiver, both sides of the beam FIFO, frame-buffer     4 beam_clk
                       write state                                             and 4 clk
 ``CTRL.CORE_RESET``   receiver, both sides of the beam FIFO, frame-buffer     4 beam_clk
@@ -525,7 +548,10 @@ Reset                 Clears                                                  Mi
 ``spi_cs_n`` high     SPI bit counter and shift register                      100 ns
 ====================  ======================================================  ============
 
-Any write of a ``CTRL`` bit over SPI lasts far longer than its minimum.
+Registers that no read shows and that have no reset (the synchronizers, the
+table-port pipeline and the SRAMs' read registers) settle while the clocks
+run during ``rst_n``. Any write of a ``CTRL`` bit over SPI lasts far longer
+than its minimum.
 
 10.2 Single-domain resets
 -------------------------
@@ -549,7 +575,9 @@ gain tables are dropped and reads of them return 0, because the table ports
 belong to the pipeline that it holds; register accesses are served as usual. The event frame that the walk was writing stays
 not ready. Playback, the playing frame, the per-frame counts and ready flags,
 the registers and the SPI slave are not reset, so the driver link keeps
-playing the current frame unchanged.
+playing the current frame unchanged. A frame that has completed, but whose
+walk has not started by the ``clk`` edge on which ``CTRL`` takes
+``CORE_RESET``, is not walked, and the ready flags keep their values.
 
 10.3 SPI after a reset
 ----------------------
@@ -571,7 +599,10 @@ ends. The receiver's reset is released through its synchronizer two to three
 ``beam_clk`` edges after the frame-buffer side is released (the third ``clk``
 edge after ``rst_n`` rises, or the first ``clk`` edge after a ``CTRL`` reset
 bit is cleared). The receiver accepts a ``beam_sync`` from the first
-``beam_clk`` edge after that release.
+``beam_clk`` edge after that release. A change of ``RX_EN`` reaches the
+receiver on the second or third rising ``beam_clk`` edge after the ``clk``
+edge on which ``CTRL`` takes it, and a ``beam_sync`` sampled on that edge is
+the first that the new value governs.
 
 10.5 Frame CRC and the resets
 -----------------------------
@@ -627,7 +658,10 @@ Reset                Outcome for a saturated count
 ===================  =========================================================
 
 In releases 1.0 and 1.1 the same holds for any count: the three resets other
-than ``rst_n`` leave the counters as they are.
+than ``rst_n`` leave the counters as they are. In every release, a restart
+or list error that its unit signals in the last few cycles before
+``RX_RESET`` or ``CORE_RESET`` takes effect is not counted, because the
+reset clears the unit's event before the counter takes it.
 
 11. Test modes
 ==============
