@@ -27,7 +27,7 @@ include eco/counters.mk
 # 1.0; their mutants run in make signoff-crc and make signoff-counters.
 ci:
 	$(MAKE) cases-check docs
-	$(MAKE) function mutants coverage ci-flow early eco-function eco-wires-selftest eco-grid-selftest \
+	$(MAKE) function mutants coverage ci-flow ci-flow-bad early eco-function eco-wires-selftest eco-grid-selftest \
 	  counters-function counters-selftest
 
 function:

@@ -20,7 +20,7 @@ flow_stage = mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports && \
 
 FLOW_COMMON = $(FLOW_SOURCE)/scripts/setup.tcl $(FLOW_SOURCE)/brambling_func.sdc
 
-.PHONY: synth floorplan place route eco final handoff ci-flow
+.PHONY: synth floorplan place route eco final handoff ci-flow ci-flow-bad
 
 synth:     $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -29,10 +29,46 @@ route:     $(FLOW_BUILD)/route.odb
 eco:       $(FLOW_BUILD)/eco_shift.odb
 final:     $(FLOW_BUILD)/final.odb
 
+# The check passes only on its closing PASS line, so a crash that still
+# exits with 0 fails.
+FLOORPLAN_CHECK = openroad -no_init -no_splash -exit -threads 4 -db $(1) scripts/check_floorplan.tcl > $(2) 2>&1 < /dev/null
+
 ci-flow: $(FLOW_BUILD)/stitch.odb
-	openroad -no_init -no_splash -exit -db $(FLOW_BUILD)/stitch.odb scripts/check_floorplan.tcl \
-	  > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1 || { cat $(FLOW_BUILD)/logs/check_floorplan.log; exit 1; }
+	mkdir -p $(FLOW_BUILD)/logs
+	$(call FLOORPLAN_CHECK,$(FLOW_BUILD)/stitch.odb,$(FLOW_BUILD)/logs/check_floorplan.log) || \
+	  { cat $(FLOW_BUILD)/logs/check_floorplan.log; exit 1; }
 	grep -E '^(PASS|FAIL)' $(FLOW_BUILD)/logs/check_floorplan.log
+	grep -q '^PASS all checks$$' $(FLOW_BUILD)/logs/check_floorplan.log
+
+# Copies of the stitched design with one scan fault each. Every copy must
+# fail the check on its planted item and on that item alone.
+FLOORPLAN_BAD   := $(FLOW_BUILD)/floorplan_bad
+FLOORPLAN_CASES := tests/cases/floorplan
+
+ci-flow-bad: $(FLOW_BUILD)/stitch.odb $(FLOORPLAN_CASES)/break_chains.tcl $(FLOORPLAN_CASES)/expected.txt
+	rm -rf $(FLOORPLAN_BAD) && mkdir -p $(FLOORPLAN_BAD)
+	BAD_DIR=$(abspath $(FLOORPLAN_BAD)) openroad -no_init -no_splash -exit -threads 4 -db $(FLOW_BUILD)/stitch.odb \
+	  $(FLOORPLAN_CASES)/break_chains.tcl > $(FLOORPLAN_BAD)/break_chains.log 2>&1 < /dev/null || \
+	  { tail -n 20 $(FLOORPLAN_BAD)/break_chains.log; exit 1; }
+	$(call FLOORPLAN_CHECK,$(FLOW_BUILD)/stitch.odb,$(FLOORPLAN_BAD)/good.log) || { cat $(FLOORPLAN_BAD)/good.log; exit 1; }
+	grep '^PASS scan_chains' $(FLOORPLAN_BAD)/good.log
+	grep -q '^PASS all checks$$' $(FLOORPLAN_BAD)/good.log
+	status=0; copies=0; \
+	while read -r copy item phrase; do \
+	  [[ -z $$copy || $$copy == '#'* ]] && continue; \
+	  copies=$$((copies + 1)); \
+	  log=$(FLOORPLAN_BAD)/$$copy.log; \
+	  $(call FLOORPLAN_CHECK,$(FLOORPLAN_BAD)/$$copy.odb,$$log) && { echo "$$copy passed the check"; status=1; continue; }; \
+	  failed=$$(grep '^FAIL' $$log | grep -v '^FAIL 1 checks$$'); \
+	  if grep -q '^FAIL 1 checks$$' $$log && [[ $$failed == "FAIL $$item "* && $$failed != *$$'\n'* \
+	        && $$failed == *"$$phrase"* ]]; then \
+	    echo "$$copy: $$failed"; \
+	  else \
+	    echo "$$copy failed for another reason, expected $$item with '$$phrase':"; tail -n 5 $$log; status=1; \
+	  fi; \
+	done < $(FLOORPLAN_CASES)/expected.txt; \
+	(( copies > 0 )) || { echo "no copies listed in $(FLOORPLAN_CASES)/expected.txt"; status=1; }; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Synthesis

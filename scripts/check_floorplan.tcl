@@ -2,7 +2,7 @@
 # check_floorplan.tcl -- placed design against the floorplan and scan plan
 # ==============================================================================
 
-# Usage: openroad -no_init -exit -db build/flow/global_place.odb scripts/check_floorplan.tcl
+# Usage: openroad -no_init -exit -db build/flow/stitch.odb scripts/check_floorplan.tcl
 
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
@@ -359,15 +359,325 @@ foreach inst [$block getInsts] {
 result scan_flops [expr {$scan_flops > 0 && !$plain_flops && !$bare_gates}] \
   "$scan_flops scan flip-flops, $plain_flops without scan, $bare_gates clock gates without test enable"
 
-set chain_ports 0
-foreach bit {0 1 2 3 4 5 6 7} {
-  if {[$block findBTerm "beam_data\[$bit\]"] ne "NULL" && [$block findBTerm "drv_data\[$bit\]"] ne "NULL"} {
-    incr chain_ports
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+set chains 8
+
+proc scan_flop {inst} {
+  return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+}
+
+proc latch {inst} {
+  return [string match {sg13g2_dl[hl]*} [[$inst getMaster] getName]]
+}
+
+# Buffers and inverters, the cells with one signal input and one output
+set relays {}
+proc relay {master} {
+  global relays
+  set name [$master getName]
+  if {![dict exists $relays $name]} {
+    set pins {INPUT 0 OUTPUT 0 INOUT 0}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        dict incr pins [$mterm getIoType]
+      }
+    }
+    dict set relays $name [expr {![$master isPad] && [dict get $pins INPUT] == 1 && [dict get $pins OUTPUT] == 1
+                                 && [dict get $pins INOUT] == 0}]
+  }
+  return [dict get $relays $name]
+}
+
+# Walk back from a net through buffers, inverters and input pads to the pin
+# or port that drives it. The answer is {kind object inversions}, the kind
+# being pin, port, none or many.
+set sources {}
+proc source_of {net} {
+  global sources
+  if {$net eq "NULL"} {
+    return {none NULL 0}
+  }
+  if {[dict exists $sources $net]} {
+    return [dict get $sources $net]
+  }
+  set start      $net
+  set inversions 0
+  set seen       {}
+  set answer     {none NULL 0}
+  while {$net ne "NULL" && ![dict exists $seen $net]} {
+    dict set seen $net 1
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        lappend drivers [list pin $iterm]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend drivers [list port $bterm]
+      }
+    }
+    if {[llength $drivers] != 1} {
+      set answer [list [expr {[llength $drivers] ? "many" : "none"}] NULL $inversions]
+      break
+    }
+    lassign [lindex $drivers 0] kind driver
+    if {$kind eq "port"} {
+      set answer [list port $driver $inversions]
+      break
+    }
+    set inst   [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isPad] && [[$driver getMTerm] getName] eq "p2c"} {
+      set net [[$inst findITerm pad] getNet]
+    } elseif {[relay $master]} {
+      if {[string match sg13g2_inv* [$master getName]]} {
+        incr inversions
+      }
+      set net NULL
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          set net [$iterm getNet]
+        }
+      }
+    } else {
+      set answer [list pin $driver $inversions]
+      break
+    }
+  }
+  dict set sources $start $answer
+  return $answer
+}
+
+# The scan flip-flop behind an output pad, through buffers only
+proc register_behind {port} {
+  global block
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set pad [$iterm getInst]
+    if {![[$pad getMaster] isPad] || [[$iterm getMTerm] getName] ne "pad" || [$pad findITerm c2p] eq "NULL"} {
+      continue
+    }
+    lassign [source_of [[$pad findITerm c2p] getNet]] kind driver
+    if {$kind eq "pin" && [scan_flop [$driver getInst]]} {
+      return [$driver getInst]
+    }
+  }
+  return NULL
+}
+
+proc cell_name {item} {
+  global elements
+  if {[dict exists $elements $item]} {
+    return [$item getName]
+  }
+  return $item
+}
+
+# One name, or a count and the first name
+proc summary {names} {
+  if {[llength $names] == 1} {
+    return [lindex $names 0]
+  }
+  return "[llength $names] cells, first [lindex $names 0]"
+}
+
+set problems {}
+
+# The falling-edge spi_miso register is left off the chains with its scan
+# inputs tied low. It is found from the port, and its clock must pass an odd
+# number of inverters.
+set exempt [register_behind spi_miso]
+if {$exempt eq "NULL"} {
+  lappend problems "no scan flip-flop drives spi_miso"
+} else {
+  lassign [source_of [[$exempt findITerm CLK] getNet]] kind driver inversions
+  if {$inversions % 2 == 0} {
+    lappend problems "spi_miso register [$exempt getName] on a rising edge"
+  }
+  foreach pin {SCD SCE} {
+    lassign [source_of [[$exempt findITerm $pin] getNet]] kind driver
+    if {$kind ne "pin" || ![string match sg13g2_tielo* [[[$driver getInst] getMaster] getName]]} {
+      lappend problems "spi_miso register $pin not tied low"
+    }
   }
 }
-result scan_chains [expr {$chain_ports == 8}] \
-  [format "%d chains from beam_data to drv_data, %d flip-flops in the longest" \
-    $chain_ports [expr {$chain_ports ? ($scan_flops + $chain_ports - 1) / $chain_ports : 0}]]
+
+# Predecessor of every chain element
+set scan_enable [$block findBTerm scan_en]
+set elements    {}
+set pending     {}
+foreach inst [$block getInsts] {
+  if {[scan_flop $inst] && $inst ne $exempt} {
+    dict set elements $inst flop
+    lappend pending $inst
+  }
+}
+
+set open_pins       {SCD {} SCE {} D {}}
+set foreign_enables {}
+set predecessor     {}
+set successors      {}
+while {[llength $pending]} {
+  set pending [lassign $pending inst]
+  if {[dict get $elements $inst] eq "flop"} {
+    set input SCD
+    set enable [[$inst findITerm SCE] getNet]
+    if {$enable eq "NULL"} {
+      dict lappend open_pins SCE [$inst getName]
+    } else {
+      lassign [source_of $enable] kind driver inversions
+      if {$kind ne "port" || $driver ne $scan_enable || $inversions % 2} {
+        lappend foreign_enables [$inst getName]
+      }
+    }
+  } else {
+    set input D
+  }
+
+  set net [[$inst findITerm $input] getNet]
+  if {$net eq "NULL"} {
+    dict lappend open_pins $input [$inst getName]
+    set from "open [$inst getName]/$input"
+  } else {
+    lassign [source_of $net] kind driver
+    switch $kind {
+      port {
+        set from [$driver getName]
+      }
+      pin {
+        set from [$driver getInst]
+        if {![dict exists $elements $from]} {
+          if {[latch $from] && [[$driver getMTerm] getName] eq "Q"} {
+            dict set elements $from latch
+            lappend pending $from
+          } else {
+            set from "[$from getName]/[[$driver getMTerm] getName]"
+          }
+        }
+      }
+      default {
+        set from "$kind driver of [$inst getName]/$input"
+      }
+    }
+  }
+  dict set predecessor $inst $from
+  dict lappend successors $from $inst
+}
+
+dict for {pin names} $open_pins {
+  if {[llength $names]} {
+    lappend problems "$pin open at [summary $names]"
+  }
+}
+if {[llength $foreign_enables]} {
+  lappend problems "SCE not driven by scan_en at [summary $foreign_enables]"
+}
+
+# Heads are elements fed from outside the chains, not left open.
+set heads   {}
+set strays  {}
+dict for {inst from} $predecessor {
+  if {[dict exists $elements $from] || [string match "open *" $from]} {
+    continue
+  }
+  lappend heads $inst
+  if {![string match {beam_data\[[0-7]\]} $from]} {
+    lappend strays "[$inst getName] from $from"
+  }
+}
+if {[llength $heads] != $chains} {
+  lappend problems "[llength $heads] chains"
+}
+if {[llength $strays]} {
+  lappend problems "chain not from a scan-in port at [summary $strays]"
+}
+
+# Trace each chain from its scan-in port. Every element has one
+# predecessor, so a walk from a head cannot close on itself.
+set reached {}
+set lengths {}
+set lockups 0
+for {set k 0} {$k < $chains} {incr k} {
+  set port "beam_data\[$k\]"
+  set flops 0
+  set first [expr {[dict exists $successors $port] ? [dict get $successors $port] : {}}]
+  if {[llength $first] != 1} {
+    lappend problems "$port feeds [llength $first] chain elements"
+    lappend lengths 0
+    continue
+  }
+
+  set inst [lindex $first 0]
+  while 1 {
+    dict set reached $inst $k
+    if {[dict get $elements $inst] eq "flop"} {
+      incr flops
+    } else {
+      incr lockups
+    }
+    set next [expr {[dict exists $successors $inst] ? [dict get $successors $inst] : {}}]
+    if {[llength $next] > 1} {
+      lappend problems "chain $k branches at [cell_name $inst] to [llength $next] elements"
+      break
+    }
+    if {![llength $next]} {
+      set tail [register_behind "drv_data\[$k\]"]
+      if {$tail eq "NULL"} {
+        lappend problems "no scan flip-flop drives drv_data\[$k\]"
+      } elseif {$inst ne $tail} {
+        lappend problems "chain $k ends at [cell_name $inst], not at the drv_data\[$k\] register [cell_name $tail]"
+      }
+      break
+    }
+    set inst [lindex $next 0]
+  }
+  lappend lengths $flops
+}
+
+# Elements that no port reaches, and loops among them
+set stranded {}
+set looped   {}
+set settled  {}
+dict for {inst kind} $elements {
+  if {[dict exists $reached $inst]} {
+    continue
+  }
+  lappend stranded [$inst getName]
+  set path {}
+  while {[dict exists $elements $inst] && ![dict exists $reached $inst] && ![dict exists $settled $inst]
+         && ![dict exists $path $inst]} {
+    dict set path $inst 1
+    set inst [dict get $predecessor $inst]
+  }
+  if {[dict exists $path $inst]} {
+    set cycle [lrange [dict keys $path] [lsearch -exact [dict keys $path] $inst] end]
+    lappend looped {*}[lmap member $cycle {$member getName}]
+  }
+  foreach inst [dict keys $path] {
+    dict set settled $inst 1
+  }
+}
+if {[llength $stranded]} {
+  lappend problems "off the chains [summary $stranded]"
+}
+if {[llength $looped]} {
+  lappend problems "loop through [summary $looped]"
+}
+
+set longest [tcl::mathfunc::max {*}$lengths]
+set detail [format "%d chains, flip-flops {%s}, longest %d (chain %d), %d lockup latches" \
+  [llength $heads] $lengths $longest [lsearch $lengths $longest] $lockups]
+if {[llength $problems]} {
+  append detail ", problems {[join [lrange $problems 0 3] {, }]}"
+}
+result scan_chains [expr {![llength $problems]}] $detail
 
 # ------------------------------------------------------------------------------
 # Verdict
