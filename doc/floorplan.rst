@@ -366,8 +366,22 @@ pad_sides       all 73 pads on the sides of section 5, the clock pad within
 layers          signal and clock routing ends at Metal5
 scan_flops      every flip-flop is a scan flip-flop, every clock gate has its
                 test enable connected
-scan_chains     eight chains from ``beam_data[7:0]`` to ``drv_data[7:0]``
+scan_chains     eight chains, each followed from ``beam_data[i]`` through every
+                scan flip-flop's ``SCD`` and ``Q`` (and lockup latches, buffers
+                and pads) to the output register of ``drv_data[i]``; fails on an
+                open or tied ``SCD`` or ``SCE``, an ``SCE`` not driven by
+                ``scan_en``, a chain that ends elsewhere, branches or loops,
+                and any flip-flop off the chains but the ``spi_miso``
+                register, whose ``SCD`` and ``SCE`` must be tied low
 ==============  ==============================================================
+
+``make ci-flow-bad`` (in CI) damages ten copies of the stitched database
+(``tests/cases/floorplan/break_chains.tcl``) and requires ``scan_chains`` to
+fail on each for the reason listed in ``tests/cases/floorplan/expected.txt``.
+The trace follows connections only: it does not check the clocks of the
+lockup latches, the order of the chains across clock domains or the
+polarity of the data path, and ``scan_flops`` requires a net on each clock
+gate's test enable without tracing it.
 
 9. Seal ring and fill
 =====================
