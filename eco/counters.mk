@@ -99,7 +99,7 @@ counters-selftest:
 # taps by their names in release 1.1's database; this netlist is the one that
 # the equivalence check proves the rewired layout against.
 $(CNT_BUILD)/synth.v: $(CNT_RTL_STAMP) $(FLOW_SOURCE)/config.mk $(FLOW_SOURCE)/clock_cells_map.v \
-                      $(FLOW_SOURCE)/scripts/synth_hooks.tcl $(FLOW_SOURCE)/brambling_func.sdc
+                      $(FLOW_SOURCE)/scripts/synth_hooks.tcl $(FLOW_SOURCE)/brambling_func_layout.sdc
 	mkdir -p $(CNT_BUILD)/logs
 	TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_SOURCE)/config.mk) \
 	  WORK_HOME=$(abspath $(CNT_BUILD)/orfs) BRAMBLING_RTL="$$(ls $(abspath $(CNT_SRC))/rtl/*.sv | sort | tr '\n' ' ')" \

@@ -14,7 +14,7 @@ source $platform_dir/setRC.tcl
 set_extraction_rc
 set_dont_use [get_lib_cells {*/sg13g2_IOPad* */sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 set ::clock_tree_built 1
-read_constraints $flow_dir/brambling_func.sdc
+read_constraints $flow_dir/brambling_func_layout.sdc
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 set block   [ord::get_db_block]

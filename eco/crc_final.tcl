@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/scripts/setup.tcl
 
 read_stage crc_grid
 set ::clock_tree_built 1
-read_constraints $flow_dir/brambling_func.sdc
+read_constraints $flow_dir/brambling_func_layout.sdc
 
 set block [ord::get_db_block]
 

@@ -9,7 +9,7 @@ set_thread_count 8
 
 read_stage crc_eco
 set ::clock_tree_built 1
-read_constraints $flow_dir/brambling_func.sdc
+read_constraints $flow_dir/brambling_func_layout.sdc
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 set block   [ord::get_db_block]

@@ -105,7 +105,7 @@ eco-grid-selftest:
 # the netlist that the ECO copies its new logic from, and the one that the
 # sign-off equivalence check proves the ECO's layout against.
 $(ECO_BUILD)/synth.v: $(ECO_RTL_STAMP) $(FLOW_SOURCE)/config.mk $(FLOW_SOURCE)/clock_cells_map.v \
-                      $(FLOW_SOURCE)/scripts/synth_hooks.tcl $(FLOW_SOURCE)/brambling_func.sdc
+                      $(FLOW_SOURCE)/scripts/synth_hooks.tcl $(FLOW_SOURCE)/brambling_func_layout.sdc
 	mkdir -p $(ECO_BUILD)/logs
 	TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_SOURCE)/config.mk) \
 	  WORK_HOME=$(abspath $(ECO_BUILD)/orfs) BRAMBLING_RTL="$$(ls $(abspath $(ECO_SRC))/rtl/*.sv | sort | tr '\n' ' ')" \

@@ -93,9 +93,12 @@ set_output_delay -clock drv_clk -min 0.000 $driver_outputs
 # SPI, mode 0
 # ------------------------------------------------------------------------------
 
+# A mode-0 host changes spi_mosi after the falling edge of spi_sclk, and
+# spi_cs_n falls half a period ahead of the first rising edge, so both are
+# taken from the falling edge.
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
-set_input_delay -clock spi_sclk -max 40.000 $spi_inputs
-set_input_delay -clock spi_sclk -min  0.000 $spi_inputs
+set_input_delay -clock spi_sclk -clock_fall -max 40.000 $spi_inputs
+set_input_delay -clock spi_sclk -clock_fall -min  0.000 $spi_inputs
 
 set_output_delay -clock spi_sclk -max 35.000 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min  0.000 [get_ports spi_miso]

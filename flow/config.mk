@@ -21,7 +21,7 @@ BRAMBLING_RTL ?= $(sort $(wildcard $(REPO_DIR)/rtl/*.sv))
 export VERILOG_FILES          = $(BRAMBLING_RTL)
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_BLACKBOXES       = clock_gate clock_mux
-export SDC_FILE               = $(FLOW_DIR)/brambling_func.sdc
+export SDC_FILE               = $(FLOW_DIR)/brambling_func_layout.sdc
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_hooks.tcl
 export CLOCK_CELL_MAP         = $(FLOW_DIR)/clock_cells_map.v
 

@@ -18,7 +18,7 @@ flow_stage = mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports && \
              $(FLOW_OPENROAD) $(FLOW_SOURCE)/scripts/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || \
              { tail -n 40 $(FLOW_BUILD)/logs/$(1).log; rm -f $@; exit 1; }
 
-FLOW_COMMON = $(FLOW_SOURCE)/scripts/setup.tcl $(FLOW_SOURCE)/brambling_func.sdc
+FLOW_COMMON = $(FLOW_SOURCE)/scripts/setup.tcl $(FLOW_SOURCE)/brambling_func_layout.sdc
 
 .PHONY: synth floorplan place route eco final handoff ci-flow ci-flow-bad
 
@@ -75,7 +75,7 @@ ci-flow-bad: $(FLOW_BUILD)/stitch.odb $(FLOORPLAN_CASES)/break_chains.tcl $(FLOO
 # ------------------------------------------------------------------------------
 
 $(FLOW_BUILD)/synth.odb: $(FLOW_RTL) $(FLOW_SOURCE)/config.mk $(FLOW_SOURCE)/clock_cells_map.v \
-                         $(FLOW_SOURCE)/scripts/synth_hooks.tcl $(FLOW_SOURCE)/brambling_func.sdc \
+                         $(FLOW_SOURCE)/scripts/synth_hooks.tcl $(FLOW_SOURCE)/brambling_func_layout.sdc \
                          $(FLOW_SOURCE)/scripts/synth_report.tcl
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_SOURCE)/config.mk) \
@@ -173,7 +173,8 @@ handoff: $(foreach corner,slow typ fast,$(FLOW_BUILD)/handoff/brambling_$(corner
 
 $(FLOW_BUILD)/handoff/brambling_%.lib: $(FLOW_BUILD)/final.odb $(FLOW_SOURCE)/scripts/handoff.tcl \
                                        $(FLOW_SOURCE)/scripts/extract.tcl \
-                                       $(FLOW_SOURCE)/scripts/extract_spef.tcl $(FLOW_COMMON)
+                                       $(FLOW_SOURCE)/scripts/extract_spef.tcl $(FLOW_COMMON) \
+                                       $(FLOW_SOURCE)/brambling_func.sdc
 	mkdir -p $(FLOW_BUILD)/logs
 	FLOW_CORNERS=$* HANDOFF_CORNER=$* $(FLOW_OPENROAD) $(FLOW_SOURCE)/scripts/handoff.tcl \
 	  > $(FLOW_BUILD)/logs/handoff_$*.log 2>&1 || { tail -n 40 $(FLOW_BUILD)/logs/handoff_$*.log; exit 1; }

@@ -116,3 +116,27 @@ check-pad-straps-bad:
 	  PAD_STRAPS_LEFS="$(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_io.lef" \
 	  $(LAYOUT_OPENROAD) scripts/check_pad_straps.tcl,\
 	  2 faults at 1 supply pads)
+
+# ------------------------------------------------------------------------------
+# Port timing
+# ------------------------------------------------------------------------------
+
+# Port paths of one routed database at each corner, under the sign-off
+# constraints and under the constraints that laid it out. A report, not a
+# check: sign-off judges these paths.
+PORT_ODB ?= build/eco/flow/final.odb
+PORT_DIR ?= build/port_timing
+
+.PHONY: port-timing
+port-timing: $(PORT_ODB) scripts/port_timing.tcl flow/brambling_func.sdc flow/brambling_func_layout.sdc
+	mkdir -p $(PORT_DIR)/logs
+	for sdc in func func_layout; do \
+	  for corner in slow fast; do \
+	    FLOW_DIR=$(abspath flow) BUILD_DIR=$(abspath $(PORT_DIR)) PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+	      FLOW_CORNERS=$$corner PORT_LABEL=$$sdc PORT_ODB=$(abspath $(PORT_ODB)) \
+	      PORT_SDC=$(abspath flow/brambling_$$sdc.sdc) \
+	      $(LAYOUT_OPENROAD) scripts/port_timing.tcl > $(PORT_DIR)/logs/ports_$${sdc}_$$corner.log 2>&1 || \
+	      { tail -n 20 $(PORT_DIR)/logs/ports_$${sdc}_$$corner.log; exit 1; }; \
+	    grep '^ports ' $(PORT_DIR)/logs/ports_$${sdc}_$$corner.log; \
+	  done; \
+	done

@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/scripts/setup.tcl
 
 read_stage place
-read_constraints $flow_dir/brambling_func.sdc
+read_constraints $flow_dir/brambling_func_layout.sdc
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -462,7 +462,7 @@ check_placement
 # ------------------------------------------------------------------------------
 
 set ::clock_tree_built 1
-read_constraints $flow_dir/brambling_func.sdc
+read_constraints $flow_dir/brambling_func_layout.sdc
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/scripts/setup.tcl
 
 read_stage pdn
 pad_cells
-read_constraints $flow_dir/brambling_func.sdc
+read_constraints $flow_dir/brambling_func_layout.sdc
 check_constraints $build_dir/reports/constraints_func.rpt
 
 # Logic fills about half of the free area, so a low target density keeps it

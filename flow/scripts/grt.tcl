@@ -9,7 +9,7 @@ set_thread_count 8
 
 read_stage shift_hold
 set ::clock_tree_built 1
-read_constraints $flow_dir/brambling_func.sdc
+read_constraints $flow_dir/brambling_func_layout.sdc
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

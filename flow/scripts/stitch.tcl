@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/scripts/setup.tcl
 
 read_stage global_place
 pad_cells
-read_constraints $flow_dir/brambling_func.sdc
+read_constraints $flow_dir/brambling_func_layout.sdc
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
