@@ -17,6 +17,7 @@ include scripts/layout_checks.mk
 include scripts/pinout.mk
 include eco/eco.mk
 include eco/counters.mk
+include eco/spi.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

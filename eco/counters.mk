@@ -214,10 +214,12 @@ counters-pinout:
 # only once a lower metal joins it, on the GDS of release 1.2
 CNT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
+STRICT_ANTENNA_SED = sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(\#{var})/area(d) > 0.16 ? 0 : &/' \
+                         -e "s|^ *script_dir = .*|script_dir = '$(CNT_ANTENNA_DECK)'|" $(CNT_ANTENNA_DECK)/antenna.drc
+
 counters-antenna: $(CNT_FLOW)/final.gds eco/antenna_strict.py
 	mkdir -p $(CNT_BUILD)/antenna
-	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	    -e "s|^ *script_dir = .*|script_dir = '$(CNT_ANTENNA_DECK)'|" $(CNT_ANTENNA_DECK)/antenna.drc > $(CNT_BUILD)/antenna/strict.drc
+	$(STRICT_ANTENNA_SED) > $(CNT_BUILD)/antenna/strict.drc
 	! cmp -s $(CNT_BUILD)/antenna/strict.drc $(CNT_ANTENNA_DECK)/antenna.drc
 	klayout -b -r $(CNT_BUILD)/antenna/strict.drc -rd input=$(abspath $(CNT_FLOW)/final.gds) -rd topcell=brambling \
 	  -rd report=$(abspath $(CNT_BUILD)/antenna/antenna.lyrdb) > $(CNT_BUILD)/antenna/antenna.log 2>&1 || \

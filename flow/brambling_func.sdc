@@ -94,8 +94,9 @@ set_output_delay -clock drv_clk -min 0.000 $driver_outputs
 # ------------------------------------------------------------------------------
 
 # A mode-0 host changes spi_mosi after the falling edge of spi_sclk, and
-# spi_cs_n falls half a period ahead of the first rising edge, so both are
-# taken from the falling edge.
+# spi_cs_n while spi_sclk is low, so both are taken from the falling edge.
+# spi_cs_n leads the first rising edge by half a period, and the 40 ns of
+# the SPI input budget time it as if it led by 10 ns.
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
 set_input_delay -clock spi_sclk -clock_fall -max 40.000 $spi_inputs
 set_input_delay -clock spi_sclk -clock_fall -min  0.000 $spi_inputs

@@ -123,12 +123,14 @@ check-pad-straps-bad:
 
 # Port paths of one routed database at each corner, under the sign-off
 # constraints and under the constraints that laid it out. A report, not a
-# check: sign-off judges these paths.
+# check: sign-off judges these paths. The database is read as it stands,
+# and never rebuilt from here.
 PORT_ODB ?= build/eco/flow/final.odb
 PORT_DIR ?= build/port_timing
 
 .PHONY: port-timing
-port-timing: $(PORT_ODB) scripts/port_timing.tcl flow/brambling_func.sdc flow/brambling_func_layout.sdc
+port-timing: scripts/port_timing.tcl flow/brambling_func.sdc flow/brambling_func_layout.sdc
+	@test -f $(PORT_ODB) || { echo "port-timing: no database $(PORT_ODB)"; exit 1; }
 	mkdir -p $(PORT_DIR)/logs
 	for sdc in func func_layout; do \
 	  for corner in slow fast; do \

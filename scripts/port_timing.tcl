@@ -33,6 +33,7 @@ set groups {
   reset_in {-from {rst_n}}
 }
 
+set failed {}
 foreach {group selection} $groups {
   lassign $selection direction ports
   foreach {kind delay} {setup max hold min} {
@@ -50,7 +51,15 @@ foreach {group selection} $groups {
       }
       utl::error FLW 230 "no $kind path $direction $ports at the $corner corner ($file)"
     }
-    puts [format "ports %-8s %-5s %-8s %-5s worst slack %8.3f ns" \
-      $label $corner $group $kind [lindex [lsort -real $slacks] 0]]
+    set worst [lindex [lsort -real $slacks] 0]
+    puts [format "ports %-8s %-5s %-8s %-5s worst slack %8.3f ns" $label $corner $group $kind $worst]
+    if {$worst < 0} {
+      lappend failed "$group $kind $worst"
+    }
   }
+}
+
+# A layout judged on its own constraints fails on a negative slack.
+if {[info exists ::env(PORT_STRICT)] && $::env(PORT_STRICT) && [llength $failed]} {
+  utl::error FLW 231 "negative port slack at the $corner corner: [join $failed {, }]"
 }
