@@ -31,3 +31,9 @@ m5-10,1536,make signoff-crc with the held routing (clean clone; record of releas
 m5-11,1536,make signoff-crc with the crc_grid stage (clean clone; record of release 1.1; --record; ECO folder emptied; sign-off run in a second make after an out-of-memory kill),0.131,0.000,0.066,not run,0 router markers; kit deck none outside black boxes,2350.08 x 3144.96,1.213,52.79,runs/m5/m5-11.rst
 m5-12,1536,make signoff-crc from an empty build folder (clean clone; every stage of releases 1.0 and 1.1; record of release 1.1; --record),0.131,0.000,0.066,not run,0 router markers; kit deck none outside black boxes,2350.08 x 3144.96,1.213,52.79,runs/m5/m5-12.rst
 m5-13,1536,release run (--release) on the build of run m5-11 with its record rows; hand-off views; new-logic timing,0.131,0.000,0.066,not run,0 router markers; kit deck none outside black boxes,2350.08 x 3144.96,1.213,52.79,runs/m5/m5-13.rst
+m6-01,1536,routing check of release 1.1 with signoff 1.6d and the stricter antenna deck on the GDS of run m5-12,not run,not run,not run,not run,stricter antenna deck: 2 gates at ratio 200.0,2350.08 x 3144.96,1.213,52.79,runs/m6/m6-01.rst
+m6-02,1536,release 1.2 stage on a copy of run m5-12's build (development; sign-off in parts; logs lost),0.13,not recorded,0.07,not run,0 router markers; kit deck not run,2350.08 x 3144.96,1.213,52.79,runs/m6/m6-02.rst
+m6-03,1536,"bench, mutants and coverage of release 1.2's patched copy (no layout)",not run,not run,not run,not run,not run,not run,not run,not run,runs/m6/m6-03.rst
+m6-04,1536,"make eco-final counters-final from a clean clone (releases 1.0 to 1.2, no sign-off)",not run,not run,not run,not run,0 router markers (stage checkers),2350.08 x 3144.96,1.213,52.79,runs/m6/m6-04.rst
+m6-05,1536,"port timing of releases 1.0 to 1.2 and sign-off in parts of release 1.2, corrected SPI constraints",-2.474,-10.900,-0.128,not run,not run,2350.08 x 3144.96,1.213,52.79,runs/m6/m6-05.rst
+m6-06,1536,"release 1.3 stage on run m6-04's release 1.2 database; SPI paths repaired",0.588,0.000,0.109,not run,0 router markers (stage checker),2350.08 x 3144.96,1.213,52.79,runs/m6/m6-06.rst
