@@ -13,6 +13,9 @@ and the start of release 1.3's stage (run m6-06). The sign-off command did
 not run inside this make; the parts of it that ran on release 1.2 are in
 run m6-05.
 
+.. image:: m6-04.png
+   :alt: Release 1.2 of this run: the rewired spare cells green, the other spares blue, the changed wires red, with the area around them at 1 um a pixel
+
 1. Build
 ========
 
