@@ -183,7 +183,8 @@ CNT_CHECK_VARS = NETLIST=$(CNT_FLOW)/final.v CHAINS=$(CNT_FLOW)/reports/scan_cha
 
 .PHONY: counters-command counters-own-beside counters-pinout counters-antenna counters-base-layers
 
-signoff-counters: $(CNT_FLOW)/final.odb $(CNT_FLOW)/final.gds $(CNT_FLOW)/counters_map.png $(CNT_BUILD)/design.json
+signoff-counters: $(CNT_FLOW)/final.odb $(CNT_FLOW)/final.gds $(CNT_FLOW)/counters_map.png $(CNT_BUILD)/design.json \
+                  $(CNT_BUILD)/synth.v
 	status=0; \
 	$(MAKE) -k -j 4 --output-sync=target counters-command counters-own-beside counters-antenna \
 	  counters-base-layers || status=1; \

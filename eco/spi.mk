@@ -72,7 +72,8 @@ SPI_CHECK_VARS = NETLIST=$(SPI_FLOW)/final.v CHAINS=$(SPI_FLOW)/reports/scan_cha
                  LAYOUT_SIGNOFF=build/signoff/brambling_spi LAYOUT_CHECKS_DIR=$(SPI_BUILD)/layout_checks \
                  UTILIZATION_LIMIT=$(ECO_UTILIZATION_LIMIT)
 
-signoff-spi: $(SPI_FLOW)/final.odb $(SPI_FLOW)/final.gds $(SPI_FLOW)/spi_map.png $(CNT_BUILD)/design.json
+signoff-spi: $(SPI_FLOW)/final.odb $(SPI_FLOW)/final.gds $(SPI_FLOW)/spi_map.png $(CNT_BUILD)/design.json \
+             $(CNT_BUILD)/synth.v
 	status=0; \
 	$(MAKE) -k -j 4 --output-sync=target spi-command spi-own-beside spi-ports spi-antenna || status=1; \
 	$(MAKE) -k $(SPI_CHECK_VARS) $(ECO_OWN_CHECKS_AFTER) || status=1; \
