@@ -17,15 +17,15 @@ gds   = "build/spi/flow/final.gds"
 # Release 1.2's layout
 # ------------------------------------------------------------------------------
 
-# The two delay cells that leave spi_mosi, the delay cell of the spi_miso
-# register's clear and the two gates that setup repair resized are the only
-# cells that change or move, and the supply grid's layers above Metal5 and
+# The two delay cells that leave spi_mosi are the only start cells that
+# change place; the delay cell of the spi_miso register's clear is new and
+# two gates are resized in place. The supply grid's layers above Metal5 and
 # their vias stay.
 [frozen]
 start  = "build/counters/flow/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["hold32168", "hold32169", "spi_miso_clear_delay33922", "_092631_", "place20042"]
+except = ["hold32168", "hold32169"]
 reason = "release 1.3 repairs the SPI input paths on the routed database of release 1.2; only cells on those paths change"
 
 # ------------------------------------------------------------------------------
@@ -44,8 +44,8 @@ reason = "frame CRC held in beam_clk from the frame's last pixel, loaded in clk 
 # ------------------------------------------------------------------------------
 
 # Brambling specification, section 6: two delay cells removed, one added,
-# two gates resized, and the nets on those cells with the held nets that
-# router markers free
+# two gates resized, no start cell moved, and the nets on those cells with
+# the held nets that router markers free
 [[goal]]
 figure = "cells_removed"
 max    = 2
@@ -60,7 +60,7 @@ max    = 2
 
 [[goal]]
 figure = "cells_moved"
-max    = 3
+max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
