@@ -27,8 +27,9 @@ its layout, rows C14 to C24 in the closure runs, row C25 in the
 hand-off views, rows E1 to E8 in the plan of the release 1.1 frame-CRC
 change (Brambling specification, section 4), row E9 in its bench, row
 E10 in its sign-off, rows E11 to E17 in the routing that holds release
-1.0's wiring (runs m5-06 to m5-10) and row E18 in the clock-cell drop of
-that route's record (run m5-10).
+1.0's wiring (runs m5-06 to m5-10), row E18 in the clock-cell drop of
+that route's record (run m5-10) and row E19 in the SPI input constraints
+of the routed releases (run m6-05).
 
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 | ID   | Failing case                         | Severity | Fix                                  | Covered by               | Status                 |
@@ -500,6 +501,21 @@ that route's record (run m5-10).
 |      | apart.                               |          | (Brambling specification, section    |                          |                        |
 |      |                                      |          | 4.3).                                |                          |                        |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
+| E19  | spi_mosi and spi_cs_n were timed     | high     | Both inputs are constrained on the   | make port-timing on      | passed (run m6-07:     |
+|      | from the rising edge of spi_sclk,    |          | falling edge (-clock_fall). A stage  | releases 1.0 to 1.2;     | sign-off slack 36 of   |
+|      | which samples them, with 40 ns       |          | on release 1.2's routed database     | make spi-ports and       | 36 items; make         |
+|      | maximum and 0 ns minimum: 57 ns of   |          | (release 1.3) removes the two delay  | sign-off slack of        | spi-ports +0.59 ns     |
+|      | setup where a mode-0 host, launching |          | cells, resizes two gates of the      | release 1.3              | setup and +0.11 ns     |
+|      | on the falling edge, leaves 7 ns,    |          | address incrementer and puts a delay |                          | removal; run m6-05     |
+|      | and a hold check that hold repair    |          | cell ahead of the spi_miso           |                          | shows the misses and   |
+|      | met with two delay cells on          |          | register's clear (Brambling          |                          | the strict port check  |
+|      | spi_mosi. On the corrected           |          | specification, section 6). make      |                          | failing on release     |
+|      | constraints release 1.2 misses setup |          | spi-ports fails on a negative port   |                          | 1.2)                   |
+|      | by 2.47 ns at the slow corner and    |          | slack.                               |                          |                        |
+|      | the removal of spi_cs_n at the       |          |                                      |                          |                        |
+|      | spi_miso register by 0.13 ns at the  |          |                                      |                          |                        |
+|      | fast one (run m6-05).                |          |                                      |                          |                        |
++------+--------------------------------------+----------+--------------------------------------+--------------------------+------------------------+
 
 2. Status
 =========
@@ -533,6 +549,6 @@ checks passed on the final netlist of both. The statuses in the table are
 those of run m2-07 where it ran the check, and of run m2-05 otherwise, except
 rows C13 to C17, which give run m3-01, rows C18, C20 and C22, which give
 run m3-03, rows C19, C23 and C24, which give run m3-04, row C25, which gives
-run m4-01, and rows E1 to E18, which give the run named in each. Run m5-02
+run m4-01, and rows E1 to E19, which give the run named in each. Run m5-02
 was made on a first version of the ECO stage, which the committed stage
 changed after it (Brambling specification, section 4).

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. release_notes.rst -- releases 1.1 and 1.0 of brambling
+.. release_notes.rst -- releases 1.3 to 1.0 of brambling
 .. ==========================================================================
 
 =======================
@@ -7,11 +7,204 @@ Brambling release notes
 =======================
 
 Brambling is the pixel controller of a matrix LED headlamp, one flat chip on
-IHP SG13G2. Release 1.1 (section 1) adds the frame CRC to release 1.0
-(section 2) as an ECO on its routed database. Each figure names the run that
+IHP SG13G2. Release 1.3 (section 1), the latest, repairs the SPI input
+timing of release 1.2 (section 2) on its routed database. Release 1.2 makes
+two error counters saturate by a metal-only change to release 1.1 (section
+3), which adds the frame CRC to release 1.0 (section 4) as an ECO on its
+routed database. None of them is signed off. Each figure names the run that
 gave it, and each run is recorded in the repository's run records.
 
-1. Release 1.1
+1. Release 1.3
+==============
+
+Release 1.3 repairs the timing of the SPI inputs ``spi_mosi`` and
+``spi_cs_n`` for a mode-0 host, which launches them on the falling edge of
+``spi_sclk`` (Brambling interface, section 8.1). The layout stages of the
+earlier releases took them from the rising edge, and on the corrected
+constraints releases 1.0 to 1.2 miss the SPI setup by about 2.5 ns at the
+slow corner and the removal of ``spi_cs_n`` by about 0.13 ns at the fast
+one (run m6-05). Release 1.3 is release 1.2's routed database with two
+delay cells removed from ``spi_mosi``, two gates of the address
+incrementer resized and one delay cell ahead of the clear of the
+``spi_miso`` register (Brambling specification, section 6). The RTL, model
+and bench are release 1.2's.
+
+1.1 Commit and build
+--------------------
+
+=============================  ==================================================================
+Item                           Value
+=============================  ==================================================================
+commit                         ``503efd3`` (the stage and its make rules) and ``88f0d29``
+                               (the sign-off configuration as run); later commits change
+                               documents, records and the pending rows
+start                          release 1.2's ``final.odb`` of run m6-04, a make of releases 1.0
+                               to 1.2 from a clean clone of commit ``9859f68``
+stage                          ``make spi-final`` (run m6-06): 10 min 46 s at 8 threads; run
+                               twice, with ``final.def`` and ``final.v`` equal byte for byte
+sign-off                       ``make signoff-spi`` with ``--record`` (run m6-07), ``signoff``
+                               1.6d at ``-j 8``, the own checks, ``make spi-ports`` and the
+                               stricter antenna deck, 2 h 4 min
+=============================  ==================================================================
+
+1.2 Verdicts
+------------
+
+``make signoff-spi "SPI_SIGNOFF=signoff run signoff/brambling_spi.toml
+--record"`` (run m6-07) ended with the sign-off command's line below, with
+every own check passing:
+
+.. code-block:: text
+
+   SIGNOFF OPEN brambling_spi (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
+
+Every check but the routing check's top-layer rule passed: slack at every
+corner of both modes, frozen (12 of 12 items against release 1.2), the
+goals, equivalence with release 1.2's synthesized netlist, power, IR drop,
+DRC with 863 rules and density, LVS, the bench, mutants and coverage. The
+``record`` check wrote the run's 16 main figures to ``runs/signoff.csv``.
+A first run on the same build failed ``frozen``, whose configuration listed
+the added and the resized cells as exceptions although they are no change
+to the frozen placement, and ``record``, for want of rows (run m6-07).
+Release 1.3 is not signed off: only ``SIGNOFF PASS`` is.
+
+1.3 Open items
+--------------
+
+``signoff/pending`` holds one row for release 1.3:
+
+=======================================  ========================================================
+Row                                      Figure and cause
+=======================================  ========================================================
+``brambling_spi:routing:top_layer``      ``tool:`` row, as in the earlier releases (section
+                                         4.3): the 53 signal ports stand on their TopMetal2
+                                         bond pads, and ``check_signal_layers`` finds every
+                                         routed wire of release 1.3 on Metal1 to Metal5 (run
+                                         m6-07).
+=======================================  ========================================================
+
+Known weaknesses that no check fails on:
+
+- The SPI setup slack at the slow corner is +0.59 ns of the 7 ns that a
+  mode-0 host leaves; most of the rest is the 2.2 mm from the north pads to
+  the SPI slave, which a layout from the start could shorten.
+- The stricter antenna deck marks the two gates of release 1.0 at ratio
+  200.0, as in releases 1.0 and 1.1 (runs m4-01 and m6-01), none on a net
+  that the stage routed.
+- The weaknesses of releases 1.0 and 1.1 (sections 3.3 and 4.3) stand.
+
+1.4 Figures before and after
+----------------------------
+
+The figures below are those of the sign-off command and the own checks on
+release 1.2's layout of run m6-04 (runs m6-05) and on release 1.3 (run
+m6-07), both on the corrected constraints.
+
+========================================  ==============================  ===================  ===================
+Target                                    Specification                   Release 1.2 (m6-05)  Release 1.3 (m6-07)
+========================================  ==============================  ===================  ===================
+setup, slow corner, worst                 not negative                    -2.474 ns            +0.129 ns
+                                                                          (``spi_mosi``)       (``clk``)
+setup of ``clk`` paths, slow corner       10 ns                           +0.131 ns            +0.129 ns
+hold and removal, worst                   not negative                    -0.128 ns            +0.092 ns
+                                                                          (``spi_cs_n``)
+SPI inputs, setup (``make spi-ports``)    not negative                    -2.47 ns             +0.59 ns
+SPI inputs, hold and removal, fast        not negative                    -0.13 ns             +0.11 ns
+insertion and skew of ``clk``             3.5 ns, 0.6 ns (own check)      3.481, 0.456 ns      3.481, 0.456 ns
+drop at every clock cell                  1.2%, 14.4 mV (own check)       13.76 mV             13.76 mV
+static IR drop, VDD and VSS               1.6%                            0.62%, 0.56%         0.62%, 0.56%
+power, virus workload                     reported                        489.8 mW             489.8 mW
+utilization on the frozen outline         52.9% for the ECOs              52.79%               52.79%
+cells removed, added, resized, moved      goals 2, 1, 2, 0                0, 0, 0, 0           2, 1, 2, 0
+nets rerouted                             goal 18 (release 1.2: 20)       17                   16
+stricter antenna deck                     ratio 220 at most               not run              200.0, no mark on
+                                                                                               a changed net
+DRC (kit deck, 863 rules and density)     clean                           not run              no marker outside
+                                                                                               the black boxes
+LVS                                       clean                           not run              26 of 26 items
+frame latency                             at most 4,096 cycles            1,672 (run m6-03)    1,672 cycles
+========================================  ==============================  ===================  ===================
+
+The own checks of ``make signoff-spi`` passed on release 1.3: the scan flush
+of the eight chains, both four-state reset runs, ``check_tm2_spacing``,
+``check_utilization``, ``check_signal_layers``, ``check_pad_straps``, the
+pinout, ``make spi-ports``, the stricter antenna deck, ``check_clock_tree``,
+``check_clock_ir`` and the selftests that show each check failing on a bad
+input.
+
+1.5 Not run
+-----------
+
+===================================  ==============================================================
+Item                                 Status
+===================================  ==============================================================
+make from a clean clone              not run for release 1.3: its stage ran in a working checkout
+                                     on the database of run m6-04, which was made from a clean
+                                     clone; make rebuilds it from committed files with ``make
+                                     signoff-spi``
+``signoff run --release``            not run; the ``tool:`` row would fail it, as it fails the
+                                     earlier releases
+hand-off views of release 1.3        not built
+ATPG, IDDQ, at-speed capture         not run, as for release 1.0 (section 4.5)
+gate-level timing simulation         not run, as for release 1.0
+dynamic IR drop                      not run, as for release 1.0
+silicon, package, board              none
+===================================  ==============================================================
+
+2. Release 1.2
+==============
+
+Release 1.2 makes ``SYNC_RESTARTS`` and ``LIST_ERRORS`` saturate at 65,535
+(Brambling interface, section 9.1) by a metal-only ECO on the routed database
+of release 1.1: six spare cells rewired in Metal1 to Metal5 (Brambling
+specification, section 5). It is superseded by release 1.3, which keeps its
+logic. It is not signed off, and its full sign-off has not been run.
+
+2.1 What has been run
+---------------------
+
+=====================================  ==============================================================
+Run                                    What it ran and gave
+=====================================  ==============================================================
+m6-02 (development)                    the stage on a copy of release 1.1's build, and the sign-off
+                                       command in parts: lock to frozen passed, routing open on the
+                                       top-layer rule alone; ``check_base_layers`` led to the
+                                       stream's fill copy. Its build and logs were lost
+m6-03                                  bench (15 items), mutants (29 of 30 caught) and coverage
+                                       (956 of 956 lines) of the patched copy, and the bench on
+                                       release 1.1's wrapping counters failing with 11 errors
+m6-04                                  ``make -j2 eco-final counters-final`` from a clean clone of
+                                       commit ``9859f68``: releases 1.0, 1.1 and 1.2 from an empty
+                                       build folder in 237 minutes; 18 nets rerouted, 0 router
+                                       markers
+m6-05                                  ``signoff run signoff/brambling_counters.toml --only
+                                       goals,frozen,slack,power,ir`` on run m6-04's database:
+                                       frozen (11 of 11), power (489.8 mW), IR drop (VDD 0.62%,
+                                       VSS 0.56%) and the goals (no cell changed, 17 nets rerouted
+                                       against 20) passed; slack failed on the SPI inputs under the
+                                       corrected constraints (setup -2.474 ns at the slow corner,
+                                       removal -0.128 ns at the fast one and -0.003 ns at the
+                                       typical one); ``counters-timing`` gave the rewired enables
+                                       +3.52 ns setup and +0.31 ns hold; ``check_utilization``
+                                       (52.79%), ``check_signal_layers``, ``check_clock_tree``
+                                       (3.481 ns, 0.456 ns) and ``check_clock_ir`` (13.76 mV)
+                                       passed
+=====================================  ==============================================================
+
+2.2 Not run
+-----------
+
+The items below have not been run on a layout of release 1.2 built by make
+from committed files: ``make signoff-counters`` as a whole, the sign-off
+checks lock, design, bench, structure, placement, routing, antenna, DRC, LVS,
+equivalence, the crossing and constraint checks and the record, the own
+checks scan flush, reset runs, ``check_tm2_spacing``, ``check_pad_straps``,
+``check_base_layers`` and the stricter antenna deck, the release run and the
+hand-off views. Run m6-02 ran most of the sign-off checks on its
+development build, but not DRC, LVS, the goals, power or IR drop. Release
+1.3 has been judged in their place (section 1).
+
+3. Release 1.1
 ==============
 
 Release 1.1 adds the read-only register ``FRAME_CRC`` (0x0C), the CRC-32 of
@@ -22,9 +215,9 @@ specification, section 4; Brambling floorplan, section 11). Outline, pads,
 ports and every cell of release 1.0 are kept in place. Its record is run
 m5-12, one make from an empty build folder. The earlier records, runs m5-04
 (incremental route), m5-10 (held route, before the ``crc_grid`` stage) and
-m5-11 (the same layout as run m5-12), are summarized in section 1.6.
+m5-11 (the same layout as run m5-12), are summarized in section 3.6.
 
-1.1 Commit and build
+3.1 Commit and build
 --------------------
 
 The record was built as the table below lists.
@@ -50,7 +243,7 @@ frozen sources                 the RTL of release 1.0 (commit ``77091d0``) and i
                                make applies to a copy
 =============================  ==================================================================
 
-1.2 Verdicts
+3.2 Verdicts
 ------------
 
 ``make signoff-crc`` (run m5-12) ended with the sign-off command's line
@@ -60,7 +253,7 @@ below, with every own check passing:
 
    SIGNOFF OPEN brambling_crc (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
 
-The one open item is the row of section 1.3. The ``record`` check wrote the
+The one open item is the row of section 3.3. The ``record`` check wrote the
 figures of ``brambling_crc`` to ``runs/signoff.csv``, where they equal run
 m5-11's rows. Every goal is met: 1,208 cells added (goal 1,320), none moved
 or removed, and 1,000 nets rerouted, at the goal of 1,000 with none to
@@ -83,10 +276,17 @@ equal run m5-12's byte for byte, with run m5-11's record rows committed
 Every other check passed, DRC (the kit's main rules, as at every release of
 this size), LVS, the goals, mutants and the record among them. A release
 allows no open item, so the ``tool:`` row fails it, as it fails release
-1.0's (section 2.2). Release 1.1 is therefore not signed off: only
+1.0's (section 4.2). Release 1.1 is therefore not signed off: only
 ``SIGNOFF PASS`` is.
 
-1.3 Open items
+These verdicts are on the constraints of that time, which took ``spi_mosi``
+and ``spi_cs_n`` from the rising edge of ``spi_sclk``. On the corrected
+constraints the SPI setup of release 1.1 misses by 2.47 ns at the slow
+corner and the removal of ``spi_cs_n`` by 0.13 ns at the fast one (run
+m6-05, on release 1.1's layout of run m6-04). Release 1.3 repairs both
+(section 1).
+
+3.3 Open items
 --------------
 
 ``signoff/pending`` holds one row for release 1.1:
@@ -94,7 +294,7 @@ allows no open item, so the ``tool:`` row fails it, as it fails release
 =======================================  ========================================================
 Row                                      Figure and cause
 =======================================  ========================================================
-``brambling_crc:routing:top_layer``      ``tool:`` row, as in release 1.0 (section 2.3): the 53
+``brambling_crc:routing:top_layer``      ``tool:`` row, as in release 1.0 (section 4.3): the 53
                                          signal ports stand on their TopMetal2 bond pads, and
                                          ``check_signal_layers`` finds every routed wire of
                                          release 1.1 on Metal1 to Metal5.
@@ -110,9 +310,9 @@ Known weaknesses that no check fails on:
 - The mutation check's default draw catches 29 of 30 mutants and 18 of 20 in
   control logic, as for release 1.0; the draw of seed 1 catches 25 of 30, all
   survivors in release 1.0's register file (run m5-01).
-- The weaknesses of release 1.0 (section 2.3) stand.
+- The weaknesses of release 1.0 (section 4.3) stand.
 
-1.4 Figures before and after
+3.4 Figures before and after
 ----------------------------
 
 The figures below are those of run m3-04 for release 1.0 and of run m5-12 for
@@ -152,7 +352,7 @@ and 2), both four-state reset runs, ``check_clock_tree``,
 ``check_signal_layers``, ``check_pad_straps``, the pinout, and the selftests
 that show each check failing on a bad input.
 
-1.5 Not run
+3.5 Not run
 -----------
 
 The items below were not run on release 1.1.
@@ -161,21 +361,21 @@ The items below were not run on release 1.1.
 Item                                 Status
 ===================================  ==============================================================
 ``signoff run --release``            not run on run m5-12's own build; run on run m5-11's, whose
-                                     layout is the same, with its record rows (section 1.2)
+                                     layout is the same, with its record rows (section 3.2)
 hand-off views of release 1.1        built by ``make eco-handoff`` on run m5-11's build (run
                                      m5-13; LEF, netlist, SDC, and a timing model and SPEF for each
                                      corner, each corner in a session of its own), not on run
                                      m5-12's; not committed
 stricter antenna deck                not run on release 1.1's GDS
 metal-only use of the spare cells    not tried: no fix has yet been made with them
-ATPG, IDDQ, at-speed capture         not run, as for release 1.0 (section 2.5); the chains of
+ATPG, IDDQ, at-speed capture         not run, as for release 1.0 (section 4.5); the chains of
                                      release 1.1 are flushed on its routed netlist only
 gate-level timing simulation         not run, as for release 1.0
 dynamic IR drop                      not run, as for release 1.0
 silicon, package, board              none
 ===================================  ==============================================================
 
-1.6 Earlier records
+3.6 Earlier records
 -------------------
 
 ==============  ===========  ============  ====================================================
@@ -214,7 +414,7 @@ The incremental route (``ECO_ROUTE=incremental``) is still built by
 ``make eco-final ECO_ROUTE=incremental`` into ``build/eco/flow_incremental``,
 and ``make signoff-crc`` refuses it.
 
-2. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 of Brambling is the layout of run m3-04 on IHP SG13G2: a flat
@@ -224,7 +424,7 @@ pads, on a die of 3110.40 x 3908.52 um, with the core clock at 100 MHz.
 The run is recorded under run m3-04 in the repository's run records. Its
 verdict at the release 1.1 commits is that of run m5-05.
 
-2.1 Commit and build
+4.1 Commit and build
 --------------------
 
 =============================  ==================================================================
@@ -241,7 +441,7 @@ hand-off views                 ``make handoff`` at commit ``2546a48`` on the sam
                                m4-01), whose flow stages are those of commit ``e4a283f``
 =============================  ==================================================================
 
-2.2 Verdicts
+4.2 Verdicts
 ------------
 
 ``make signoff`` from a clean clone of main at commit ``e4a283f`` ended
@@ -267,10 +467,16 @@ Every other check of the release run passed, the ``record`` check among
 them (18 of 18 figures within their bounds of ``runs/signoff.csv``). Its
 DRC check ran the kit's main rules only, as the command does at a release
 of over 10,000 cells. The design is therefore not signed off: only
-``SIGNOFF PASS`` is. The one open item is the ``tool:`` row of section 2.3.
-The project's own checks all passed on the same build (section 2.4).
+``SIGNOFF PASS`` is. The one open item is the ``tool:`` row of section 4.3.
+The project's own checks all passed on the same build (section 4.4).
 
-2.3 Open items
+These verdicts are on the constraints of that time, which took ``spi_mosi``
+and ``spi_cs_n`` from the rising edge of ``spi_sclk``. On the corrected
+constraints the SPI setup of release 1.0 misses by 2.52 ns at the slow
+corner and the removal of ``spi_cs_n`` by 0.12 ns at the fast one (run
+m6-05, on release 1.0's layout of run m6-04).
+
+4.3 Open items
 --------------
 
 ``signoff/pending`` holds one row at this release:
@@ -302,9 +508,9 @@ Known weaknesses that no check fails on:
 - A stricter copy of the kit's antenna deck, without the diode credit, marks
   one net of two gates at a cumulative ratio of 200.007 against 200 on this
   release's GDS, as on that of run m3-03 (run m4-01).
-- The clock-cell drop passes its 1.2% with little to spare (section 2.4).
+- The clock-cell drop passes its 1.2% with little to spare (section 4.4).
 
-2.4 Figures
+4.4 Figures
 -----------
 
 The figures below are those of run m3-04 on the sign-off extraction. The
@@ -335,7 +541,7 @@ eight chains, both four-state reset runs, ``check_clock_tree``,
 ``check_signal_layers``, ``check_pad_straps``, the pinout, and the
 selftests that show each check failing on a bad input.
 
-2.5 Not run
+4.5 Not run
 -----------
 
 The items in the table below were not run for this release, or only in
@@ -358,7 +564,7 @@ stricter antenna deck                run outside ``make signoff``, on this relea
 silicon, package, board              none
 ===================================  ==============================================================
 
-2.6 Hand-off views
+4.6 Hand-off views
 ------------------
 
 The hand-off views are built by ``make`` from the final database of run

@@ -563,8 +563,19 @@ multiplexer and the tree, the nine beam inputs need about 0.7 ns of delay at
 the slow corner. At the fast corner the insertion is shorter than 1 ns and no
 delay is needed. The setup room covers the added delay many times over.
 
-**SPI.** ``spi_mosi`` and ``spi_cs_n`` have 100 - 3 - 40 = 57 ns of setup
-room. ``spi_miso`` is launched on the falling edge of ``spi_sclk`` and must be
+**SPI.** A mode-0 host changes ``spi_mosi`` after the falling edge of
+``spi_sclk``, and ``spi_cs_n`` falls half a period ahead of the first rising
+edge, so both inputs are timed from the falling edge. At 10 MHz they have
+100 - 50 - 40 - 3 = 7 ns of setup room, of which the input pad takes up to
+about 1 ns, and the insertion of ``spi_sclk`` adds to it. At the rising-edge
+registers hold has the half period, so these inputs need no hold delay. The
+release of ``spi_cs_n`` also clears the falling-edge register of
+``spi_miso`` on that register's own edge, and one delay cell ahead of its
+clear gives the removal check its margin. Release 1.3 meets setup with
+0.59 ns to spare at the slow corner, after the 2.2 mm from the north pads to
+the SPI slave and the address incrementer (section 6; run m6-06).
+
+``spi_miso`` is launched on the falling edge of ``spi_sclk`` and must be
 valid 35 ns before the next rising edge, which leaves 50 - 3 - 35 = 12 ns.
 The ``sg13g2_IOPadOut16mA`` pad takes 4.48 ns into 10 pF and the flop 0.53 ns,
 both derated, so about 7 ns remain for the insertion of ``spi_sclk`` and the
@@ -1086,7 +1097,125 @@ held, by the procedures of release 1.1's routing stage (section 4.3). A
 held net that a router marker names twice is freed and routed again, and is
 counted. The stage fails if a cell is added, removed, moved, turned or
 resized, and if ``check_antennas`` finds any net over its ratio after
-routing, since a diode would change the base layers. The stream of release
-1.0 then adds the seal ring and the fill from the new DEF. Its Activ and
-GatPoly fill follows the cell outlines alone and comes out as release
-1.1's, and its metal fill differs only around the new wires.
+routing, since a diode would change the base layers. The stage also
+measures each net that it routed and fails on one over the 500 um reach.
+
+The stream of release 1.0 then adds the seal ring and the fill from the new
+DEF. It keeps the Activ and GatPoly fill 1.2 um from every via as well as
+from the cells, and the enable of ``SYNC_RESTARTS`` leaves the rows beside
+the SRAM by a via outside every cell, which moved one small fill unit (run
+m6-02). The stream of release 1.2 therefore takes release 1.1's Activ and
+GatPoly fill units in place of its own (``eco/counters_fill.py``), and its
+metal fill is the stream's, redone around the new wires. The own check
+``check_base_layers`` compares the GDS of both releases flat, layer by
+layer: every layer but Metal1 to Metal5 and Via1 to Via4 must be equal, and
+those may differ only within 10 um of the wires of the changed nets, old or
+new.
+
+5.4 Timing
+----------
+
+The enable of each saturating counter now comes through the incrementer's
+carry chain, three spare gates and up to 323 um of new wire, where it came
+straight from the strobe register. The setup slack into the gates' enable
+pins at the slow corner falls from 7.35 to 3.52 ns, and the fast-corner hold
+slack rises from 0.17 to 0.31 ns (``eco/counters_timing.tcl`` on the
+databases of both releases, run m6-05). The worst slacks of the core clock
+do not change.
+
+5.5 Test
+--------
+
+In test mode the counters' gates are held open by their test enable, so
+the scan chains never capture through the new enable logic, and a fault
+there is found only by the bench. The chains themselves do not change.
+
+6. Release 1.3: SPI input timing
+================================
+
+Release 1.3 repairs the timing of ``spi_mosi`` and ``spi_cs_n`` on the routed
+database of release 1.2. The RTL, the model and the bench are release 1.2's
+patched copy, unchanged. Outline, pads, ports, pins and the clock tree stay;
+two cells are removed, one is added and two are resized, so the change
+reaches the base layers, and the stream of release 1.0 makes the seal ring
+and the fill again from the new DEF.
+
+6.1 Cause
+---------
+
+The layout stages of releases 1.0 to 1.2 timed ``spi_mosi`` and ``spi_cs_n``
+from the rising edge of ``spi_sclk``, the edge that samples them, with 40 ns
+maximum and 0 ns minimum (``flow/brambling_func_layout.sdc``). That gave the
+inputs 57 ns of setup, and a hold check against the insertion of
+``spi_sclk``, which hold repair met with two delay cells on ``spi_mosi``
+(``hold32168`` and ``hold32169``, 0.68 and 1.15 ns at the slow corner). A
+mode-0 host launches both inputs from the falling edge (section 3.2), and
+on those constraints the routed database of release 1.2 gives the port
+slacks below (``make port-timing``, run m6-05; extracted parasitics, 5%
+derates, each corner in a session of its own).
+
+==============================================  ==========  ==========
+Check                                           slow (ns)   fast (ns)
+==============================================  ==========  ==========
+``spi_mosi`` to ``u_spi.next_address``, setup   -2.47       +3.62
+``spi_cs_n`` to the ``spi_miso`` register,      +0.33       -0.13
+removal
+==============================================  ==========  ==========
+
+The SPI pads stand on the north edge and the SPI slave about 2.2 mm to the
+south, so ``spi_mosi`` crosses about 2 ns of buffered wire before the
+16-bit address incrementer (``issue_address + 1``), and the two delay cells
+come on top. ``spi_cs_n`` also clears the falling-edge register of
+``spi_miso``. Launched on the falling edge with 0 ns minimum, its release
+meets that register's own clock edge, and the removal check has less than
+the insertion of ``spi_sclk``. Every other port group keeps the slacks that
+it had on the layout constraints (run m6-05).
+
+6.2 Change
+----------
+
+The stage ``eco/spi_eco.tcl`` works on the routed database of release 1.2
+with the corrected constraints and the procedures of release 1.1's routing
+stage (section 4.3):
+
+- It follows the buffer chain from the ``spi_mosi`` pad and removes each
+  delay cell on it, moving the cell's loads to its input net.
+- ``repair_timing -setup`` on the placement estimate, with a margin of
+  1 ns for the difference from the routed extraction (0.51 ns on this path),
+  resizes two gates of the path: ``_092631_`` (``sg13g2_nor3_1`` to
+  ``sg13g2_nor3_2``) and ``place20042`` (``sg13g2_buf_1`` to
+  ``sg13g2_buf_2``).
+- One ``sg13g2_dlygate4sd3_1`` goes ahead of the clear pin of the
+  ``spi_miso`` register (``spi_miso_clear_delay33922``).
+- Detailed placement legalizes the three new and resized cells, by 6.7 um
+  at most, with every other cell locked; sign-off counts no start cell
+  moved (run m6-07).
+- The changed nets are routed around the held wiring of release 1.2 in four
+  passes, and four held nets named in router markers are freed and routed
+  again: 14 nets in all. The router's checker then finds no marker on the
+  whole die, and ``check_antennas`` no violation.
+
+The stage fails if no delay cell is found on ``spi_mosi``, if no register
+drives the ``spi_miso`` pad through buffers, or if a pin off the pads is
+over its slew or capacitance limit after routing.
+
+6.3 Result
+----------
+
+On the routed database of release 1.3 the SPI ports give the slacks below
+(``make spi-ports``, run m6-06), and ``make spi-ports`` fails on a negative
+port slack at either corner. Run m6-05 shows it failing on release 1.2.
+
+==============================================  ==========  ==========
+Check                                           slow (ns)   fast (ns)
+==============================================  ==========  ==========
+SPI inputs, setup                               +0.59       +4.70
+SPI inputs, hold and removal                    +0.89       +0.11
+``spi_miso``, setup                             +0.80       +7.18
+every other port group, setup                   +2.22       +3.92
+every other port group, hold                    +0.26       +0.30
+==============================================  ==========  ==========
+
+Sign-off of release 1.3 (run m6-07) passes the slack check at every corner
+of both modes. Its worst setup slack, +0.129 ns at the slow corner, is
+again on a path of ``clk``, and its worst hold slack is +0.092 ns.

@@ -315,3 +315,92 @@ The new flip-flops are scan flip-flops and join the chains: the 64 of
 ``clk`` part of another chain, with no new lockup latch (Brambling
 specification, section 4.4).
 
+
+9. Release 1.2: saturating counter checks
+=========================================
+
+The bench of release 1.2 is one more patch on that of release 1.1, and adds
+the run ``counters``, listed in the table below with the changes to the
+other runs. The reference model gives the read of an event counter after a
+number of events, for a saturating and for a wrapping counter (Brambling
+interface, section 9.1), and every expected count comes from it.
+
+=================  ===========================================================
+Run                Counter checks
+=================  ===========================================================
+``counters``       a binary search over read times finds the cycle in which
+                   a restart is counted; restart trains then bring
+                   ``SYNC_RESTARTS`` to 65,534, a read aimed at the counting
+                   cycle of the next restart must return 65,534 and later
+                   reads 65,535, also after four more restarts; list tables
+                   written over SPI with one error word in each group (and
+                   one to three end bits in it) bring ``LIST_ERRORS`` to
+                   65,534, 65,535 and past it; the same walks read all four
+                   lanes from bank 0, so ``CONFLICT_STALLS`` passes 65,535
+                   and must wrap; ``RX_RESET``, ``CORE_RESET``, transfers cut
+                   by ``spi_cs_n`` and writes to 0x05 and 0x08 must leave the
+                   saturated counts; in test mode every counter takes each
+                   ``clk`` edge and a saturated count wraps, with ``FRAMES``
+                   giving the number of edges; after ``rst_n`` both count
+                   from 0
+other runs         ``SYNC_RESTARTS`` and ``LIST_ERRORS`` are expected by the
+                   saturating rule, the other event counters by the wrapping
+                   one
+=================  ===========================================================
+
+The error walks run with ``clk`` at 40 ns, since a frame then takes a
+quarter of the cycles and no count depends on the clock rate. Release
+1.2's bench was also run on release 1.1's RTL, whose enables wrap, where
+the run ``counters`` must fail (run m6-03).
+
+In test mode the counters' gates are open, so scan capture does not reach
+the new enable logic (Brambling specification, section 5.5). The chains of
+release 1.2 are release 1.1's, and the scan flush runs on its routed netlist.
+
+10. Own sign-off checks
+=======================
+
+The sign-off command does not measure the targets in the table below. The
+project's own checks do, and ``make signoff``, ``make signoff-crc``,
+``make signoff-counters`` and ``make signoff-spi`` run them on their
+release's netlist and layout.
+
+==========================  ==================================================  ==================================
+Own check                   Target                                              Script
+==========================  ==================================================  ==================================
+``scan-flush``              a pattern through each of the eight chains, on the  ``tb/scan_flush_tb.sv``
+                            gate netlist
+``reset-x``,                no unknown control output after reset, Icarus,      ``tb/reset_x_tb.sv``
+``reset-x-rtl``             four-state
+``check-clock-tree``        ``clk`` insertion 3.5 ns from the pad cell's        ``scripts/check_clock_tree.tcl``
+                            input, skew 0.6 ns
+``check-clock-ir``          drop at every clock cell within 1.2% at the virus   ``scripts/check_clock_ir.tcl``
+                            power
+``check-tm2``               5 um between wide TopMetal2 lines side by side      ``scripts/check_tm2_spacing.py``
+                            over 50 um
+``check-utilization``       cells within 52% of the free area (52.9% for the    ``scripts/check_utilization.tcl``
+                            ECOs)
+``check-signal-layers``     every routed signal and clock wire on Metal1 to     ``scripts/check_signal_layers.py``
+                            Metal5
+``check-pad-straps``        each supply pad's strap on its own net's pins only  ``scripts/check_pad_straps.tcl``
+``counters-base-layers``    release 1.2: every mask but Metal1 to Metal5 and    ``eco/check_base_layers.py``
+                            Via1 to Via4 as release 1.1's
+``counters-antenna``        release 1.2: the stricter antenna deck, no ratio    ``eco/antenna_strict.py``
+                            over 220 and no mark on a changed net
+``spi-ports``               release 1.3: no negative slack of any port group    ``scripts/port_timing.tcl``
+                            at the slow or fast corner on the sign-off          (``PORT_STRICT=1``)
+                            constraints, each corner in a session of its own
+``spi-antenna``             release 1.3: the stricter antenna deck, no ratio    ``eco/antenna_strict.py``
+                            over 220 and no mark on a net that its stage
+                            routed
+==========================  ==================================================  ==================================
+
+Each check fails on a bad input in ``gate-sims-selftest``,
+``layout-checks-selftest`` and ``counters-selftest``, but for ``spi-ports``,
+which was seen to fail on release 1.2's routed database, whose SPI setup
+misses on the corrected constraints (run m6-05); no selftest repeats that,
+since it needs a routed database. ``check-signal-layers``
+stands in for the routing check's top-layer rule, which counts the signal
+ports on the bond pads' TopMetal2 and so cannot pass on a chip with a pad
+ring. ``check-pad-straps`` covers the pad end of each supply path, which the
+grid check does not join to the straps.
