@@ -7,11 +7,11 @@ brambling,core_area_um2,7.39091e+06
 brambling,die_area_um2,1.21571e+07
 brambling,excepted_endpoints,806
 brambling,exceptions,15
-brambling,hold_slack_ns,0.062599
+brambling,hold_slack_ns,-0.117531
 brambling,max_delays_ns,10
 brambling,period_ns,10
 brambling,power_mw,489.211
-brambling,setup_slack_ns,0.131926
+brambling,setup_slack_ns,-2.51939
 brambling,synth_cells,92971
 brambling,timed_endpoints,47599
 brambling,wire_length_um,4.85113e+06
