@@ -509,7 +509,7 @@ of the routed releases (run m6-05).
 |      | on the falling edge, leaves 7 ns,    |          | address incrementer and puts a delay |                          | removal; run m6-05     |
 |      | and a hold check that hold repair    |          | cell ahead of the spi_miso           |                          | shows the misses and   |
 |      | met with two delay cells on          |          | register's clear (Brambling          |                          | the strict port check  |
-|      | spi_mosi. On the corrected           |          | specification, section 6). make      |                          | failing on release     |
+|      | spi_mosi. On the sign-off            |          | specification, section 6). make      |                          | failing on release     |
 |      | constraints release 1.2 misses setup |          | spi-ports fails on a negative port   |                          | 1.2)                   |
 |      | by 2.47 ns at the slow corner and    |          | slack.                               |                          |                        |
 |      | the removal of spi_cs_n at the       |          |                                      |                          |                        |

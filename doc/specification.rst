@@ -1140,18 +1140,18 @@ two cells are removed, one is added and two are resized, so the change
 reaches the base layers, and the stream of release 1.0 makes the seal ring
 and the fill again from the new DEF.
 
-6.1 Cause
----------
+6.1 SPI inputs of releases 1.0 to 1.2
+--------------------------------------
 
-The layout stages of releases 1.0 to 1.2 timed ``spi_mosi`` and ``spi_cs_n``
+The layout stages of releases 1.0 to 1.2 time ``spi_mosi`` and ``spi_cs_n``
 from the rising edge of ``spi_sclk``, the edge that samples them, with 40 ns
-maximum and 0 ns minimum (``flow/brambling_func_layout.sdc``). That gave the
+maximum and 0 ns minimum (``flow/brambling_func_layout.sdc``). That gives the
 inputs 57 ns of setup, and a hold check against the insertion of
-``spi_sclk``, which hold repair met with two delay cells on ``spi_mosi``
+``spi_sclk``, which hold repair meets with two delay cells on ``spi_mosi``
 (``hold32168`` and ``hold32169``, 0.68 and 1.15 ns at the slow corner). A
-mode-0 host launches both inputs from the falling edge (section 3.2), and
-on those constraints the routed database of release 1.2 gives the port
-slacks below (``make port-timing``, run m6-05; extracted parasitics, 5%
+mode-0 host launches both inputs from the falling edge (section 3.2), as the
+sign-off constraints take them, and on those the routed database of release
+1.2 gives the port slacks below (``make port-timing``, run m6-05; extracted parasitics, 5%
 derates, each corner in a session of its own).
 
 ==============================================  ==========  ==========
@@ -1175,7 +1175,7 @@ it had on the layout constraints (run m6-05).
 ----------
 
 The stage ``eco/spi_eco.tcl`` works on the routed database of release 1.2
-with the corrected constraints and the procedures of release 1.1's routing
+with the sign-off constraints and the procedures of release 1.1's routing
 stage (section 4.3):
 
 - It follows the buffer chain from the ``spi_mosi`` pad and removes each

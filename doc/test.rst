@@ -398,7 +398,7 @@ Own check                   Target                                              
 Each check fails on a bad input in ``gate-sims-selftest``,
 ``layout-checks-selftest`` and ``counters-selftest``, but for ``spi-ports``,
 which was seen to fail on release 1.2's routed database, whose SPI setup
-misses on the corrected constraints (run m6-05); no selftest repeats that,
+misses on the sign-off constraints (run m6-05); no selftest repeats that,
 since it needs a routed database. ``check-signal-layers``
 stands in for the routing check's top-layer rule, which counts the signal
 ports on the bond pads' TopMetal2 and so cannot pass on a chip with a pad

@@ -38,3 +38,5 @@ m6-04,1536,"make eco-final counters-final from a clean clone (releases 1.0 to 1.
 m6-05,1536,"port timing of releases 1.0 to 1.2 and sign-off in parts of release 1.2, corrected SPI constraints",-2.474,-10.900,-0.128,not run,not run,2350.08 x 3144.96,1.213,52.79,runs/m6/m6-05.rst
 m6-06,1536,"release 1.3 stage on run m6-04's release 1.2 database; SPI paths repaired",0.588,0.000,0.109,not run,0 router markers (stage checker),2350.08 x 3144.96,1.213,52.79,runs/m6/m6-06.rst
 m6-07,1536,"make signoff-spi of release 1.3 (run m6-06), twice; the second with --record: SIGNOFF OPEN, the tool: row alone",0.129,0.000,0.092,not run,0 router markers; kit deck 863 rules none outside black boxes,2350.08 x 3144.96,1.213,52.79,runs/m6/m6-07.rst
+m7-01,1536,"make of release 1.0 from a clean clone of 01ad83c (no sign-off); DEF and netlist equal to run m6-04's",not run,not run,not run,not run,0 router markers (flow's checker),2350.08 x 3144.96,1.191,51.85,runs/m7/m7-01.rst
+m7-02,1536,"signoff --only slack --record on release 1.0 (run m7-01), sign-off constraints",-2.519,-11.170,-0.118,not run,not run,2350.08 x 3144.96,1.191,51.85,runs/m7/m7-02.rst

@@ -8,7 +8,7 @@ Utilization is placed standard-cell area over the core L less the SRAMs,
 their halos and the notch (the floorplan check's figure in `m1/`, the
 utilization check's after the clock tree in `m2/`). Overflow is the global
 router's and DRC the detailed router's marker count. Each run has a record in
-`m1/` to `m6/` with the tool's lines, the diagnosis and the figures before and
+`m1/` to `m7/` with the tool's lines, the diagnosis and the figures before and
 after. The global-route figures of run m2-04 leave out the driver-link ports,
 whose forwarded clock a session with both corners loaded times against the
 wrong corner.
