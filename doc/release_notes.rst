@@ -19,9 +19,10 @@ gave it, and each run is recorded in the repository's run records.
 
 Release 1.3 repairs the timing of the SPI inputs ``spi_mosi`` and
 ``spi_cs_n`` for a mode-0 host, which launches them on the falling edge of
-``spi_sclk`` (Brambling interface, section 8.1). The layout stages of the
-earlier releases took them from the rising edge, and on the corrected
-constraints releases 1.0 to 1.2 miss the SPI setup by about 2.5 ns at the
+``spi_sclk`` (Brambling interface, section 8.1), as the sign-off
+constraints take them. The layout stages of the earlier releases take them
+from the rising edge, and on the sign-off constraints releases 1.0 to 1.2
+miss the SPI setup by about 2.5 ns at the
 slow corner and the removal of ``spi_cs_n`` by about 0.13 ns at the fast
 one (run m6-05). Release 1.3 is release 1.2's routed database with two
 delay cells removed from ``spi_mosi``, two gates of the address
@@ -98,7 +99,7 @@ Known weaknesses that no check fails on:
 
 The figures below are those of the sign-off command and the own checks on
 release 1.2's layout of run m6-04 (runs m6-05) and on release 1.3 (run
-m6-07), both on the corrected constraints.
+m6-07), both on the sign-off constraints.
 
 ========================================  ==============================  ===================  ===================
 Target                                    Specification                   Release 1.2 (m6-05)  Release 1.3 (m6-07)
@@ -182,7 +183,7 @@ m6-05                                  ``signoff run signoff/brambling_counters.
                                        frozen (11 of 11), power (489.8 mW), IR drop (VDD 0.62%,
                                        VSS 0.56%) and the goals (no cell changed, 17 nets rerouted
                                        against 20) passed; slack failed on the SPI inputs under the
-                                       corrected constraints (setup -2.474 ns at the slow corner,
+                                       sign-off constraints (setup -2.474 ns at the slow corner,
                                        removal -0.128 ns at the fast one and -0.003 ns at the
                                        typical one); ``counters-timing`` gave the rewired enables
                                        +3.52 ns setup and +0.31 ns hold; ``check_utilization``
@@ -279,12 +280,14 @@ allows no open item, so the ``tool:`` row fails it, as it fails release
 1.0's (section 4.2). Release 1.1 is therefore not signed off: only
 ``SIGNOFF PASS`` is.
 
-These verdicts are on the constraints of that time, which took ``spi_mosi``
-and ``spi_cs_n`` from the rising edge of ``spi_sclk``. On the corrected
-constraints the SPI setup of release 1.1 misses by 2.47 ns at the slow
-corner and the removal of ``spi_cs_n`` by 0.13 ns at the fast one (run
-m6-05, on release 1.1's layout of run m6-04). Release 1.3 repairs both
-(section 1).
+These verdicts are on constraints that took ``spi_mosi`` and ``spi_cs_n``
+from the rising edge of ``spi_sclk``. On the sign-off constraints the SPI
+setup of release 1.1 misses by 2.47 ns at the slow corner and the removal
+of ``spi_cs_n`` by 0.13 ns at the fast one (port timing, run m6-05, on
+release 1.1's layout of run m6-04). ``make signoff-crc`` has not been run
+on these constraints; its configuration lists no pending row for either
+miss, and its recorded slack figures are those of run m5-12, so it fails
+outside the pending list. Release 1.3 repairs both paths (section 1).
 
 3.3 Open items
 --------------
@@ -422,7 +425,7 @@ chip of 1,536 emitters with twelve single-port SRAMs inside a ring of 73
 pads, on a die of 3110.40 x 3908.52 um, with the core clock at 100 MHz.
 
 The run is recorded under run m3-04 in the repository's run records. Its
-verdict at the release 1.1 commits is that of run m5-05.
+verdict on the sign-off constraints is that of run m7-03 (section 4.2).
 
 4.1 Commit and build
 --------------------
@@ -439,13 +442,37 @@ build                          ``make signoff`` from a clean clone of main at th
 sign-off command               ``signoff`` 1.6d, ``signoff run signoff/brambling.toml --record``
 hand-off views                 ``make handoff`` at commit ``2546a48`` on the same build (run
                                m4-01), whose flow stages are those of commit ``e4a283f``
+build again                    ``make`` from a clean clone of commit ``01ad83c`` with an empty
+                               build folder (run m7-01): the same DEF and netlist, by SHA-256
+sign-off again                 ``make signoff`` at commit ``c50ca0e`` on that build (run m7-03),
+                               after ``signoff run signoff/brambling.toml --only slack
+                               --record`` (run m7-02)
 =============================  ==================================================================
 
 4.2 Verdicts
 ------------
 
-``make signoff`` from a clean clone of main at commit ``e4a283f`` ended
-with the sign-off command's line below (``signoff run
+On the sign-off constraints, which take ``spi_mosi`` and ``spi_cs_n`` from
+the falling edge of ``spi_sclk``, ``make signoff`` from a clean clone of
+main at commit ``c50ca0e``, on the layout of run m7-01 (byte for byte that
+of run m6-04), ended with the line below (run m7-03):
+
+.. code-block:: text
+
+   SIGNOFF OPEN brambling (not signed off): 27 passed; open: routing, slack; not applicable: lock, frozen, rebuilt, levels, faults
+
+The open items are the ``tool:`` row and the two SPI misses of section
+4.3. The record check passed on all 18 figures, the slack figures against
+run m7-02 and the others against run m3-04; DRC (863 rules and density)
+and LVS (26 of 26) passed. ``lock`` was not applicable, as the clone had no
+locked limits beside it. The project's own checks, run by the
+same make, all passed (run m7-03); the stricter antenna deck, the hand-off
+views and a release run were not run on these constraints.
+
+The verdicts below were given on the constraints of commit ``e4a283f``,
+which took ``spi_mosi`` and ``spi_cs_n`` from the rising edge of
+``spi_sclk``. ``make signoff`` from a clean clone of main at that commit
+ended with the sign-off command's line below (``signoff run
 signoff/brambling.toml --record``, run m3-04):
 
 .. code-block:: text
@@ -470,16 +497,10 @@ of over 10,000 cells. The design is therefore not signed off: only
 ``SIGNOFF PASS`` is. The one open item is the ``tool:`` row of section 4.3.
 The project's own checks all passed on the same build (section 4.4).
 
-These verdicts are on the constraints of that time, which took ``spi_mosi``
-and ``spi_cs_n`` from the rising edge of ``spi_sclk``. On the corrected
-constraints the SPI setup of release 1.0 misses by 2.52 ns at the slow
-corner and the removal of ``spi_cs_n`` by 0.12 ns at the fast one (run
-m6-05, on release 1.0's layout of run m6-04).
-
 4.3 Open items
 --------------
 
-``signoff/pending`` holds one row at this release:
+``signoff/pending`` holds three rows for this release:
 
 =================================  ==============================================================
 Row                                Figure and cause
@@ -494,6 +515,15 @@ Row                                Figure and cause
                                    signal or clock wire is above Metal5: the own check
                                    ``check_signal_layers`` passes on the same database and stands
                                    in for the rule.
+``brambling:slack:setup/func/``    -2.519 ns at the slow corner (run m7-02): six paths from
+``slow_1p08V_125C``                ``spi_mosi`` into ``u_spi.next_address``, 11.17 ns in all. The
+                                   layout was made on constraints that take ``spi_mosi`` from
+                                   the rising edge, and its hold repair put two delay cells on
+                                   it (Brambling specification, section 6.1). Release 1.3 meets
+                                   the item.
+``brambling:slack:removal/func/``  -0.118 ns at the fast corner (run m7-02): the release of
+``fast_1p32V_m40C``                ``spi_cs_n`` at the clear of the falling-edge ``spi_miso``
+                                   register. Release 1.3 meets the item.
 =================================  ==============================================================
 
 Known weaknesses that no check fails on:
@@ -509,18 +539,24 @@ Known weaknesses that no check fails on:
   one net of two gates at a cumulative ratio of 200.007 against 200 on this
   release's GDS, as on that of run m3-03 (run m4-01).
 - The clock-cell drop passes its 1.2% with little to spare (section 4.4).
+- The removal of ``spi_cs_n`` at the ``spi_miso`` register passes at the
+  typical corner by 0.011 ns (run m7-02).
 
 4.4 Figures
 -----------
 
-The figures below are those of run m3-04 on the sign-off extraction. The
-full list is in the run record.
+The figures below are those of run m3-04 on the sign-off extraction, but
+for the three timing rows, which are those of run m7-02 on the sign-off
+constraints. The full lists are in the run records.
 
 ========================================  ==================================  ===========================
-Target                                    Specification                       Run m3-04
+Target                                    Specification                       Run m3-04 or m7-02
 ========================================  ==================================  ===========================
-core clock, slow corner, OCV              10 ns                               setup +0.132 ns
-hold                                      50 ps at every corner, both modes   +0.063 ns (``func``),
+core clock, slow corner, OCV              10 ns                               setup +0.132 ns between
+                                                                              registers of ``clk``
+SPI inputs from the falling edge          met                                 setup -2.519 ns (slow),
+                                                                              removal -0.118 ns (fast)
+hold                                      50 ps at every corner, both modes   +0.095 ns (``func``),
                                                                               +0.095 ns (``shift``)
 clock insertion from the pad              at most 3.5 ns                      3.453 ns
 register skew                             at most 0.6 ns                      0.445 ns

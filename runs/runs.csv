@@ -40,3 +40,4 @@ m6-06,1536,"release 1.3 stage on run m6-04's release 1.2 database; SPI paths rep
 m6-07,1536,"make signoff-spi of release 1.3 (run m6-06), twice; the second with --record: SIGNOFF OPEN, the tool: row alone",0.129,0.000,0.092,not run,0 router markers; kit deck 863 rules none outside black boxes,2350.08 x 3144.96,1.213,52.79,runs/m6/m6-07.rst
 m7-01,1536,"make of release 1.0 from a clean clone of 01ad83c (no sign-off); DEF and netlist equal to run m6-04's",not run,not run,not run,not run,0 router markers (flow's checker),2350.08 x 3144.96,1.191,51.85,runs/m7/m7-01.rst
 m7-02,1536,"signoff --only slack --record on release 1.0 (run m7-01), sign-off constraints",-2.519,-11.170,-0.118,not run,not run,2350.08 x 3144.96,1.191,51.85,runs/m7/m7-02.rst
+m7-03,1536,"make signoff of release 1.0 (run m7-01) at c50ca0e, sign-off constraints: SIGNOFF OPEN, the tool: row and two SPI slack rows",-2.519,-11.170,-0.118,not run,0 routing violations; kit deck 863 rules none outside black boxes,2350.08 x 3144.96,1.191,51.85,runs/m7/m7-03.rst

@@ -23,8 +23,8 @@ mode-0 host.
 |---------|--------|--------|---------|
 | 1.3 | `spi_mosi` and `spi_cs_n` timed from the falling edge of `spi_sclk`; ECO on 1.2's routed database: two delay cells removed, one added, two gates resized (Brambling specification, section 6) | stage run m6-06 on run m6-04's database (commit 503efd3), sign-off run m6-07 (commit 88f0d29) | `SIGNOFF OPEN brambling_spi (not signed off): 29 passed; open: routing`, the `tool:` row alone, with `--record` (run m6-07); no release run |
 | 1.2 | `SYNC_RESTARTS` and `LIST_ERRORS` saturate; metal-only ECO on 1.1's routed database, six spare cells rewired (section 5) | make from a clean clone, run m6-04 (commit 9859f68); sign-off in parts, run m6-05 | not signed off: its sign-off slack fails on the SPI inputs (setup -2.474 ns, removal -0.128 ns); the full sign-off has not been run |
-| 1.1 | register `FRAME_CRC`; ECO on 1.0's routed database, 56 spare clusters (section 4) | run m5-12, commit 3e9185a | `SIGNOFF OPEN`, the `tool:` row alone, on the constraints of that time; release run m5-13 `SIGNOFF FAIL` on it. On the corrected SPI constraints its SPI setup misses by 2.47 ns (run m6-05) |
-| 1.0 | the design | run m3-04, commit e4a283f | `SIGNOFF OPEN`, the `tool:` row alone, on the constraints of that time; release run m4-01 `SIGNOFF FAIL` on it. On the corrected SPI constraints its SPI setup misses by 2.52 ns (run m6-05) |
+| 1.1 | register `FRAME_CRC`; ECO on 1.0's routed database, 56 spare clusters (section 4) | run m5-12, commit 3e9185a | not signed off: on the sign-off constraints its SPI setup misses by 2.47 ns and the removal of `spi_cs_n` by 0.13 ns (port timing, run m6-05), which no pending row lists; its sign-off on these constraints has not been run (run m5-12's `SIGNOFF OPEN` and release run m5-13's `SIGNOFF FAIL` were on constraints that took the SPI inputs from the rising edge) |
+| 1.0 | the design | run m3-04, commit e4a283f; made again in run m7-01 (DEF and netlist equal to run m6-04's), sign-off run m7-03 (commit c50ca0e) | `SIGNOFF OPEN brambling (not signed off): 27 passed; open: routing, slack` (run m7-03): the `tool:` row and two SPI misses listed as pending rows, setup -2.519 ns and removal -0.118 ns; no release run on these constraints |
 
 None of the releases is signed off, since only `SIGNOFF PASS` is. Brambling
 release notes describe 1.3 in section 1, 1.2 in section 2, 1.1 in section 3
@@ -40,13 +40,13 @@ release's figures, on the sign-off constraints of that run. All keep the
 outline that the 52% rule fixed at RTL freeze. Run records are in
 [runs/](runs/).
 
-| Target | Specification | 1.0 (m3-04) | 1.1 (m5-12) | 1.2 (m6-04, m6-05) | 1.3 (m6-06, m6-07) |
+| Target | Specification | 1.0 (m3-04, m7-02) | 1.1 (m5-12) | 1.2 (m6-04, m6-05) | 1.3 (m6-06, m6-07) |
 |--------|---------------|-------------|-------------|--------------------|--------------------|
 | Emitters | 1,536 to 2,048 | 1,536 | 1,536 | 1,536 | 1,536 |
 | Placed cells | about 32,000 logic cells (estimate) | 42,867 logic, 63,424 placed | 43,492 logic, 64,648 placed | as 1.1 | 64,647 placed (1.2's less two, one added) |
 | Core clock, slow corner, OCV | 10 ns | WNS +0.132 ns | WNS +0.131 ns | WNS +0.131 ns | WNS +0.129 ns |
-| SPI inputs from the falling edge, setup / removal | met | -2.52 / -0.12 ns (m6-05) | -2.47 / -0.13 ns (m6-05) | -2.474 / -0.128 ns | +0.59 / +0.11 ns |
-| Hold | 50 ps at every corner | `func` +0.063, `shift` +0.095 ns | `func` +0.066, `shift` +0.092 ns | `func` data +0.092, `shift` +0.092 ns | `func` +0.092, `shift` +0.092 ns |
+| SPI inputs from the falling edge, setup / removal | met | -2.519 / -0.118 ns (m7-02) | -2.47 / -0.13 ns (m6-05) | -2.474 / -0.128 ns | +0.59 / +0.11 ns |
+| Hold | 50 ps at every corner | `func` +0.095, `shift` +0.095 ns (m7-02) | `func` +0.066, `shift` +0.092 ns | `func` data +0.092, `shift` +0.092 ns | `func` +0.092, `shift` +0.092 ns |
 | Rewired enables, setup / hold | met | - | +7.35 / +0.17 ns | +3.52 / +0.31 ns | as 1.2 (not timed again) |
 | Core clock insertion, skew | 3.5 ns from the pad, 0.6 ns | 3.453 ns, 0.445 ns | 3.480 ns, 0.456 ns | 3.481 ns, 0.456 ns | 3.481 ns, 0.456 ns |
 | Frame latency | at most 4,096 cycles | 1,672 cycles | 1,672 cycles | 1,672 cycles (the same sources' bench in m6-07) | 1,672 cycles |
@@ -59,10 +59,12 @@ outline that the 52% rule fixed at RTL freeze. Run records are in
 | DRC (kit deck), LVS | clean | pass, 26 of 26 | pass, 26 of 26 | not run | pass (863 rules and density), 26 of 26 |
 | ECO size | goals of each release's configuration | - | 1,208 added; 1,000 nets rerouted (goal 1,000) | no cell; 17 nets rerouted (goal 20) | 2 removed, 1 added, 2 resized, 0 moved; 16 nets rerouted (goal 18) |
 
-The core-clock and hold figures of releases 1.0 and 1.1 are from runs on
-the constraints that took `spi_mosi` and `spi_cs_n` from the rising edge;
-their SPI row is the port timing of their layouts of run m6-04 on the
-corrected constraints (run m6-05).
+Every figure is on the sign-off constraints but the core-clock and hold
+figures of release 1.1 (run m5-12), which are on constraints that took
+`spi_mosi` and `spi_cs_n` from the rising edge; its SPI row is the port
+timing of its layout of run m6-04 (run m6-05). Release 1.0's core-clock
+figure is its worst path between registers of `clk` in run m7-02, whose
+slack item is led by the SPI miss.
 
 ## Building
 
@@ -106,12 +108,28 @@ in `tests/cases/eco`. `.ci/run` installs what it needs and calls it.
 
 ## Open rows
 
-`signoff/pending` holds one row for each configuration, each a `tool:` row:
-the routing check's top-layer rule counts the 53 signal ports on their
+`signoff/pending` holds one `tool:` row for each configuration: the
+routing check's top-layer rule counts the 53 signal ports on their
 TopMetal2 bond pads, which a chip with a pad ring must have. Tried again
-with `signoff` 1.6d on release 1.3 (run m6-07), it still counts the same 53
-ports. `check_signal_layers` stands in for it and finds every routed wire
-on Metal1 to Metal5.
+with `signoff` 1.6d on releases 1.3 (run m6-07) and 1.0 (run m7-03), it
+still counts the same 53 ports. `check_signal_layers` stands in for it and
+finds every routed wire on Metal1 to Metal5.
+
+Release 1.0's configuration has two more rows, misses of its layout that
+release 1.3 repairs (Brambling specification, section 6):
+
+| Row | Figure (run m7-02) |
+|-----|--------------------|
+| `brambling:slack:setup/func/slow_1p08V_125C` | -2.519 ns: 6 paths from `spi_mosi` through two hold delay cells into `u_spi.next_address`, 11.17 ns in all |
+| `brambling:slack:removal/func/fast_1p32V_m40C` | -0.118 ns: the release of `spi_cs_n` at the clear of the falling-edge `spi_miso` register |
+
+`make signoff-crc` and `make signoff-counters` miss on the same two paths
+(releases 1.1 and 1.2: setup -2.47 ns and removal -0.13 ns in the port
+timing of run m6-05; release 1.2's slack check there also misses the
+removal at the typical corner by 0.003 ns). Their configurations list no
+pending row for them, and release 1.1's recorded slack figures are those of
+run m5-12, so both targets fail outside the pending list; neither has run
+on the sign-off constraints in full.
 
 ## Tools
 
